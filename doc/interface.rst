@@ -50,6 +50,11 @@ test mode completes and is acknowledged without changing the table (the
 configuration register is still written), so scan test never changes the
 tables.
 
+``scan_en`` and ``test_mode`` are static test controls. Either one may take up
+to ten ``clk`` cycles to reach every register after it changes, so no request
+may be sampled and no ring frame may arrive in the ten ``clk`` cycles that
+follow a change of either pin.
+
 Request
 -------
 

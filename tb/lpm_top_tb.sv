@@ -1877,13 +1877,13 @@ module lpm_top_tb;
       set_all_traffic(TRAFFIC_OFF, 0);
       wait_cycles(20);
       test_pin_request = 1'b1;
-      wait_cycles(4);
+      wait_cycles(12);
       set_all_traffic(TRAFFIC_FULL, 100);
       wait_cycles(40);
       set_all_traffic(TRAFFIC_OFF, 0);
       wait_cycles(4);
       test_pin_request = 1'b0;
-      wait_cycles(4);
+      wait_cycles(12);
       set_all_traffic(TRAFFIC_RANDOM, 85);
       wait_cycles(40);
 
@@ -2132,7 +2132,7 @@ module lpm_top_tb;
       // Frames follow one another only once the write before has completed, and the configuration
       // goes last in each slice.
       test_pin_request = 1'b1;
-      wait_cycles(4);
+      wait_cycles(12);
       for (int slice = 0; slice < 4; slice++) begin
         if (!plan_trials(slice)) begin
           fail($sformatf("bench: slice %0d has no test-mode write that a hit would see", slice));
@@ -2150,7 +2150,7 @@ module lpm_top_tb;
       end
       wait_cycles(150);
       test_pin_request = 1'b0;
-      wait_cycles(4);
+      wait_cycles(12);
 
       // the held requests, then traffic
       streams_held = 1'b0;
@@ -2447,6 +2447,28 @@ module lpm_top_tb;
     #(ring_clock_ns * 0.37);
     forever #(ring_clock_ns / 2.0) ring_clk = ~ring_clk;
   end
+
+  // TEST CONTROL SETTLING
+  // The flow gives paths from scan_en and test_mode ten core cycles, so no request may be sampled and
+  // no ring frame may arrive in the ten core cycles after either pin changes.
+  localparam int SETTLE_EDGES = 10;
+  logic [1:0] controls_sampled = 2'b00;
+  int controls_edge = -SETTLE_EDGES;
+  realtime controls_time = -1.0e6;
+
+  always @(posedge clk) begin
+    if ({scan_en, test_mode} !== controls_sampled) begin
+      controls_sampled = {scan_en, test_mode};
+      controls_edge = core_edges;
+      controls_time = $realtime;
+    end
+    if (bench != null && req_valid !== 4'd0 && core_edges < controls_edge + SETTLE_EDGES)
+      bench.fail("request sampled within ten cycles of a change of scan_en or test_mode");
+  end
+
+  always @(posedge ring_clk)
+    if (bench != null && ring_in_valid !== 1'b0 && $realtime < controls_time + SETTLE_EDGES * clock_ns)
+      bench.fail("ring frame within ten core cycles of a change of scan_en or test_mode");
 
   // Reset pins follow the bench a quarter period after one of the two clock edges, clear of both.
   always @(negedge clk) begin
