@@ -29,10 +29,12 @@ foreach inst [$block getInsts] {
 
 # TREE
 # Clock wires are estimated on M5, where the tree is routed, in place of the platform's average layer.
+# Clusters span at most 30 um: a leaf net of 45 um gave its flops a clock slew of 63 ps at TT, over
+# the 60 ps that sign-off allows.
 set_wire_rc -clock -layer M5
 set clock_buffers [lmap drive {4 6f 8 12f} { format BUFx%s_ASAP7_75t_%s $drive $clock_vt }]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
 
 # CLOCK PORT BUFFER
 # The tree's root buffer stands in the middle of its sinks, away from the pin. A buffer at the pin

@@ -1,12 +1,19 @@
 source [file join [file dirname [info script]] slice_setup.tcl]
 set ::clock_tree_built 1
-load_slice 5_2_route.odb {slow fast}
+# Sign-off judges hold at TT as well as at SS and FF, so the ECO times all three corners.
+load_slice 5_2_route.odb {slow typical fast}
 set block [ord::get_db_block]
 set report_dir $slice_work/reports
 
+# HOLD MARGIN
+# Hold inside the slice reads up to 6 ps worse in the flat timing of the top than alone, and the
+# router's wires took up to 10 ps from the margin left at global route. The ECO repairs every endpoint
+# under this margin on the extracted parasitics.
+set hold_margin 6
+
 # ROUTING MARKERS
 # The router can end with a marker that its own passes no longer clear. The nets that the router's
-# report names lose their wires and are routed again from their guides.
+# report names lose their wires and are routed again from their guides, together with the ECO's nets.
 set marked [dict create]
 set report [open $report_dir/route_drc.rpt]
 foreach line [split [read $report] "\n"] {
@@ -17,41 +24,58 @@ foreach line [split [read $report] "\n"] {
     }
 }
 close $report
-if {[dict size $marked]} {
-    dict for {name net} $marked {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "Nets routed again for markers: [dict keys $marked]"
-    detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_markers_drc.rpt -verbose 1
-}
+puts "Nets under router markers: [dict keys $marked]"
 
 # EXTRACTED TIMING
 # The routed database is written first, since extraction drops the router's patches. ASAP7 has one
-# set of extraction rules, so both corners read the same parasitics.
+# set of extraction rules, so every corner reads the same parasitics.
 write_db $slice_work/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $slice_work/5_2_route.spef
-read_spef -corner slow $slice_work/5_2_route.spef
-read_spef -corner fast $slice_work/5_2_route.spef
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-puts [format "Routed slack: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $slice_work/5_2_route.spef
+}
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "Routed slack: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+foreach corner {slow typical fast} {
+    set path [lindex [find_timing_paths -path_delay min -scenes $corner] 0]
+    puts [format "Routed hold slack at %s: %.1f ps" $corner [get_property $path slack]]
+}
 
 # ECO
-# Violations left after routing are repaired on the extracted parasitics. The touched nets lose their
-# wires and are routed again on their new guides, the rest keep theirs.
-if {$setup_slack < 0 || $hold_slack < 0} {
-    set masters [dict create]
-    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+# Violations and hold under the margin are repaired on the extracted parasitics. The routed cells are
+# locked while the new ones are legalized, so that only new and resized cells move; every net on a
+# new, resized or moved cell loses its wires and is routed again on its new guide, the rest keep theirs.
+set repair [expr {$setup_slack < 0 || $hold_slack < $hold_margin}]
+if {$repair || [dict size $marked]} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    slice_hold_repair 3
+    if {$repair} {
+        repair_timing -setup -setup_margin 0 -repair_tns 100
+        slice_hold_repair $hold_margin
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
-    set touched [dict create]
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    set touched $marked
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        if {[dict exists $before $name] \
+                && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
@@ -60,10 +84,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "ECO nets routed again: [dict size $touched]"
+    puts "ECO: $changed cells new, resized or moved; [dict size $touched] nets routed again"
     global_route -end_incremental
-    detailed_route -droute_end_iter 64 \
-        -output_drc $report_dir/eco_drc.rpt -verbose 1
+    detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1
     write_db $slice_work/5_3_eco.odb
 } else {
     puts "No ECO needed"

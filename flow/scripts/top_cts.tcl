@@ -233,15 +233,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR AT BOTH CORNERS
-# Hold repair may use the delay cells HB1xp67 to HB4xp67, which give about three times a buffer's delay
-# for their area and so keep the hold buffers at the request pins few.
 # Wires over 70 um get repeaters, since the scan outputs of the west slices cross the whole spine to the
 # east pins within the port budget.
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 70
 repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-set_dont_use $top_dont_use
+repair_hold 5
 detailed_placement
 check_placement -verbose
 

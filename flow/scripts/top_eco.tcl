@@ -1,20 +1,24 @@
 source [file dirname [info script]]/top_setup.tcl
 source [file dirname [info script]]/top_clock.tcl
 set ::clock_tree_built 1
-load_top 5_route.odb {slow fast}
+# Sign-off checks hold at TT as well, where the slice's typical view can leave stage C closer than at either
+# end, so the ECO repairs hold at all three corners.
+load_top 5_route.odb {slow typical fast}
 free_test_controls
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # PARASITICS OF THE ROUTED TOP
-foreach corner {slow fast} {
-  read_spef -corner $corner $top_build/5_2_route_$corner.spef
+# ASAP7 has one set of extraction rules, so the typical corner reads the slow corner's SPEF.
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $top_build/5_2_route_[expr {$corner eq "typical" ? "slow" : $corner}].spef
 }
 puts "Routed, before the ECO"
 puts "Worst setup slack at slow: [worst_slack max slow] ps"
-puts "Worst hold slack at slow: [worst_slack min slow] ps"
-puts "Worst hold slack at fast: [worst_slack min fast] ps"
+foreach corner {slow typical fast} {
+  puts "Worst hold slack at $corner: [worst_slack min $corner] ps"
+}
 report_clock_taps $top_build/5_3_eco_clock_before.rpt
 
 remove_fillers
@@ -125,9 +129,7 @@ dict for {entry arrivals} [spine_groups] {
 # REPAIR
 # Nets keep their extracted parasitics, and the repair estimates only what it changes.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-set_dont_use $top_dont_use
+repair_hold 5
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -139,9 +139,11 @@ foreach {west east} {u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 
 # ROWS AND TAPS
+# Sign-off counts as well taps only the tap masters that this database places, and the slice rows hold
+# the LVT tap. The spine places the same master, so the taps inside the slices are seen and their wells tied.
 tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master TAPCELL_ASAP7_75t_R \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $slice_halo \
   -halo_width_y $slice_halo
 

@@ -22,9 +22,7 @@ puts "Worst hold slack at fast: [worst_slack min fast] ps"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 70
 repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-set_dont_use $top_dont_use
+repair_hold 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $top_build/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -1,10 +1,10 @@
 source [file dirname [info script]]/top_setup.tcl
 set ::clock_tree_built 1
 set stage $::env(TOP_STAGE_OUT)
-load_top $stage.odb {slow fast}
+load_top $stage.odb {slow typical fast}
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $top_build/${stage}_$corner.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $top_build/${stage}_[expr {$corner eq "typical" ? "slow" : $corner}].spef
 }
 
 # SLEW BY FLAVOUR
@@ -51,7 +51,7 @@ proc clock_gate_above {inst} {
 set swapped {}
 for {set round 0} {$round < 3} {incr round} {
   set found 0
-  foreach scene {slow fast} {
+  foreach scene {slow typical fast} {
     foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -slack_max 0] {
       set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
       if {$endpoint eq "NULL"} {
@@ -77,7 +77,7 @@ puts "Clock gates swapped to LVT for hold: [llength $swapped] $swapped"
 set slower {}
 for {set round 0} {$round < 3} {incr round} {
   set found 0
-  foreach scene {slow fast} {
+  foreach scene {slow typical fast} {
     foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -slack_max 0] {
       foreach point [get_property $path points] {
         set pin [sta::sta_to_db_pin [get_property $point pin]]
@@ -104,6 +104,7 @@ if {[llength $swapped] || [llength $faster] || [llength $slower]} {
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $top_build/$stage.v
 }
 
-puts "Worst hold slack at slow: [worst_slack min slow] ps"
-puts "Worst hold slack at fast: [worst_slack min fast] ps"
+foreach corner {slow typical fast} {
+  puts "Worst hold slack at $corner: [worst_slack min $corner] ps"
+}
 puts "Worst setup slack at slow: [worst_slack max slow] ps"

@@ -24,6 +24,9 @@ global_placement -density 0.45 -pad_left 1 -pad_right 1
 # Chains 16 to 18 take the spine flops on clk in three bands from south to north, and chain 19 those
 # on ring_clk. A chain leaves its pins on the east channel, runs away from them through the west half
 # of its band and comes back through the east half, so both of its ends stay near the pins.
+# The input registers are clocked ahead of the rest, so a hop from one of them into any other register
+# needs hold buffers. Each half of a chain takes its input registers at the far end of the U, where the
+# request pins are, so that a chain leaves them only once.
 set block [ord::get_db_block]
 proc clock_source {net} {
   foreach bterm [$net getBTerms] {
@@ -37,24 +40,31 @@ proc clock_source {net} {
   error "clock net [$net getName] has no source"
 }
 
+# An input register takes D straight from a request pin.
+proc input_register {inst} {
+  set net [[$inst findITerm D] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
 proc u_order {flops centre_x pin_y} {
   set outward {}
   set inward {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set distance [expr {abs($y - $pin_y)}]
+    set input [input_register $inst]
     if {$x < $centre_x} {
-      lappend outward [list $distance $x $inst]
+      lappend outward [list $input $distance $x $inst]
     } else {
-      lappend inward [list $distance $x $inst]
+      lappend inward [list [expr {!$input}] $distance $x $inst]
     }
   }
   set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $outward]] {
-    lappend order [lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $outward]]] {
+    lappend order [lindex $item 3]
   }
-  foreach item [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $inward]] {
-    lappend order [lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $inward]]] {
+    lappend order [lindex $item 3]
   }
   return $order
 }

@@ -38,6 +38,16 @@ proc free_test_controls {} {
   set_false_path -hold -from $test_controls
 }
 
+# HOLD REPAIR
+# Hold repair may use the delay cells HB1xp67 to HB4xp67. The resizer mends every miss with the one of best
+# delay per area, HB4xp67, and the request inputs, the most common miss, need 20 to 30 ps at FF, which one
+# HB4xp67 covers.
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+  set_dont_use $::top_dont_use
+}
+
 # The reports restore the functional values, which leaves no path from the test controls.
 proc hold_test_controls {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
