@@ -413,7 +413,16 @@ Mode       ``clk``   ``ring_clk``  ``scan_en``  ``test_mode``
 =========  ========  ============  ===========  =============
 
 Both clocks carry 30 ps of setup and 10 ps of hold uncertainty in both modes.
-``ring_clk`` is asynchronous to ``clk``. In ``func`` the tap gates follow their
+``ring_clk`` is asynchronous to ``clk``.
+
+``scan_en`` and ``test_mode`` fan out to every scan flop and clock gate, and
+their buffer trees take over one cycle (the slice's ``scan_en`` tree is 30
+buffers and about 1.25 ns at SS). The interface therefore gives them ten
+``clk`` cycles to settle after a change, with no request sampled and no ring
+frame arriving in that time. The flow times their paths as ten-cycle
+multicycles on that rule, and the testbench asserts it on every change of
+either pin (its test control settling check). Sign-off holds both by case
+analysis in each mode and never reads the multicycle. In ``func`` the tap gates follow their
 counters, and in ``shift`` they pass the clock through their test enable.
 
 Each reset pin drives a synchronizer in its domain:

@@ -4,34 +4,13 @@ import re
 import statistics
 import sys
 
+from own_check import CheckError, judge, read_table
+
 INSERTION_LIMIT_PS = 590.0
 SKEW_LIMIT_PS = 100.0
 TAPS = ["spine", "u_slice0", "u_slice1", "u_slice2", "u_slice3"]
-HEADER = re.compile(r"# mode (\S+) corner (\S+) clocks (\S+)")
 SINK = re.compile(r"(root|flop|sram) (\S+) (-?\d+\.\d) (-?\d+\.\d)")
 TAP_ENABLE = re.compile(r"(u_slice\d) (\S+) (-?\d+\.\d|-?Inf|INF) (-?\d+\.\d|-?Inf|INF)")
-
-
-class CheckError(Exception):
-    pass
-
-
-def read_table(path, pattern):
-    """Header fields and the matched lines of one file written by the flat timing run."""
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise CheckError(f"cannot read {path}: {error.strerror}")
-    header = HEADER.fullmatch(lines[0]) if lines else None
-    if not header:
-        raise CheckError(f"{path}:1: no '# mode .. corner .. clocks ..' header")
-    rows = []
-    for number, line in enumerate(lines[1:], 2):
-        match = pattern.fullmatch(line)
-        if not match:
-            raise CheckError(f"{path}:{number}: unparsed line '{line}'")
-        rows.append(match.groups())
-    return header.groups(), rows
 
 
 def tap_of(pin):
@@ -106,9 +85,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="flat timing folders of mode func, one for each corner")
     options = parser.parse_args()
 
-    lines = []
-    missed = []
-    try:
+    def measure(lines):
+        missed = []
         corners = []
         for run in options.runs:
             corner, corner_missed = corner_report(run, lines)
@@ -116,20 +94,11 @@ def main():
             missed += corner_missed
         if sorted(corners) != ["fast", "slow"]:
             raise CheckError(f"expected the slow and the fast corner, got {', '.join(corners)}")
-    except CheckError as error:
-        lines.append(f"FAIL clock report: {error}")
-        missed = None
+        return missed
 
-    if missed:
-        lines.append("FAIL clock report: " + "; ".join(missed))
-    elif missed is not None:
-        lines.append("PASS clock report: insertion, skew and tap enables within their limits at both corners")
-    text = "\n".join(lines) + "\n"
-    print(text, end="")
-    os.makedirs(os.path.dirname(os.path.abspath(options.report)), exist_ok=True)
-    with open(options.report, "w") as report:
-        report.write(text)
-    return 0 if missed == [] else 1
+    return judge(measure, "clock report",
+                 "clock report: insertion, skew and tap enables within their limits at both corners",
+                 report=options.report)
 
 
 if __name__ == "__main__":

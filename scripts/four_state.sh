@@ -23,7 +23,7 @@ done
 rtl="${FOUR_STATE_RTL:-$(jq -r '.files[]' designs/lpm_top.json)}"
 iverilog -g2012 -o "$work/four_state.vvp" -s lpm_top_four_state_tb \
   "$work/cells.v" "$work/icg_cells.v" tests/scan/icg_model.v \
-  tests/four_state/fakeram_256x128.v tests/four_state/fakeram7_256x32.v \
+  tests/four_state/sram_model.v tests/four_state/fakeram_256x128.v tests/four_state/fakeram7_256x32.v \
   $rtl tests/four_state/lpm_top_four_state_tb.sv 2>&1 | tee "$work/compile.log"
 timeout 600 vvp -n "$work/four_state.vvp" | tee "$work/four_state.log"
 

@@ -2,6 +2,8 @@ import argparse
 import re
 import sys
 
+from own_check import CheckError, judge
+
 HOLD_SHARE_LIMIT_PCT = 10.0
 # repair_timing -hold names every buffer it inserts hold<N>.
 HOLD_BUFFER = re.compile(r"hold\d+")
@@ -10,10 +12,6 @@ PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
 DECLARATIONS = {"input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri"}
 TOKEN = re.compile(r"\(\*.*?\*\)|\\\S+|[A-Za-z_][\w$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S", re.S)
 IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
-
-
-class CheckError(Exception):
-    pass
 
 
 # LEF MASTERS
@@ -121,36 +119,46 @@ def standard_cells(cells, masters, path):
     return found
 
 
-# HOLD BUFFER SHARE
-def main():
-    parser = argparse.ArgumentParser(description="Hold buffer area as a share of standard cell area at each level.")
+# LEVELS
+def judge_levels(description, columns, measure, title, passed, failed):
+    """Command line of a check on the flat netlist of each level. measure(path, module, cells) gives the level's
+    row of the table and its miss, or None."""
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--level", action="append", required=True, help="flat netlist of one level")
     options = parser.parse_args()
 
-    try:
+    def measure_levels(lines):
         masters = read_lef(options.lef)
         levels = [(path, *read_netlist(path)) for path in options.level]
         missed = []
-        print(f"{'level':<12} {'cells':>7} {'area_um2':>10} {'hold':>6} {'hold_um2':>9} {'share_pct':>9}")
+        lines.append(columns)
         for path, module, cells in levels:
-            counted = standard_cells(cells, masters, path)
-            area = sum(cell_area for _, _, cell_area in counted)
-            hold = [cell for cell in counted if HOLD_BUFFER.fullmatch(cell[0].rsplit("/", 1)[-1])]
-            hold_area = sum(cell_area for _, _, cell_area in hold)
-            share = 100.0 * hold_area / area
-            print(f"{module:<12} {len(counted):>7} {area:>10.1f} {len(hold):>6} {hold_area:>9.1f} {share:>9.2f}")
-            if share >= HOLD_SHARE_LIMIT_PCT:
-                missed.append(f"{module} {share:.2f}%")
-    except CheckError as error:
-        print(f"FAIL hold buffers: {error}")
-        return 1
+            row, miss = measure(path, module, standard_cells(cells, masters, path))
+            lines.append(row)
+            if miss:
+                missed.append(miss)
+        return missed
 
-    if missed:
-        print(f"FAIL hold buffers at or over {HOLD_SHARE_LIMIT_PCT:g}% of cell area: {', '.join(missed)}")
-        return 1
-    print(f"PASS hold buffers under {HOLD_SHARE_LIMIT_PCT:g}% of cell area at every level")
-    return 0
+    return judge(measure_levels, title, passed, failed, separator=", ")
+
+
+# HOLD BUFFER SHARE
+def hold_share(path, module, cells):
+    area = sum(cell_area for _, _, cell_area in cells)
+    hold = [cell for cell in cells if HOLD_BUFFER.fullmatch(cell[0].rsplit("/", 1)[-1])]
+    hold_area = sum(cell_area for _, _, cell_area in hold)
+    share = 100.0 * hold_area / area
+    row = f"{module:<12} {len(cells):>7} {area:>10.1f} {len(hold):>6} {hold_area:>9.1f} {share:>9.2f}"
+    return row, f"{module} {share:.2f}%" if share >= HOLD_SHARE_LIMIT_PCT else None
+
+
+def main():
+    limit = f"{HOLD_SHARE_LIMIT_PCT:g}% of cell area"
+    return judge_levels("Hold buffer area as a share of standard cell area at each level.",
+                        f"{'level':<12} {'cells':>7} {'area_um2':>10} {'hold':>6} {'hold_um2':>9} {'share_pct':>9}",
+                        hold_share, "hold buffers", f"hold buffers under {limit} at every level",
+                        f"hold buffers at or over {limit}")
 
 
 if __name__ == "__main__":

@@ -8,7 +8,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import LIBRARY_DIR, ROOT, THREADS, ScanError, complete_models, netlist_from, run  # noqa: E402
+from own_check import CheckError, add_netlist_options, simulation_verdict, stage_database  # noqa: E402
+from scan_shift import LIBRARY_DIR, ROOT, THREADS, complete_models, netlist_from, run  # noqa: E402
 
 IDLE_LIMIT = 0.15  # idle target, as a share of full load
 WINDOWS = ("full", "idle")
@@ -57,10 +58,6 @@ report_power -digits 6
 """
 
 
-class PowerError(Exception):
-    pass
-
-
 # SIMULATION
 def build_bench(netlists, work):
     design = json.loads((ROOT / "designs/lpm_top.json").read_text())
@@ -71,7 +68,7 @@ def build_bench(netlists, work):
     build = work / "bench_obj"
     sources = [str(path) for path in [*models, *netlists, *bench, dump]]
     run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-j", THREADS, "--timescale", "1ns/1ps",
-         "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", f"-I{ROOT}",
          "--top-module", "idle_power_dump", "-Mdir", str(build), "-o", "workload", *sources], work / "bench_build.log",
         timeout=7200)
     return build / "workload"
@@ -106,7 +103,7 @@ def vcd_scope(vcd):
                 scopes.pop()
             elif line.startswith("$enddefinitions"):
                 break
-    raise PowerError(f"{vcd} has no dut scope")
+    raise CheckError(f"{vcd} has no dut scope")
 
 
 def window_power(netlists, vcd, work, name):
@@ -127,7 +124,7 @@ def window_power(netlists, vcd, work, name):
             groups[match.group(1)] = float(match.group(5))
     annotated = re.search(r"Annotated (\d+) pin activities", text)
     if "Total" not in groups or "Macro" not in groups or not annotated or int(annotated.group(1)) == 0:
-        raise PowerError(f"no power report or no annotated activity in {log}")
+        raise CheckError(f"no power report or no annotated activity in {log}")
     groups["Cells"] = groups["Total"] - groups["Macro"] - groups.get("Pad", 0.0)
     groups["annotated"] = int(annotated.group(1))
     return groups
@@ -135,16 +132,12 @@ def window_power(netlists, vcd, work, name):
 
 def main():
     parser = argparse.ArgumentParser(description="Idle standard-cell power against full load from the workload.")
-    parser.add_argument("--stage", choices=["final", "place"], default="final")
-    parser.add_argument("--slice", help="slice netlist (.v) or database (.odb) in place of the stage's")
-    parser.add_argument("--top", help="top netlist (.v) or database (.odb) in place of the stage's")
+    add_netlist_options(parser, ROOT / "build/sims/idle_power")
     parser.add_argument("--idle-window", nargs=2, type=float, metavar=("START_NS", "END_NS"),
                         help="idle window in place of the bench's figures")
-    parser.add_argument("--work", default=str(ROOT / "build/sims/idle_power"))
     args = parser.parse_args()
 
-    database = {"final": "6_final.odb", "place": "3_place.odb"}[args.stage]
-    source = "given" if args.slice or args.top else args.stage
+    database = stage_database(args)
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     failures = []
@@ -157,11 +150,11 @@ def main():
         # Whole run on the netlist, which must pass, and gives the windows.
         text = run_workload(binary, work, "whole", [])
         if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"BENCH FAIL", text):
-            raise PowerError(f"the workload fails on the {args.stage} netlist, see {work / 'workload_whole.log'}")
+            raise CheckError(f"the workload fails on the {args.stage} netlist, see {work / 'workload_whole.log'}")
         found = figures(text)
         needed = ["full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns"]
         if any(key not in found for key in needed):
-            raise PowerError(f"the workload printed no {', '.join(key for key in needed if key not in found)}")
+            raise CheckError(f"the workload printed no {', '.join(key for key in needed if key not in found)}")
         spans = {"full": (found["full_start_ns"], found["full_end_ns"]),
                  "idle": tuple(args.idle_window) if args.idle_window else (found["idle_start_ns"], found["idle_end_ns"])}
 
@@ -169,13 +162,13 @@ def main():
         for name in WINDOWS:
             start, end = spans[name]
             if end <= start:
-                raise PowerError(f"{name} window {start} to {end} ns is empty")
+                raise CheckError(f"{name} window {start} to {end} ns is empty")
             vcd = work / f"{name}.vcd"
             vcd.unlink(missing_ok=True)
             text = run_workload(binary, work, name, [f"+dump_file={vcd}", f"+dump_start_ns={start}",
                                                      f"+dump_end_ns={end}"])
             if "DUMP DONE" not in text or not vcd.exists():
-                raise PowerError(f"no activity dumped for the {name} window")
+                raise CheckError(f"no activity dumped for the {name} window")
             power[name] = window_power(netlists, vcd, work, name)
 
         estimate = " (estimate: no wire parasitics" + (", no clock tree)" if args.stage == "place" else ")")
@@ -192,13 +185,10 @@ def main():
         print(f"FIGURE idle_power_ratio {ratio:.4f}")
         if ratio > IDLE_LIMIT:
             failures.append(f"idle standard-cell power is {ratio:.1%} of full load, above {IDLE_LIMIT:.0%}")
-    except (ScanError, PowerError, subprocess.TimeoutExpired) as error:
+    except (CheckError, subprocess.TimeoutExpired) as error:
         failures.append(str(error))
 
-    for failure in failures:
-        print(f"FAIL {failure}")
-    print(f"IDLE POWER {'FAIL' if failures else 'PASS'} ({source} netlists)")
-    return 1 if failures else 0
+    return simulation_verdict("IDLE POWER", failures, args)
 
 
 if __name__ == "__main__":

@@ -6,11 +6,15 @@ import subprocess
 import sys
 from pathlib import Path
 
+from own_check import CheckError, add_netlist_options, simulation_verdict, stage_database
+
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LIBRARY_DIR = PLATFORM / "lib" / "NLDM"
-SRAM_MODELS = [ROOT / "tests/four_state/fakeram_256x128.v", ROOT / "tests/four_state/fakeram7_256x32.v"]
+SRAM_MODELS = [ROOT / "tests/four_state/sram_model.v", ROOT / "tests/four_state/fakeram_256x128.v",
+               ROOT / "tests/four_state/fakeram7_256x32.v"]
 ICG_MODEL = ROOT / "tests/scan/icg_model.v"
+SHIFT_DRIVER = ROOT / "tests/scan/scan_shift_driver.sv"
 
 CHAINS = {"lpm_slice": 4, "lpm_top": 20}
 SLICES_IN_TOP = 4
@@ -34,22 +38,18 @@ write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
 """
 
 
-class ScanError(Exception):
-    pass
-
-
 def run(command, log, env=None, timeout=3600):
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env, timeout=timeout)
     if result.returncode != 0:
-        raise ScanError(f"{command[0]} failed with code {result.returncode}, see {log}")
+        raise CheckError(f"{command[0]} failed with code {result.returncode}, see {log}")
 
 
 # NETLISTS
 def netlist_from(source, name, work):
     source = Path(source)
     if not source.exists():
-        raise ScanError(f"{source} is missing")
+        raise CheckError(f"{source} is missing")
     if source.suffix == ".v":
         return source
     script = work / "write_netlist.tcl"
@@ -59,7 +59,7 @@ def netlist_from(source, name, work):
     run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(script)],
         work / f"{name}_write.log", env=env)
     if not netlist.exists():
-        raise ScanError(f"openroad wrote no netlist from {source}")
+        raise CheckError(f"openroad wrote no netlist from {source}")
     return netlist
 
 
@@ -70,7 +70,7 @@ def write_cell_models(work):
     libraries = sorted(path for path in LIBRARY_DIR.glob("asap7sc7p5t_*_TT_nldm_*.lib*")
                        if re.search(r"_(LVT|RVT|SLVT)_TT_", path.name) and "FAKE" not in path.name)
     if not libraries:
-        raise ScanError(f"no typical Liberty found in {LIBRARY_DIR}")
+        raise CheckError(f"no typical Liberty found in {LIBRARY_DIR}")
     models = work / "cells.v"
     commands = " ".join(f"read_liberty -ignore_miss_func {library};" for library in libraries)
     run(["yosys", "-q", "-p", f"{commands} write_verilog -noattr {models}"], work / "cells.log")
@@ -99,7 +99,7 @@ def complete_models(netlists, work):
     missing = used - defined
     gates = {name for name in missing if name.startswith("ICG")}
     if missing - gates:
-        raise ScanError(f"no model for {', '.join(sorted(missing - gates))}")
+        raise CheckError(f"no model for {', '.join(sorted(missing - gates))}")
     return [cells, icg_wrappers(gates, work), ICG_MODEL, *SRAM_MODELS]
 
 
@@ -140,7 +140,7 @@ def simulate(level, netlists, models, cycles, work):
     write_pattern(pattern, CHAINS[level], cycles)
     bench = ROOT / f"tests/scan/{level}_scan_tb.sv"
     build = work / f"{level}_obj"
-    sources = [str(path) for path in [*models, *netlists, bench]]
+    sources = [str(path) for path in [*models, *netlists, SHIFT_DRIVER, bench]]
     run(["verilator", "--binary", "--timing", "-j", THREADS, "--x-initial", "unique", "--x-assign", "unique",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", f"{level}_scan_tb", "-Mdir", str(build),
          "-o", "shift", *sources], work / f"{level}_build.log")
@@ -150,12 +150,12 @@ def simulate(level, netlists, models, cycles, work):
     chains = {}
     for line in log.read_text().splitlines():
         if line.startswith("SCAN ERROR"):
-            raise ScanError(line)
+            raise CheckError(line)
         match = re.match(r"CHAIN (\d+) (\S+)$", line)
         if match:
             chains[int(match.group(1))] = match.group(2)
     if sorted(chains) != list(range(CHAINS[level])) or any(len(bits) != cycles for bits in chains.values()):
-        raise ScanError(f"the shift run printed no complete record, see {log}")
+        raise CheckError(f"the shift run printed no complete record, see {log}")
     return chains
 
 
@@ -165,10 +165,10 @@ def check_level(level, netlists, work):
     if level == "lpm_top":
         slices = count_instances(netlists[0], re.compile(r"^lpm_slice$"))
         if slices != SLICES_IN_TOP:
-            raise ScanError(f"top netlist holds {slices} slices, not {SLICES_IN_TOP}")
+            raise CheckError(f"top netlist holds {slices} slices, not {SLICES_IN_TOP}")
         flops += slices * count_instances(netlists[1], SCAN_FLOP)
     if flops == 0:
-        raise ScanError(f"{level} has no scan flops")
+        raise CheckError(f"{level} has no scan flops")
 
     # No chain can be longer than all scan flops together.
     cycles = flops + MARKER_CYCLE + 1 + CHAINS[level] + TAIL_CYCLES
@@ -199,14 +199,10 @@ def check_level(level, netlists, work):
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of each level.")
     parser.add_argument("--level", choices=["lpm_slice", "lpm_top", "both"], default="both")
-    parser.add_argument("--stage", choices=["final", "place"], default="final")
-    parser.add_argument("--slice", help="slice netlist (.v) or database (.odb) in place of the stage's")
-    parser.add_argument("--top", help="top netlist (.v) or database (.odb) in place of the stage's")
-    parser.add_argument("--work", default=str(ROOT / "build/sims/scan"))
+    add_netlist_options(parser, ROOT / "build/sims/scan")
     args = parser.parse_args()
 
-    database = {"final": "6_final.odb", "place": "3_place.odb"}[args.stage]
-    source = "given" if args.slice or args.top else args.stage
+    database = stage_database(args)
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     levels = ["lpm_slice", "lpm_top"] if args.level == "both" else [args.level]
@@ -220,13 +216,10 @@ def main():
                 top = netlist_from(args.top or ROOT / "build/lpm_top" / database, "lpm_top", work)
                 netlists = [top, slice_netlist]
             failures += [f"{level}: {failure}" for failure in check_level(level, netlists, work)]
-    except (ScanError, subprocess.TimeoutExpired) as error:
+    except (CheckError, subprocess.TimeoutExpired) as error:
         failures.append(str(error))
 
-    for failure in failures:
-        print(f"FAIL {failure}")
-    print(f"SCAN SHIFT {'FAIL' if failures else 'PASS'} ({source} netlists)")
-    return 1 if failures else 0
+    return simulation_verdict("SCAN SHIFT", failures, args)
 
 
 if __name__ == "__main__":

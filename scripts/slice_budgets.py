@@ -6,37 +6,13 @@ import statistics
 import sys
 import tomllib
 
-HEADER = re.compile(r"# mode (\S+) corner (\S+) clocks (\S+)")
+from own_check import CheckError, judge, read_table
+
 NUMBER = r"(-?\d+\.\d)"
 PORT = re.compile(rf"(u_slice\d) (\S+) (input|output) (?:(unused|constant|untimed)|timed {NUMBER} {NUMBER} {NUMBER} {NUMBER})")
 SINK = re.compile(rf"(root|flop|sram) (\S+) {NUMBER} {NUMBER}")
 SUMMARY = re.compile(r"(\w+) (\S+)")
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
-
-
-class CheckError(Exception):
-    pass
-
-
-def read_lines(path, pattern, header=True):
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise CheckError(f"cannot read {path}: {error.strerror}")
-    fields = None
-    if header:
-        match = HEADER.fullmatch(lines[0]) if lines else None
-        if not match:
-            raise CheckError(f"{path}:1: no '# mode .. corner .. clocks ..' header")
-        fields = match.groups()
-        lines = lines[1:]
-    rows = []
-    for number, line in enumerate(lines, 2 if header else 1):
-        match = pattern.fullmatch(line)
-        if not match:
-            raise CheckError(f"{path}:{number}: unparsed line '{line}'")
-        rows.append(match.groups())
-    return fields, rows
 
 
 # BUDGETS FROM THE SLICE CONFIGURATION
@@ -89,10 +65,10 @@ def clock_for(clocks, mode):
 
 # ONE FLAT TIMING RUN
 def check_run(run, ports, clocks, lines):
-    _, summary = read_lines(os.path.join(run, "summary.txt"), SUMMARY, header=False)
+    _, summary = read_table(os.path.join(run, "summary.txt"), SUMMARY, header=False)
     summary = dict(summary)
-    (mode, corner, clocking), sinks = read_lines(os.path.join(run, "clock_sinks.txt"), SINK)
-    header, rows = read_lines(os.path.join(run, "slice_ports.txt"), PORT)
+    (mode, corner, clocking), sinks = read_table(os.path.join(run, "clock_sinks.txt"), SINK)
+    header, rows = read_table(os.path.join(run, "slice_ports.txt"), PORT)
     if header != (mode, corner, clocking):
         raise CheckError(f"{run}: slice_ports.txt and clock_sinks.txt come from different runs")
     period, hold_uncertainty, setup_uncertainty = clock_for(clocks, mode)
@@ -173,28 +149,17 @@ def main():
     parser.add_argument("runs", nargs="+", help="flat timing folders")
     options = parser.parse_args()
 
-    lines = []
-    missed = []
-    try:
+    def measure(lines):
         ports, clocks = read_configuration(options.configuration)
         if not ports:
             raise CheckError(f"{options.configuration} gives no port budgets")
+        missed = []
         for run in options.runs:
             missed += check_run(run, ports, clocks, lines)
-    except CheckError as error:
-        lines.append(f"FAIL slice budgets: {error}")
-        missed = None
+        return missed
 
-    if missed:
-        lines.append("FAIL slice budgets: " + "; ".join(missed))
-    elif missed is not None:
-        lines.append("PASS slice budgets: both sides of every slice port fit their share")
-    text = "\n".join(lines) + "\n"
-    print(text, end="")
-    os.makedirs(os.path.dirname(os.path.abspath(options.report)), exist_ok=True)
-    with open(options.report, "w") as report:
-        report.write(text)
-    return 0 if missed == [] else 1
+    return judge(measure, "slice budgets", "slice budgets: both sides of every slice port fit their share",
+                 report=options.report)
 
 
 if __name__ == "__main__":

@@ -46,6 +46,47 @@ package lpm_ref_pkg;
     return (select == SELECT_CONFIG) ? 8'd0 : address;
   endfunction
 
+  // BUCKET AND FUNCTION BITS
+  // Destination bits past bit 0 read as zero.
+  function automatic logic [7:0] bucket_index(logic [127:0] destination, logic [2:0] algorithm, int offset);
+    logic [7:0] index;
+    int position;
+    index = {algorithm, 5'd0};
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      position = 127 - offset - bit_index;
+      if (position >= 0)
+        index[4 - bit_index] = destination[position];
+    end
+    return index;
+  endfunction
+
+  function automatic logic [7:0] function_bits(logic [127:0] destination, int prefix, int length);
+    logic [7:0] value;
+    int position;
+    value = 8'd0;
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      position = 127 - prefix - bit_index;
+      value = {value[6:0], (position >= 0) ? destination[position] : 1'b0};
+    end
+    return value;
+  endfunction
+
+  // PATH AND LOOKUP RESULT
+  typedef struct packed {
+    logic [7:0] bucket;
+    logic [7:0] row;
+    logic [7:0] locator_index;
+    logic [7:0] behavior;
+    logic [7:0] group;
+  } table_path;
+
+  typedef struct packed {
+    logic [63:0] result;
+    logic [3:0] missing_select;                 // first row on the path that was never written
+    logic [7:0] missing_address;
+    int detail;
+  } lookup_outcome;
+
   class lpm_model;
 
     // TABLES
@@ -205,78 +246,66 @@ package lpm_ref_pkg;
       return crc;
     endfunction
 
+    // A row on the path of a lookup, or else that row is named as missing.
+    function bit path_row(int set, int slice, logic [3:0] select, logic [7:0] address, int depth,
+                          output logic [127:0] data, inout lookup_outcome outcome);
+      if (read_row(set, slice, select, address, depth, data))
+        return 1'b1;
+      outcome.missing_select = select;
+      outcome.missing_address = address;
+      return 1'b0;
+    endfunction
+
     // LOOKUP
-    // Returns 0 when a row on the path was never written, naming that row.
+    // Returns 0 when a row on the path was never written.
     function bit lookup(int set, int slice, logic [287:0] request, logic [31:0] hash, int depth,
-                                  output logic [63:0] result, output logic [3:0] missing_select,
-                                  output logic [7:0] missing_address, output int detail);
+                                  output lookup_outcome outcome);
       logic [127:0] destination;
       logic [8:0] tag;
       logic [2:0] slot;
       logic [127:0] data;
       logic [6:0] offset;
-      logic [7:0] index;
-      logic [7:0] pointer;
+      table_path path;
       logic [63:0] locator;
       logic [63:0] key;
       int j;
       bit equal;
-      logic [7:0] locator_index;
       int prefix;
       int length;
-      int position;
       logic [7:0] base;
       logic [7:0] function_value;
-      logic [7:0] behavior_row;
       logic [15:0] code;
-      logic [7:0] group;
       logic [15:0] member;
 
       destination = request[287:160];
       tag = request[8:0];
       slot = hash[2:0];
-      result = '0;
-      missing_select = '0;
-      missing_address = '0;
-      detail = 0;
+      outcome = '0;
 
       // configuration
-      if (!read_row(set, slice, SELECT_CONFIG, 8'd0, depth, data)) begin
-        missing_select = SELECT_CONFIG;
+      if (!path_row(set, slice, SELECT_CONFIG, 8'd0, depth, data, outcome))
         return 1'b0;
-      end
       offset = data[6:0];
 
       // bucket select
-      index = {request[11:9], 5'd0};
-      for (int bit_index = 0; bit_index < 5; bit_index++) begin
-        position = 127 - int'(offset) - bit_index;
-        if (position >= 0)
-          index[4 - bit_index] = destination[position];
-        else
-          detail |= DETAIL_OFFSET_LOW;
-      end
-      if (!read_row(set, slice, SELECT_BUCKET, index, depth, data)) begin
-        missing_select = SELECT_BUCKET;
-        missing_address = index;
+      path.bucket = bucket_index(destination, request[11:9], int'(offset));
+      if (int'(offset) > 123)
+        outcome.detail |= DETAIL_OFFSET_LOW;
+      if (!path_row(set, slice, SELECT_BUCKET, path.bucket, depth, data, outcome))
         return 1'b0;
-      end
       if (!data[8]) begin
-        result = {tag, BUCKET_MISS, 48'd0, slot};
+        outcome.result = {tag, BUCKET_MISS, 48'd0, slot};
         return 1'b1;
       end
-      pointer = data[7:0];
+      path.row = data[7:0];
 
       // locator match
       locator = destination[127:64];
       j = -1;
       equal = 1'b0;
       for (int bank = 1; bank <= BANKS; bank++) begin
-        if (!read_row(set, slice, 4'(bank), pointer, depth, data)) begin
-          missing_select = 4'(bank);
-          missing_address = pointer;
+        if (!path_row(set, slice, 4'(bank), path.row, depth, data, outcome))
           return 1'b0;
-        end
         for (int half = 0; half < 2; half++)
           if (2 * bank - 2 + half < KEYS) begin
             key = data[64 * half +: 64];
@@ -287,72 +316,56 @@ package lpm_ref_pkg;
           end
       end
       if (j < 0) begin
-        result = {tag, BELOW_FIRST, 48'd0, slot};
+        outcome.result = {tag, BELOW_FIRST, 48'd0, slot};
         return 1'b1;
       end
       if (equal)
-        detail |= DETAIL_KEY_EQUAL;
+        outcome.detail |= DETAIL_KEY_EQUAL;
       if (j == 0)
-        detail |= DETAIL_FIRST_KEY;
+        outcome.detail |= DETAIL_FIRST_KEY;
       if (j == KEYS - 1)
-        detail |= DETAIL_LAST_KEY;
+        outcome.detail |= DETAIL_LAST_KEY;
 
       // interval
-      if (!read_row(set, slice, SELECT_INTERVAL, pointer, depth, data)) begin
-        missing_select = SELECT_INTERVAL;
-        missing_address = pointer;
+      if (!path_row(set, slice, SELECT_INTERVAL, path.row, depth, data, outcome))
         return 1'b0;
-      end
       if (!data[FIELD * j + 8]) begin
-        result = {tag, NO_LOCATOR, 48'd0, slot};
+        outcome.result = {tag, NO_LOCATOR, 48'd0, slot};
         return 1'b1;
       end
-      locator_index = data[FIELD * j +: 8];
+      path.locator_index = data[FIELD * j +: 8];
 
       // attribute and function bits
-      if (!read_row(set, slice, SELECT_ATTRIBUTE, locator_index, depth, data)) begin
-        missing_select = SELECT_ATTRIBUTE;
-        missing_address = locator_index;
+      if (!path_row(set, slice, SELECT_ATTRIBUTE, path.locator_index, depth, data, outcome))
         return 1'b0;
-      end
       prefix = int'(data[6:0]);
       length = int'(data[11:8]);
       base = data[23:16];
       if (length == 0)
-        detail |= DETAIL_NO_FUNCTION;
+        outcome.detail |= DETAIL_NO_FUNCTION;
       if (length > 8) begin
         length = 8;
-        detail |= DETAIL_LONG_FUNCTION;
+        outcome.detail |= DETAIL_LONG_FUNCTION;
       end
-      function_value = 8'd0;
-      for (int bit_index = 0; bit_index < length; bit_index++) begin
-        position = 127 - prefix - bit_index;
-        if (position < 0)
-          detail |= DETAIL_FUNCTION_LOW;
-        function_value = {function_value[6:0], (position >= 0) ? destination[position] : 1'b0};
-      end
+      if (prefix + length > 128)
+        outcome.detail |= DETAIL_FUNCTION_LOW;
+      function_value = function_bits(destination, prefix, length);
       if (int'(base) + int'(function_value) > 255)
-        detail |= DETAIL_WRAP;
-      behavior_row = base + function_value;
+        outcome.detail |= DETAIL_WRAP;
+      path.behavior = base + function_value;
 
       // behavior
-      if (!read_row(set, slice, SELECT_BEHAVIOR, behavior_row, depth, data)) begin
-        missing_select = SELECT_BEHAVIOR;
-        missing_address = behavior_row;
+      if (!path_row(set, slice, SELECT_BEHAVIOR, path.behavior, depth, data, outcome))
         return 1'b0;
-      end
       code = data[15:0];
-      group = data[23:16];
+      path.group = data[23:16];
 
       // member
-      if (!read_row(set, slice, SELECT_MEMBER, group, depth, data)) begin
-        missing_select = SELECT_MEMBER;
-        missing_address = group;
+      if (!path_row(set, slice, SELECT_MEMBER, path.group, depth, data, outcome))
         return 1'b0;
-      end
       member = data[16 * slot +: 16];
 
-      result = {tag, HIT, code, member, locator_index, group, slot};
+      outcome.result = {tag, HIT, code, member, path.locator_index, path.group, slot};
       return 1'b1;
     endfunction
 

@@ -19,58 +19,12 @@ module lpm_top_tb;
   localparam int TRAFFIC_LIMIT = 2;             // one free cycle in 64
   localparam int TRAFFIC_RANDOM = 3;
 
-  // PORTS
-  logic clk;
-  logic rst_n;
-  logic [3:0] req_valid;
-  logic [287:0] req_data [4];
-  wire [3:0] res_valid;
-  wire [63:0] res_data [4];
-  logic ring_clk;
-  logic ring_rst_n;
-  logic ring_in_valid;
-  logic ring_in_first;
-  logic [31:0] ring_in_data;
-  wire ring_out_valid;
-  wire ring_out_first;
-  wire [31:0] ring_out_data;
-  logic scan_en;
-  logic test_mode;
-  logic [19:0] scan_in;
-  wire [19:0] scan_out;
+  // reset domains
+  localparam int CORE = 0;
+  localparam int RING = 1;
 
-  lpm_top dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .req0_valid(req_valid[0]),
-    .req0_data(req_data[0]),
-    .res0_valid(res_valid[0]),
-    .res0_data(res_data[0]),
-    .req1_valid(req_valid[1]),
-    .req1_data(req_data[1]),
-    .res1_valid(res_valid[1]),
-    .res1_data(res_data[1]),
-    .req2_valid(req_valid[2]),
-    .req2_data(req_data[2]),
-    .res2_valid(res_valid[2]),
-    .res2_data(res_data[2]),
-    .req3_valid(req_valid[3]),
-    .req3_data(req_data[3]),
-    .res3_valid(res_valid[3]),
-    .res3_data(res_data[3]),
-    .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
-    .ring_in_valid(ring_in_valid),
-    .ring_in_first(ring_in_first),
-    .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
-    .ring_out_first(ring_out_first),
-    .ring_out_data(ring_out_data),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  // PORTS
+  `include "tb/lpm_top_dut.svh"
 
   // EDGES
   int core_edges = 0;
@@ -108,18 +62,14 @@ module lpm_top_tb;
     logic [31:0] word_data;
     int core_edges;
     int ring_edges;
-    logic core_pin;                             // rst_n, driven by the module
-    logic ring_pin;                             // ring_rst_n, driven by the module
-    logic core_pin_request;
-    logic ring_pin_request;
-    bit core_pin_early;                         // changed a quarter period after the rising edge
-    bit ring_pin_early;
+    logic reset_pin [2];                        // rst_n and ring_rst_n, driven by the module
+    logic reset_request [2];
+    bit reset_early [2];                        // changed a quarter period after the rising edge
     logic test_pin;                             // test_mode, driven by the module
     logic test_pin_request;
 
     // RESULTS AND COUNTS
-    bit core_checking;
-    bit ring_checking;
+    bit checking [2];
     int lookups_checked;
     int status_count [4];
     int detail_count [8];
@@ -170,21 +120,20 @@ module lpm_top_tb;
 
     // RESET WINDOWS
     // Edges are counted from the last edge before the pin changed, which is mid-cycle.
-    int core_fall;
-    int core_rise;
+    int reset_fall [2];
+    int reset_rise [2];
     realtime core_fall_time;
-    int ring_fall;
-    int ring_rise;
 
-    function bit in_reset(int edge_number, int fall, int rise);
-      return fall >= 0 && edge_number >= fall + 3 && (rise < fall || edge_number <= rise + 4);
+    function bit in_reset(int domain, int edge_number);
+      return reset_fall[domain] >= 0 && edge_number >= reset_fall[domain] + 3
+             && (reset_rise[domain] < reset_fall[domain] || edge_number <= reset_rise[domain] + 4);
     endfunction
 
     // Requests sampled at edges 1 and 2 after the pin falls are taken and then dropped.
     function bit core_takes(int edge_number);
-      if (test_pin !== 1'b0 || in_reset(edge_number, core_fall, core_rise))
+      if (test_pin !== 1'b0 || in_reset(CORE, edge_number))
         return 1'b0;
-      return !(core_fall >= 0 && core_rise < core_fall && edge_number <= core_fall + 2);
+      return !(reset_fall[CORE] >= 0 && reset_rise[CORE] < reset_fall[CORE] && edge_number <= reset_fall[CORE] + 2);
     endfunction
 
     // CORE SIDE STATE
@@ -261,22 +210,16 @@ module lpm_top_tb;
 
     // Every state that a request can meet must be one that software has fully written.
     function bit defined_everywhere(int slice, logic [287:0] request);
-      logic [63:0] result;
-      logic [3:0] missing_select;
-      logic [7:0] missing_address;
-      int detail;
+      lookup_outcome outcome;
       for (int depth = 0; depth <= model.log_count[slice]; depth++)
-        if (!model.lookup(MODEL, slice, request, 32'd0, depth, result, missing_select, missing_address, detail))
+        if (!model.lookup(MODEL, slice, request, 32'd0, depth, outcome))
           return 1'b0;
       return 1'b1;
     endfunction
 
     function logic [287:0] traffic_request(int pipe);
       logic [287:0] request;
-      logic [63:0] result;
-      logic [3:0] missing_select;
-      logic [7:0] missing_address;
-      int detail;
+      lookup_outcome outcome;
       int shape;
       for (int attempt = 0; attempt < 8; attempt++) begin
         if (focus_shape[pipe] >= 0 && int'($urandom % 100) < focus_percent[pipe])
@@ -288,9 +231,9 @@ module lpm_top_tb;
           return request;
       end
       for (int depth = 0; depth <= model.log_count[pipe]; depth++)
-        if (!model.lookup(MODEL, pipe, request, 32'd0, depth, result, missing_select, missing_address, detail))
+        if (!model.lookup(MODEL, pipe, request, 32'd0, depth, outcome))
           fail($sformatf("bench: pipeline %0d shape %0d reaches table %0d row %0d, not written at depth %0d", pipe,
-                         shape, missing_select, missing_address, depth));
+                         shape, outcome.missing_select, outcome.missing_address, depth));
       return request;
     endfunction
 
@@ -299,12 +242,9 @@ module lpm_top_tb;
     function void compare_result(int pipe, int slot, logic [63:0] observed);
       realtime at;
       logic [287:0] request;
-      logic [63:0] expected;
-      logic [63:0] newest;
+      lookup_outcome expected;
+      lookup_outcome newest;
       logic [31:0] hash;
-      logic [3:0] missing_select;
-      logic [7:0] missing_address;
-      int detail;
       int count;
       int first;
       int matched;
@@ -321,23 +261,22 @@ module lpm_top_tb;
       hash = record_hash[pipe][slot];
       matched = -1;
       for (int depth = first; depth <= count && matched < 0; depth++)
-        if (model.lookup(MODEL, pipe, request, hash, depth, expected, missing_select, missing_address, detail)
-            && expected === observed)
+        if (model.lookup(MODEL, pipe, request, hash, depth, expected) && expected.result === observed)
           matched = depth;
       if (line >= 0 && observed !== vector_expected[line])
         fail($sformatf("pipeline %0d vector line %0d: result %h, the vector expects %h", pipe, line, observed,
                        vector_expected[line]));
       if (matched < 0) begin
-        if (!model.lookup(MODEL, pipe, request, hash, first, expected, missing_select, missing_address, detail))
+        if (!model.lookup(MODEL, pipe, request, hash, first, expected))
           fail($sformatf("pipeline %0d: request %h reads table %0d row %0d, which was never written", pipe, request,
-                         missing_select, missing_address));
+                         expected.missing_select, expected.missing_address));
         else if (count > first) begin
-          void'(model.lookup(MODEL, pipe, request, hash, count, newest, missing_select, missing_address, detail));
+          void'(model.lookup(MODEL, pipe, request, hash, count, newest));
           fail($sformatf("pipeline %0d tag %h: result %h, expected %h before or %h after %0d pending writes", pipe,
-                         request[8:0], observed, expected, newest, count - first));
+                         request[8:0], observed, expected.result, newest.result, count - first));
         end else
           fail($sformatf("pipeline %0d tag %h: result %h, expected %h (request %h)", pipe, request[8:0], observed,
-                         expected, request));
+                         expected.result, request));
         return;
       end
       if (matched > 0)
@@ -348,7 +287,7 @@ module lpm_top_tb;
         if (observed[51 + index])
           status_count[index]++;
       for (int index = 0; index < 8; index++)
-        if ((detail & (1 << index)) != 0 && (observed[54:51] == HIT || index == 7))
+        if ((expected.detail & (1 << index)) != 0 && (observed[54:51] == HIT || index == 7))
           detail_count[index]++;
     endfunction
 
@@ -490,7 +429,7 @@ module lpm_top_tb;
     // A header for this block is certainly refused while the core has been in reset for a while, and
     // right after an accepted trailer, since the accepted write cannot complete within two ring cycles.
     function bit must_refuse(int edge_number, realtime at);
-      return (core_pin === 1'b0 && at >= core_fall_time + 32.0) || edge_number <= last_accept_edge + 2;
+      return (reset_pin[CORE] === 1'b0 && at >= core_fall_time + 32.0) || edge_number <= last_accept_edge + 2;
     endfunction
 
     function void node_step(bit first, logic [31:0] data, int frame, bit last, int edge_number, realtime at);
@@ -528,7 +467,7 @@ module lpm_top_tb;
           // until it has completed. The configuration register is written in either mode.
           if (stores(select) && (test_pin !== 1'b1 || select == SELECT_CONFIG)) begin
             if (model.log_push(slice, select, node_header[20:13], node_data, at,
-                         (core_pin === 1'b0) ? HELD : at + 100.0 * period_ns))
+                         (reset_pin[CORE] === 1'b0) ? HELD : at + 100.0 * period_ns))
               expect_logged = 1'b1;
             else
               fail("bench: write log full");
@@ -612,7 +551,7 @@ module lpm_top_tb;
       expect_logged = 1'b0;
       expect_frame = -1;
       expect_last = 1'b0;
-      if (in_reset(edge_number, ring_fall, ring_rise)) begin
+      if (in_reset(RING, edge_number)) begin
         node_active = 1'b0;
         if (have && last && frame >= 0) begin
           frame_done[frame] = 1'b1;
@@ -662,6 +601,16 @@ module lpm_top_tb;
       accepted = frame_accepted[frame];
     endtask
 
+    // Sends a frame with a random payload and waits for it to come back.
+    task round_trip(input bit claimed, input logic [3:0] hops, input int slice, input logic [3:0] select,
+                    input logic [7:0] address, input logic [1:0] status, input int gap_percent);
+      int frame;
+      bit accepted;
+      send_frame(frame_header(claimed, hops, slice, select, address), random128(), {30'($urandom), status}, 6,
+                 gap_percent, 0, frame);
+      wait_frame(frame, accepted);
+    endtask
+
     // Sends one write and resends it until it comes back accepted.
     task ring_write(input int slice, input logic [3:0] select, input logic [7:0] address,
                     input logic [127:0] data, input int at_edge = 0);
@@ -685,42 +634,25 @@ module lpm_top_tb;
     endtask
 
     // RESETS
-    // Each task returns once its pin has changed.
-    task core_reset_enter();
-      core_pin_request = 1'b0;
-      @(negedge clk);
-      #(period_ns * 0.8);
+    task falling_edge(input int domain);
+      if (domain == RING)
+        @(negedge ring_clk);
+      else
+        @(negedge clk);
     endtask
 
-    // A write held through a core reset is issued again, so its bound counts from the release.
-    task core_reset_exit();
-      core_pin_request = 1'b1;
-      @(negedge clk);
-      #(period_ns * 0.8);
+    // Returns once the pin has changed.
+    task drive_reset(input int domain, input logic level);
+      reset_request[domain] = level;
+      falling_edge(domain);
+      #(((domain == RING) ? ring_ns : period_ns) * 0.8);
     endtask
 
-    task core_reset_pulse(input int cycles);
-      core_reset_enter();
-      repeat (cycles - 1) @(negedge clk);
-      core_reset_exit();
-    endtask
-
-    task ring_reset_enter();
-      ring_pin_request = 1'b0;
-      @(negedge ring_clk);
-      #(ring_ns * 0.8);
-    endtask
-
-    task ring_reset_exit();
-      ring_pin_request = 1'b1;
-      @(negedge ring_clk);
-      #(ring_ns * 0.8);
-    endtask
-
-    task ring_reset_pulse(input int cycles);
-      ring_reset_enter();
-      repeat (cycles - 1) @(negedge ring_clk);
-      ring_reset_exit();
+    task pulse_reset(input int domain, input int cycles);
+      drive_reset(domain, 1'b0);
+      repeat (cycles - 1)
+        falling_edge(domain);
+      drive_reset(domain, 1'b1);
     endtask
 
     // TABLE PLANS
@@ -824,15 +756,9 @@ module lpm_top_tb;
 
     // Keys carry the row's bucket bits where the offset puts them inside the locator.
     function logic [63:0] shaped_key(int slice, int row);
-      logic [63:0] key;
-      int position;
-      key = random64();
-      for (int bit_index = 0; bit_index < 5; bit_index++) begin
-        position = 127 - plan_offset(slice) - bit_index;
-        if (position >= 64)
-          key[position - 64] = row_bits[slice][row][4 - bit_index];
-      end
-      return key;
+      logic [127:0] destination;
+      destination = set_bucket_bits(slice, {random64(), 64'd0}, row_bits[slice][row], 1'b1);
+      return destination[127:64];
     endfunction
 
     // Variant 0 sorted, 1 first key zero with a repeat, 2 last key all ones, 3 unsorted with a repeat.
@@ -892,40 +818,47 @@ module lpm_top_tb;
       return model.rows[PLAN][slice][1 + index / 2][row][64 * (index % 2) +: 64];
     endfunction
 
+    // Looks a destination up in the plan, with a zero flow hash.
+    function bit plan_lookup(int slice, logic [127:0] destination, logic [2:0] algorithm,
+                             output lookup_outcome outcome);
+      return model.lookup(PLAN, slice, {destination, 128'd0, 20'd0, algorithm, 9'd0}, 32'd0, 0, outcome);
+    endfunction
+
+    function bit plan_hits(int slice, logic [127:0] destination, logic [2:0] algorithm);
+      lookup_outcome outcome;
+      return plan_lookup(slice, destination, algorithm, outcome) && outcome.result[54:51] == HIT;
+    endfunction
+
     // Fills the bucket entry and behavior rows that a request reaches and that the plan lacks.
     function void complete_path(int slice, logic [2:0] algorithm, logic [127:0] destination,
                                 logic [7:0] row, bit make_invalid);
-      logic [287:0] request;
-      logic [63:0] result;
-      logic [3:0] missing_select;
-      logic [7:0] missing_address;
-      int detail;
+      lookup_outcome outcome;
       logic [127:0] data;
-      request = {destination, 128'd0, 20'd0, algorithm, 9'd0};
       for (int attempt = 0; attempt < 4; attempt++) begin
-        if (model.lookup(PLAN, slice, request, 32'd0, 0, result, missing_select, missing_address, detail))
+        if (plan_lookup(slice, destination, algorithm, outcome))
           return;
         data = random128();
-        case (missing_select)
+        case (outcome.missing_select)
           SELECT_BUCKET: begin
             data[8] = !make_invalid;
             if (!make_invalid)
               data[7:0] = row;
-            plan_set(slice, SELECT_BUCKET, missing_address, data);
+            plan_set(slice, SELECT_BUCKET, outcome.missing_address, data);
           end
           SELECT_BEHAVIOR: begin
             data[23:16] = member_address[slice][$urandom % members[slice]];
-            plan_set(slice, SELECT_BEHAVIOR, missing_address, data);
+            plan_set(slice, SELECT_BEHAVIOR, outcome.missing_address, data);
           end
           default: begin
-            fail($sformatf("bench: plan of slice %0d lacks table %0d row %0d", slice, missing_select,
-                           missing_address));
+            fail($sformatf("bench: plan of slice %0d lacks table %0d row %0d", slice, outcome.missing_select,
+                           outcome.missing_address));
             return;
           end
         endcase
       end
-      if (!model.lookup(PLAN, slice, request, 32'd0, 0, result, missing_select, missing_address, detail))
-        fail($sformatf("bench: slice %0d path still lacks table %0d row %0d", slice, missing_select, missing_address));
+      if (!plan_lookup(slice, destination, algorithm, outcome))
+        fail($sformatf("bench: slice %0d path still lacks table %0d row %0d", slice, outcome.missing_select,
+                       outcome.missing_address));
     endfunction
 
     function logic [127:0] set_bucket_bits(int slice, logic [127:0] destination, logic [4:0] bucket_bits,
@@ -1018,11 +951,7 @@ module lpm_top_tb;
       logic [127:0] destination;
       logic [7:0] value;
       bit make_invalid;
-      logic [287:0] request;
-      logic [63:0] result;
-      logic [3:0] missing_select;
-      logic [7:0] missing_address;
-      int detail;
+      lookup_outcome outcome;
       for (int shape = 0; shape < count; shape++) begin
         row = shape % key_rows[slice];
         make_invalid = (shape % 9) == 8;
@@ -1045,9 +974,7 @@ module lpm_top_tb;
         destination = set_bucket_bits(slice, destination, bucket_bits, 1'b0);
         if (make_invalid)
           for (int attempt = 0; attempt < 8; attempt++) begin
-            request = {destination, 128'd0, 20'd0, algorithm, 9'd0};
-            if (!model.lookup(PLAN, slice, request, 32'd0, 0, result, missing_select, missing_address, detail)
-                && missing_select == SELECT_BUCKET)
+            if (!plan_lookup(slice, destination, algorithm, outcome) && outcome.missing_select == SELECT_BUCKET)
               break;
             algorithm++;
           end
@@ -1119,70 +1046,53 @@ module lpm_top_tb;
         write_plan(slice, 1'b1);
     endtask
 
+    // Plans with random offsets in every slice, written and settled.
+    task load_random_plans(input int live, input int spare, input int attribute_count, input int member_count,
+                           input int shapes, input bit boundaries);
+      for (int slice = 0; slice < 4; slice++)
+        build_plan(slice, int'($urandom % 128), live, spare, attribute_count, member_count, shapes, boundaries);
+      load_all();
+      settle();
+    endtask
+
     // Returns a shape whose lookup hits, or else the first shape.
     function int hit_shape(int slice);
-      logic [287:0] request;
-      logic [63:0] result;
-      logic [3:0] missing_select;
-      logic [7:0] missing_address;
-      int detail;
       int start;
       start = int'($urandom % pool_count[slice]);
       for (int index = 0; index < pool_count[slice]; index++) begin
         int shape;
         shape = (start + index) % pool_count[slice];
-        request = {pool_destination[slice][shape], 128'd0, 20'd0, pool_algorithm[slice][shape], 9'd0};
-        if (model.lookup(PLAN, slice, request, 32'd0, 0, result, missing_select, missing_address, detail)
-            && result[54:51] == HIT)
+        if (plan_hits(slice, pool_destination[slice][shape], pool_algorithm[slice][shape]))
           return shape;
       end
       return 0;
     endfunction
 
     // Path of a destination through the plan.
-    function void path_of(int slice, logic [127:0] destination, logic [2:0] algorithm, output logic [7:0] bucket,
-                          output logic [7:0] row, output logic [7:0] locator_index, output logic [7:0] behavior,
-                          output logic [7:0] group);
+    function table_path path_of(int slice, logic [127:0] destination, logic [2:0] algorithm);
+      table_path path;
       logic [127:0] data;
-      logic [63:0] locator;
       int j;
-      int position;
-      int prefix;
       int length;
-      logic [7:0] value;
-      bucket = {algorithm, 5'd0};
-      for (int bit_index = 0; bit_index < 5; bit_index++) begin
-        position = 127 - plan_offset(slice) - bit_index;
-        if (position >= 0)
-          bucket[4 - bit_index] = destination[position];
-      end
-      data = plan_row(slice, SELECT_BUCKET, bucket);
-      row = data[7:0];
-      locator = destination[127:64];
+      path.bucket = bucket_index(destination, algorithm, plan_offset(slice));
+      data = plan_row(slice, SELECT_BUCKET, path.bucket);
+      path.row = data[7:0];
       j = 0;
       for (int index = 0; index < KEYS; index++)
-        if (plan_key(slice, row, index) <= locator)
+        if (plan_key(slice, path.row, index) <= destination[127:64])
           j = index;
-      data = plan_row(slice, SELECT_INTERVAL, row);
-      locator_index = data[FIELD * j +: 8];
-      data = plan_row(slice, SELECT_ATTRIBUTE, locator_index);
-      prefix = int'(data[6:0]);
+      data = plan_row(slice, SELECT_INTERVAL, path.row);
+      path.locator_index = data[FIELD * j +: 8];
+      data = plan_row(slice, SELECT_ATTRIBUTE, path.locator_index);
       length = (int'(data[11:8]) > 8) ? 8 : int'(data[11:8]);
-      value = 8'd0;
-      for (int bit_index = 0; bit_index < length; bit_index++) begin
-        position = 127 - prefix - bit_index;
-        value = {value[6:0], (position >= 0) ? destination[position] : 1'b0};
-      end
-      behavior = data[23:16] + value;
-      data = plan_row(slice, SELECT_BEHAVIOR, behavior);
-      group = data[23:16];
+      path.behavior = data[23:16] + function_bits(destination, int'(data[6:0]), length);
+      data = plan_row(slice, SELECT_BEHAVIOR, path.behavior);
+      path.group = data[23:16];
+      return path;
     endfunction
 
-    function void shape_path(int slice, int shape, output logic [7:0] bucket, output logic [7:0] row,
-                             output logic [7:0] locator_index, output logic [7:0] behavior,
-                             output logic [7:0] group);
-      path_of(slice, pool_destination[slice][shape], pool_algorithm[slice][shape], bucket, row, locator_index,
-              behavior, group);
+    function table_path shape_path(int slice, int shape);
+      return path_of(slice, pool_destination[slice][shape], pool_algorithm[slice][shape]);
     endfunction
 
     // TEST HELPERS
@@ -1194,25 +1104,26 @@ module lpm_top_tb;
       wait_cycles(110);
     endtask
 
-    task set_traffic(input int pipe, input int mode, input int percent);
+    // Waits out the settling time of test_mode after the change.
+    task drive_test_mode(input logic level);
+      test_pin_request = level;
+      wait_cycles(12);
+    endtask
+
+    function void set_traffic(int pipe, int mode, int percent);
       traffic_mode[pipe] = mode;
       traffic_percent[pipe] = percent;
       traffic_phase[pipe] = int'($urandom % 64);
-    endtask
+    endfunction
 
-    task set_all_traffic(input int mode, input int percent);
+    function void set_all_traffic(int mode, int percent);
       for (int pipe = 0; pipe < 4; pipe++)
         set_traffic(pipe, mode, percent);
-    endtask
+    endfunction
 
     task drain();
-      int waited;
       set_all_traffic(TRAFFIC_OFF, 0);
-      waited = 0;
-      while ((stream_count[0] + stream_count[1] + stream_count[2] + stream_count[3]) > 0 && waited < 20000) begin
-        @(negedge clk);
-        waited++;
-      end
+      wait_streams();
       wait_cycles(20);
       for (int pipe = 0; pipe < 4; pipe++)
         if (record_count[pipe] != 0 || stream_count[pipe] != 0)
@@ -1250,11 +1161,11 @@ module lpm_top_tb;
     endtask
 
     task start_run();
-      core_pin_request = 1'b0;
-      ring_pin_request = 1'b0;
+      reset_request[CORE] = 1'b0;
+      reset_request[RING] = 1'b0;
       wait_cycles(16);
-      core_reset_exit();
-      ring_reset_exit();
+      drive_reset(CORE, 1'b1);
+      drive_reset(RING, 1'b1);
       wait_cycles(12);
     endtask
 
@@ -1311,11 +1222,8 @@ module lpm_top_tb;
       logic [127:0] data;
       bit used [ROWS];
       int spare;
-      logic [7:0] bucket;
       logic [7:0] row;
-      logic [7:0] locator_index;
-      logic [7:0] behavior;
-      logic [7:0] group;
+      table_path path;
       entry_count = 0;
       for (int index = 0; index < 256; index++)
         if (model.known[PLAN][slice][SELECT_BUCKET][index] && model.rows[PLAN][slice][SELECT_BUCKET][index][8]) begin
@@ -1356,8 +1264,8 @@ module lpm_top_tb;
 
       focus_shape[slice] = -1;
       for (int shape = 0; shape < pool_count[slice]; shape++) begin
-        shape_path(slice, shape, bucket, row, locator_index, behavior, group);
-        if (bucket == entry)
+        path = shape_path(slice, shape);
+        if (path.bucket == entry)
           focus_shape[slice] = shape;
       end
       focus_percent[slice] = 60;
@@ -1365,10 +1273,7 @@ module lpm_top_tb;
     endtask
 
     task test_update();
-      for (int slice = 0; slice < 4; slice++)
-        build_plan(slice, int'($urandom % 128), 2, 2, 4, 2, 12, 1'b0);
-      load_all();
-      settle();
+      load_random_plans(2, 2, 4, 2, 12, 1'b0);
       set_all_traffic(TRAFFIC_LIMIT, 100);
       wait_cycles(64);
       for (int round = 0; round < 3; round++)
@@ -1383,58 +1288,58 @@ module lpm_top_tb;
 
     // CORE RESET
     task change_member(input int slice, input int shape);
-      logic [7:0] bucket;
-      logic [7:0] row;
-      logic [7:0] locator_index;
-      logic [7:0] behavior;
-      logic [7:0] group;
-      shape_path(slice, shape, bucket, row, locator_index, behavior, group);
-      plan_set(slice, SELECT_MEMBER, group, random128());
+      table_path path;
+      path = shape_path(slice, shape);
+      plan_set(slice, SELECT_MEMBER, path.group, random128());
       write_plan(slice, 1'b0);
     endtask
 
     task change_behavior(input int slice, input int shape);
-      logic [7:0] bucket;
-      logic [7:0] row;
-      logic [7:0] locator_index;
-      logic [7:0] behavior;
-      logic [7:0] group;
+      table_path path;
       logic [127:0] data;
-      shape_path(slice, shape, bucket, row, locator_index, behavior, group);
+      path = shape_path(slice, shape);
       data = random128();
       data[23:16] = member_address[slice][$urandom % members[slice]];
-      for (int index = 0; index < members[slice] && data[23:16] == group; index++)
+      for (int index = 0; index < members[slice] && data[23:16] == path.group; index++)
         data[23:16] = member_address[slice][index];
-      plan_set(slice, SELECT_BEHAVIOR, behavior, data);
+      plan_set(slice, SELECT_BEHAVIOR, path.behavior, data);
       write_plan(slice, 1'b0);
     endtask
 
-    task focus(input int slice, input int shape, input int mode, input int percent);
+    function void focus(int slice, int shape, int mode, int percent);
       focus_shape[slice] = shape;
       focus_percent[slice] = percent;
       set_traffic(slice, mode, 100);
       if (mode == TRAFFIC_RANDOM)
         traffic_percent[slice] = 50;
-    endtask
+    endfunction
+
+    // Returns the shape, which then makes every request of the slice.
+    function int focus_hit(int slice, int mode);
+      int shape;
+      shape = hit_shape(slice);
+      focus(slice, shape, mode, 100);
+      return shape;
+    endfunction
+
+    function void unfocus(int slice, int percent);
+      set_traffic(slice, TRAFFIC_RANDOM, percent);
+      focus_shape[slice] = -1;
+    endfunction
 
     task test_core_reset();
       int delays [8];
       int slice;
       int shape;
       int busy_before;
-      int frame;
-      bit accepted;
-      for (slice = 0; slice < 4; slice++)
-        build_plan(slice, int'($urandom % 128), 2, 1, 4, 2, 12, 1'b0);
-      load_all();
-      settle();
+      load_random_plans(2, 1, 4, 2, 12, 1'b0);
 
       // mid-traffic, with a request at every edge around the reset
       set_all_traffic(TRAFFIC_RANDOM, 90);
       wait_cycles(200);
       set_all_traffic(TRAFFIC_FULL, 100);
       wait_cycles(20);
-      core_reset_pulse(10);
+      pulse_reset(CORE, 10);
       wait_cycles(30);
       set_all_traffic(TRAFFIC_RANDOM, 90);
       wait_cycles(100);
@@ -1443,32 +1348,27 @@ module lpm_top_tb;
       delays = '{1, 3, 5, 8, 12, 16, 24, 40};
       for (int index = 0; index < 8; index++) begin
         slice = index % 4;
-        shape = hit_shape(slice);
-        focus(slice, shape, (index % 2 == 0) ? TRAFFIC_LIMIT : TRAFFIC_RANDOM, 100);
+        shape = focus_hit(slice, (index % 2 == 0) ? TRAFFIC_LIMIT : TRAFFIC_RANDOM);
         wait_cycles(30);
         change_member(slice, shape);
         wait_cycles(delays[index]);
-        core_reset_pulse(8);
+        pulse_reset(CORE, 8);
         wait_cycles(150);
-        set_traffic(slice, TRAFFIC_RANDOM, 90);
-        focus_shape[slice] = -1;
+        unfocus(slice, 90);
       end
 
       // frames during a long core reset are refused, and the resend after it is taken
       slice = 2;
-      shape = hit_shape(slice);
-      focus(slice, shape, TRAFFIC_RANDOM, 100);
+      shape = focus_hit(slice, TRAFFIC_RANDOM);
       busy_before = frames_busy;
-      core_reset_enter();
+      drive_reset(CORE, 1'b0);
       wait_cycles(48);
-      send_frame(frame_header(1'b0, 4'd2, 1, SELECT_MEMBER, 8'd0), random128(), {30'($urandom), 2'b00}, 6, 0, 0,
-                 frame);
-      wait_frame(frame, accepted);
+      round_trip(1'b0, 4'd2, 1, SELECT_MEMBER, 8'd0, 2'b00, 0);
       fork
         change_member(slice, shape);
         begin
           wait_cycles(160);
-          core_reset_exit();
+          drive_reset(CORE, 1'b1);
         end
       join
       if (frames_busy == busy_before)
@@ -1489,37 +1389,28 @@ module lpm_top_tb;
       logic [127:0] data;
       logic [31:0] header;
       logic [31:0] trailer;
-      logic [7:0] bucket;
-      logic [7:0] row;
-      logic [7:0] locator_index;
-      logic [7:0] behavior;
-      logic [7:0] group;
-      for (int slice = 0; slice < 4; slice++)
-        build_plan(slice, int'($urandom % 128), 2, 1, 4, 2, 12, 1'b0);
-      load_all();
-      settle();
+      table_path path;
+      load_random_plans(2, 1, 4, 2, 12, 1'b0);
       set_all_traffic(TRAFFIC_RANDOM, 80);
       wait_cycles(100);
 
       // reset in mid-frame, then the resend
-      shape = hit_shape(0);
-      focus(0, shape, TRAFFIC_RANDOM, 100);
+      shape = focus_hit(0, TRAFFIC_RANDOM);
       sent = tx_words_sent;
       fork
         change_member(0, shape);
         begin
           wait (tx_words_sent >= sent + 3);
-          ring_reset_pulse(3);
+          pulse_reset(RING, 3);
         end
       join
       wait_cycles(150);
 
       // reset in mid-frame with the rest of the frame after it: never parsed
-      shape = hit_shape(1);
-      focus(1, shape, TRAFFIC_RANDOM, 100);
-      shape_path(1, shape, bucket, row, locator_index, behavior, group);
+      shape = focus_hit(1, TRAFFIC_RANDOM);
+      path = shape_path(1, shape);
       data = random128();
-      header = frame_header(1'b0, 4'd0, 1, SELECT_MEMBER, group);
+      header = frame_header(1'b0, 4'd0, 1, SELECT_MEMBER, path.group);
       trailer = {30'($urandom), 2'b00};
       @(negedge ring_clk);
       #(ring_ns / 4.0);
@@ -1536,59 +1427,56 @@ module lpm_top_tb;
       frames_sent++;
       while (ring_edges < start + 3)
         @(negedge ring_clk);
-      ring_reset_pulse(3);
+      pulse_reset(RING, 3);
       wait_frame(frame, accepted);
       if (accepted)
         fail("a frame cut by a ring reset came back accepted");
-      plan_set(1, SELECT_MEMBER, group, {data[127:96], data[95:64], data[63:32], data[31:0]});
+      plan_set(1, SELECT_MEMBER, path.group, {data[127:96], data[95:64], data[63:32], data[31:0]});
       write_plan(1, 1'b0);
       wait_cycles(150);
 
       // held write whose free cycle comes late, ring reset, and at once another frame for the block
-      shape = hit_shape(1);
-      focus(1, shape, TRAFFIC_LIMIT, 100);
+      shape = focus_hit(1, TRAFFIC_LIMIT);
       wait_after_free(1, 50);
       change_member(1, shape);
-      ring_reset_pulse(2);
-      shape_path(1, shape, bucket, row, locator_index, behavior, group);
+      pulse_reset(RING, 2);
+      path = shape_path(1, shape);
       data = random128();
-      data[23:16] = group;
-      plan_set(1, SELECT_BEHAVIOR, behavior, data);
-      plan_dirty[1][SELECT_BEHAVIOR][behavior] = 1'b0;
-      ring_write(1, SELECT_BEHAVIOR, behavior, data, ring_rise + 5);
+      data[23:16] = path.group;
+      plan_set(1, SELECT_BEHAVIOR, path.behavior, data);
+      plan_dirty[1][SELECT_BEHAVIOR][path.behavior] = 1'b0;
+      ring_write(1, SELECT_BEHAVIOR, path.behavior, data, reset_rise[RING] + 5);
       wait_cycles(150);
       set_traffic(1, TRAFFIC_RANDOM, 80);
 
       // header at the last ignored ring edge: the rest of the frame passes unparsed
-      shape = hit_shape(2);
-      focus(2, shape, TRAFFIC_RANDOM, 100);
-      ring_reset_pulse(3);
-      shape_path(2, shape, bucket, row, locator_index, behavior, group);
+      shape = focus_hit(2, TRAFFIC_RANDOM);
+      pulse_reset(RING, 3);
+      path = shape_path(2, shape);
       data = random128();
-      send_frame(frame_header(1'b0, 4'd0, 2, SELECT_MEMBER, group), data, {30'($urandom), 2'b00}, 6, 0,
-                 ring_rise + 4, frame);
+      send_frame(frame_header(1'b0, 4'd0, 2, SELECT_MEMBER, path.group), data, {30'($urandom), 2'b00}, 6, 0,
+                 reset_rise[RING] + 4, frame);
       wait_frame(frame, accepted);
       if (accepted)
         fail("a frame whose header came during the ring reset was accepted");
-      plan_set(2, SELECT_MEMBER, group, data);
+      plan_set(2, SELECT_MEMBER, path.group, data);
       write_plan(2, 1'b0);
       wait_cycles(150);
 
       // frame at the first ring edge after the reset
-      shape = hit_shape(3);
-      focus(3, shape, TRAFFIC_RANDOM, 100);
-      ring_reset_pulse(3);
-      shape_path(3, shape, bucket, row, locator_index, behavior, group);
+      shape = focus_hit(3, TRAFFIC_RANDOM);
+      pulse_reset(RING, 3);
+      path = shape_path(3, shape);
       data = random128();
-      plan_set(3, SELECT_MEMBER, group, data);
-      plan_dirty[3][SELECT_MEMBER][group] = 1'b0;
-      send_frame(frame_header(1'b0, 4'd0, 3, SELECT_MEMBER, group), data, {30'($urandom), 2'b00}, 6, 0,
-                 ring_rise + 5, frame);
+      plan_set(3, SELECT_MEMBER, path.group, data);
+      plan_dirty[3][SELECT_MEMBER][path.group] = 1'b0;
+      send_frame(frame_header(1'b0, 4'd0, 3, SELECT_MEMBER, path.group), data, {30'($urandom), 2'b00}, 6, 0,
+                 reset_rise[RING] + 5, frame);
       wait_frame(frame, accepted);
       if (frame_trailer[frame][1:0] == 2'b00)
         fail("the frame at the first ring edge after the reset was not parsed");
       if (!accepted)
-        ring_write(3, SELECT_MEMBER, group, data);
+        ring_write(3, SELECT_MEMBER, path.group, data);
       wait_cycles(150);
       drain();
     endtask
@@ -1598,19 +1486,15 @@ module lpm_top_tb;
                               logic [3:0] status, bit make_invalid);
       logic [127:0] destination;
       logic [287:0] request;
-      logic [63:0] result;
-      logic [3:0] missing_select;
-      logic [7:0] missing_address;
-      int detail;
+      lookup_outcome outcome;
       destination = {locator, random64()};
       destination = set_function_bits(slice, destination, key_row[slice][row], ($urandom % 2) ? 8'hFF : 8'h00);
       destination = set_bucket_bits(slice, destination, row_bits[slice][row], 1'b0);
       complete_path(slice, algorithm, destination, key_row[slice][row], make_invalid);
-      request = {destination, 128'd0, 20'd0, algorithm, 9'd0};
-      if (!model.lookup(PLAN, slice, request, 32'd0, 0, result, missing_select, missing_address, detail))
+      if (!plan_lookup(slice, destination, algorithm, outcome))
         fail("bench: misses case not written");
-      else if (status != 4'd0 && result[54:51] != status)
-        fail($sformatf("bench: slice %0d case for status %b gives %b", slice, status, result[54:51]));
+      else if (status != 4'd0 && outcome.result[54:51] != status)
+        fail($sformatf("bench: slice %0d case for status %b gives %b", slice, status, outcome.result[54:51]));
       for (int copy = 0; copy < 2; copy++) begin
         request = {destination, random128(), 20'($urandom), algorithm, 9'($urandom)};
         stream_push(slice, 1'b1, request, -1);
@@ -1726,104 +1610,76 @@ module lpm_top_tb;
       logic [7:0] sweep_row [4];
       logic [127:0] sweep_saved [4];
       logic [127:0] destination;
-      logic [287:0] request;
-      logic [63:0] result;
-      logic [3:0] missing_select;
-      logic [7:0] missing_address;
-      int detail;
       int frame;
-      bit accepted;
       int codes [6];
       logic [127:0] data;
       logic [31:0] header;
-      logic [7:0] bucket;
-      logic [7:0] row;
-      logic [7:0] locator_index;
-      logic [7:0] behavior;
-      logic [7:0] group;
-      for (int slice = 0; slice < 4; slice++)
-        build_plan(slice, int'($urandom % 128), 3, 1, 4, 3, 12, 1'b0);
-      load_all();
-      settle();
+      table_path path;
+      load_random_plans(3, 1, 4, 3, 12, 1'b0);
       set_all_traffic(TRAFFIC_RANDOM, 85);
       wait_cycles(50);
 
       // behavior row changed in place while its function streams
-      shape = hit_shape(0);
-      focus(0, shape, TRAFFIC_LIMIT, 100);
+      shape = focus_hit(0, TRAFFIC_LIMIT);
       wait_cycles(20);
       change_behavior(0, shape);
       wait_cycles(150);
-      set_traffic(0, TRAFFIC_RANDOM, 85);
-      focus_shape[0] = -1;
+      unfocus(0, 85);
 
       // new offset, then a core reset: the offset is kept
       plan_config(1, (plan_offset(1) + 37 + int'($urandom % 50)) % 128);
       complete_shapes(1, key_row[1][0]);
       write_plan(1, 1'b0);
       wait_cycles(120);
-      core_reset_pulse(10);
+      pulse_reset(CORE, 10);
       wait_cycles(200);
 
       // unused select codes complete and write nothing, aimed at rows in use in every slice
       codes = '{8, 10, 13, 14, 15, 5};
       for (int slice = 0; slice < 4; slice++) begin
-        shape = hit_shape(slice);
-        focus(slice, shape, TRAFFIC_RANDOM, 100);
-        shape_path(slice, shape, bucket, row, locator_index, behavior, group);
+        shape = focus_hit(slice, TRAFFIC_RANDOM);
+        path = shape_path(slice, shape);
         for (int index = 0; index < 6; index++)
           case (codes[index])
-            8: ring_write(slice, 4'd8, locator_index, random128());
-            10: ring_write(slice, 4'd10, behavior, random128());
-            13: ring_write(slice, 4'd13, bucket, random128());
-            14: ring_write(slice, 4'd14, group, random128());
-            15: ring_write(slice, 4'd15, locator_index, random128());
-            default: ring_write(slice, 4'(codes[index]), row, random128());
+            8: ring_write(slice, 4'd8, path.locator_index, random128());
+            10: ring_write(slice, 4'd10, path.behavior, random128());
+            13: ring_write(slice, 4'd13, path.bucket, random128());
+            14: ring_write(slice, 4'd14, path.group, random128());
+            15: ring_write(slice, 4'd15, path.locator_index, random128());
+            default: ring_write(slice, 4'(codes[index]), path.row, random128());
           endcase
         wait_cycles(100);
         change_member(slice, shape);
       end
       wait_cycles(150);
-      for (int slice = 0; slice < 4; slice++) begin
-        set_traffic(slice, TRAFFIC_RANDOM, 85);
-        focus_shape[slice] = -1;
-      end
+      for (int slice = 0; slice < 4; slice++)
+        unfocus(slice, 85);
 
       // frame cut after its header and left, then resent
-      shape = hit_shape(3);
-      focus(3, shape, TRAFFIC_RANDOM, 100);
-      shape_path(3, shape, bucket, row, locator_index, behavior, group);
+      shape = focus_hit(3, TRAFFIC_RANDOM);
+      path = shape_path(3, shape);
       data = random128();
-      header = frame_header(1'b0, 4'd0, 3, SELECT_MEMBER, group);
+      header = frame_header(1'b0, 4'd0, 3, SELECT_MEMBER, path.group);
       send_frame(header, data, 32'd0, 4, 0, 0, frame);
       wait_cycles(300);
-      plan_set(3, SELECT_MEMBER, group, data);
+      plan_set(3, SELECT_MEMBER, path.group, data);
       write_plan(3, 1'b0);
       wait_cycles(150);
 
       // frame cut before its trailer by the next frame's header
-      send_frame(frame_header(1'b0, 4'd0, 3, SELECT_MEMBER, group), random128(), 32'd0, 5, 0, 0, frame);
+      send_frame(frame_header(1'b0, 4'd0, 3, SELECT_MEMBER, path.group), random128(), 32'd0, 5, 0, 0, frame);
       change_member(3, shape);
       wait_cycles(150);
 
       // claimed headers and hop counts pass through, as do words after a trailer
-      shape = hit_shape(0);
-      focus(0, shape, TRAFFIC_RANDOM, 100);
-      shape_path(0, shape, bucket, row, locator_index, behavior, group);
-      send_frame(frame_header(1'b1, 4'd0, 0, SELECT_MEMBER, group), random128(), {30'($urandom), 2'b01}, 6, 0, 0,
-                 frame);
-      wait_frame(frame, accepted);
-      send_frame(frame_header(1'b1, 4'd5, 0, SELECT_MEMBER, group), random128(), {30'($urandom), 2'b10}, 6, 0, 0,
-                 frame);
-      wait_frame(frame, accepted);
-      send_frame(frame_header(1'b0, 4'd1, 0, SELECT_MEMBER, group), random128(), {30'($urandom), 2'b00}, 6, 0, 0,
-                 frame);
-      wait_frame(frame, accepted);
-      send_frame(frame_header(1'b0, 4'd15, 0, SELECT_BUCKET, bucket), random128(), {30'($urandom), 2'b00}, 6, 20, 0,
-                 frame);
-      wait_frame(frame, accepted);
+      shape = focus_hit(0, TRAFFIC_RANDOM);
+      path = shape_path(0, shape);
+      round_trip(1'b1, 4'd0, 0, SELECT_MEMBER, path.group, 2'b01, 0);
+      round_trip(1'b1, 4'd5, 0, SELECT_MEMBER, path.group, 2'b10, 0);
+      round_trip(1'b0, 4'd1, 0, SELECT_MEMBER, path.group, 2'b00, 0);
+      round_trip(1'b0, 4'd15, 0, SELECT_BUCKET, path.bucket, 2'b00, 20);
       for (int index = 0; index < 4; index++)
-        tx_push(1'b0, (index == 0) ? frame_header(1'b0, 4'd0, 0, SELECT_MEMBER, group) : $urandom, -1, 1'b0, 0, 0);
+        tx_push(1'b0, (index == 0) ? frame_header(1'b0, 4'd0, 0, SELECT_MEMBER, path.group) : $urandom, -1, 1'b0, 0, 0);
       change_member(0, shape);
       wait_cycles(150);
 
@@ -1835,15 +1691,13 @@ module lpm_top_tb;
         destination = pool_destination[slice][shape];
         destination[63:41] = '1;
         complete_path(slice, pool_algorithm[slice][shape], destination, key_row[slice][0], 1'b0);
-        request = {destination, 128'd0, 20'd0, pool_algorithm[slice][shape], 9'd0};
-        if (model.lookup(PLAN, slice, request, 32'd0, 0, result, missing_select, missing_address, detail)
-            && result[54:51] == HIT) begin
+        if (plan_hits(slice, destination, pool_algorithm[slice][shape])) begin
           add_shape(slice, pool_algorithm[slice][shape], destination);
           sweep_shape[slice] = pool_count[slice] - 1;
           write_plan(slice, 1'b0);
-          shape_path(slice, sweep_shape[slice], bucket, row, locator_index, behavior, group);
-          sweep_row[slice] = locator_index;
-          sweep_saved[slice] = plan_row(slice, SELECT_ATTRIBUTE, locator_index);
+          path = shape_path(slice, sweep_shape[slice]);
+          sweep_row[slice] = path.locator_index;
+          sweep_saved[slice] = plan_row(slice, SELECT_ATTRIBUTE, path.locator_index);
         end
       end
       settle();
@@ -1868,22 +1722,18 @@ module lpm_top_tb;
           write_plan(slice, 1'b0);
         end
       wait_cycles(150);
-      for (int slice = 0; slice < 4; slice++) begin
-        set_traffic(slice, TRAFFIC_RANDOM, 85);
-        focus_shape[slice] = -1;
-      end
+      for (int slice = 0; slice < 4; slice++)
+        unfocus(slice, 85);
 
       // no request is taken while test_mode is high
       set_all_traffic(TRAFFIC_OFF, 0);
       wait_cycles(20);
-      test_pin_request = 1'b1;
-      wait_cycles(12);
+      drive_test_mode(1'b1);
       set_all_traffic(TRAFFIC_FULL, 100);
       wait_cycles(40);
       set_all_traffic(TRAFFIC_OFF, 0);
       wait_cycles(4);
-      test_pin_request = 1'b0;
-      wait_cycles(12);
+      drive_test_mode(1'b0);
       set_all_traffic(TRAFFIC_RANDOM, 85);
       wait_cycles(40);
 
@@ -1891,48 +1741,46 @@ module lpm_top_tb;
       for (int select_index = 0; select_index < 7; select_index++) begin
         int slice;
         slice = select_index % 4;
-        shape = hit_shape(slice);
-        focus(slice, shape, TRAFFIC_LIMIT, 100);
+        shape = focus_hit(slice, TRAFFIC_LIMIT);
         wait_cycles(10);
-        shape_path(slice, shape, bucket, row, locator_index, behavior, group);
+        path = shape_path(slice, shape);
         case (select_index)
           0: begin
-            data = plan_row(slice, SELECT_BUCKET, bucket);
+            data = plan_row(slice, SELECT_BUCKET, path.bucket);
             data[7:0] = key_row[slice][(select_index + 1) % key_rows[slice]];
-            if (data[7:0] == row)
+            if (data[7:0] == path.row)
               data[7:0] = key_row[slice][(select_index + 2) % key_rows[slice]];
-            plan_set(slice, SELECT_BUCKET, bucket, data);
+            plan_set(slice, SELECT_BUCKET, path.bucket, data);
           end
           1: begin
-            data = plan_row(slice, 4'd1, row);
+            data = plan_row(slice, 4'd1, path.row);
             data[63:0] = shaped_key(slice, 0) >> 3;
-            plan_set(slice, 4'd1, row, data);
+            plan_set(slice, 4'd1, path.row, data);
           end
           2: begin
-            data = plan_row(slice, SELECT_INTERVAL, row);
+            data = plan_row(slice, SELECT_INTERVAL, path.row);
             for (int index = 0; index < KEYS; index++)
               data[FIELD * index +: 8] = attribute_address[slice][$urandom % attributes[slice]];
-            plan_set(slice, SELECT_INTERVAL, row, data);
+            plan_set(slice, SELECT_INTERVAL, path.row, data);
           end
           3: begin
-            data = plan_row(slice, SELECT_ATTRIBUTE, locator_index);
+            data = plan_row(slice, SELECT_ATTRIBUTE, path.locator_index);
             data[23:16] = data[23:16] + 8'd1;
             data[11:8] = data[11:8] ^ 4'd1;
-            plan_set(slice, SELECT_ATTRIBUTE, locator_index, data);
+            plan_set(slice, SELECT_ATTRIBUTE, path.locator_index, data);
           end
           4: begin
-            data = plan_row(slice, SELECT_BEHAVIOR, behavior);
+            data = plan_row(slice, SELECT_BEHAVIOR, path.behavior);
             data[15:0] = ~data[15:0];
-            plan_set(slice, SELECT_BEHAVIOR, behavior, data);
+            plan_set(slice, SELECT_BEHAVIOR, path.behavior, data);
           end
-          5: plan_set(slice, SELECT_MEMBER, group, random128());
+          5: plan_set(slice, SELECT_MEMBER, path.group, random128());
           default: plan_config(slice, (plan_offset(slice) + 1) % 128);
         endcase
         complete_shapes(slice, key_row[slice][0]);
         write_plan(slice, 1'b0);
         wait_cycles(150);
-        set_traffic(slice, TRAFFIC_RANDOM, 85);
-        focus_shape[slice] = -1;
+        unfocus(slice, 85);
       end
       drain();
       if (effects_seen == 0)
@@ -1962,9 +1810,7 @@ module lpm_top_tb;
     function bit trial_lookup(int slice, logic [287:0] request, int first, int last, output logic [63:0] result);
       logic [127:0] saved_data [16];
       bit saved_known [16];
-      logic [3:0] missing_select;
-      logic [7:0] missing_address;
-      int detail;
+      lookup_outcome outcome;
       bit defined;
       for (int index = first; index <= last; index++) begin
         saved_data[index] = plan_row(slice, trial_select[index], trial_address[index]);
@@ -1972,8 +1818,8 @@ module lpm_top_tb;
                                                                                   trial_address[index])];
         model.store(PLAN, slice, trial_select[index], trial_address[index], trial_data[index]);
       end
-      defined = model.lookup(PLAN, slice, request, model.flow_hash(request), 0, result, missing_select,
-                             missing_address, detail);
+      defined = model.lookup(PLAN, slice, request, model.flow_hash(request), 0, outcome);
+      result = outcome.result;
       for (int index = last; index >= first; index--) begin
         model.rows[PLAN][slice][trial_select[index]][row_of(trial_select[index], trial_address[index])] =
           saved_data[index];
@@ -2024,11 +1870,7 @@ module lpm_top_tb;
       logic [63:0] original;
       logic [63:0] changed;
       logic [127:0] old;
-      logic [7:0] bucket;
-      logic [7:0] row;
-      logic [7:0] locator_index;
-      logic [7:0] behavior;
-      logic [7:0] group;
+      table_path path;
       int start;
       int shape;
       trial_select[index] = trial_code(index);
@@ -2041,24 +1883,24 @@ module lpm_top_tb;
           if (variant > 0) begin
             if (index == 0 || index > BANKS)
               break;
-            path_of(slice, destination, algorithm, bucket, row, locator_index, behavior, group);
-            destination[127:64] = plan_key(slice, row, 2 * index - 3 + variant);
+            path = path_of(slice, destination, algorithm);
+            destination[127:64] = plan_key(slice, path.row, 2 * index - 3 + variant);
           end
           request = {destination, random128(), 20'($urandom), algorithm, 9'($urandom)};
           if (!trial_lookup(slice, request, 0, -1, original))
             continue;
-          path_of(slice, destination, algorithm, bucket, row, locator_index, behavior, group);
+          path = path_of(slice, destination, algorithm);
           case (trial_select[index])
-            SELECT_BUCKET: trial_address[index] = bucket;
-            SELECT_ATTRIBUTE: trial_address[index] = locator_index;
-            SELECT_BEHAVIOR: trial_address[index] = behavior;
-            SELECT_MEMBER: trial_address[index] = group;
-            default: trial_address[index] = row;
+            SELECT_BUCKET: trial_address[index] = path.bucket;
+            SELECT_ATTRIBUTE: trial_address[index] = path.locator_index;
+            SELECT_BEHAVIOR: trial_address[index] = path.behavior;
+            SELECT_MEMBER: trial_address[index] = path.group;
+            default: trial_address[index] = path.row;
           endcase
           trial_request[index] = request;
           old = plan_row(slice, trial_select[index], trial_address[index]);
           for (int attempt = 0; attempt < 8; attempt++) begin
-            trial_data[index] = trial_contents(slice, trial_select[index], old, behavior, attempt);
+            trial_data[index] = trial_contents(slice, trial_select[index], old, path.behavior, attempt);
             if (trial_lookup(slice, request, index, index, changed) && changed !== original)
               return 1'b1;
           end
@@ -2109,10 +1951,7 @@ module lpm_top_tb;
     task test_test_mode();
       logic [127:0] old_config [4];
       logic [287:0] request;
-      for (int slice = 0; slice < 4; slice++)
-        build_plan(slice, int'($urandom % 128), 3, 1, 4, 3, 12, 1'b1);
-      load_all();
-      settle();
+      load_random_plans(3, 1, 4, 3, 12, 1'b1);
       set_all_traffic(TRAFFIC_RANDOM, 85);
       wait_cycles(100);
 
@@ -2131,8 +1970,7 @@ module lpm_top_tb;
 
       // Frames follow one another only once the write before has completed, and the configuration
       // goes last in each slice.
-      test_pin_request = 1'b1;
-      wait_cycles(12);
+      drive_test_mode(1'b1);
       for (int slice = 0; slice < 4; slice++) begin
         if (!plan_trials(slice)) begin
           fail($sformatf("bench: slice %0d has no test-mode write that a hit would see", slice));
@@ -2149,8 +1987,7 @@ module lpm_top_tb;
         stream_push(slice, 1'b1, request, -1);
       end
       wait_cycles(150);
-      test_pin_request = 1'b0;
-      wait_cycles(12);
+      drive_test_mode(1'b0);
 
       // the held requests, then traffic
       streams_held = 1'b0;
@@ -2212,6 +2049,27 @@ module lpm_top_tb;
       $display("vectors: %0d writes, %0d requests", count, vector_lines);
     endtask
 
+    // EDGE STEPS
+    // A pin change asked for takes place a quarter period after this falling edge, or after the
+    // next rising edge, which is then the last edge before the change.
+    function bit follow_reset(int domain, int edges);
+      if (reset_request[domain] === reset_pin[domain])
+        return 1'b0;
+      reset_pin[domain] = reset_request[domain];
+      reset_early[domain] = $urandom % 2;
+      if (!reset_pin[domain])
+        reset_fall[domain] = edges + reset_early[domain];
+      else
+        reset_rise[domain] = edges + reset_early[domain];
+      return 1'b1;
+    endfunction
+
+    // Ports are checked from edge 4 after the first reset.
+    function void start_checks(int domain, int edge_number);
+      if (reset_fall[domain] >= 0 && edge_number >= reset_fall[domain] + 4)
+        checking[domain] = 1'b1;
+    endfunction
+
     // Outputs come in as arguments, sampled by the module.
     function void core_step(input int edges, input logic [3:0] valid, input logic [255:0] data,
                             output logic [3:0] next_valid, output logic [1151:0] next_data);
@@ -2220,18 +2078,13 @@ module lpm_top_tb;
       core_edges = edges;
       result_valid = valid;
 
-      // A pin change asked for takes place a quarter period after this falling edge, or after the
-      // next rising edge, which is then the last edge before the change.
-      if (core_pin_request !== core_pin) begin
-        core_pin = core_pin_request;
-        core_pin_early = $urandom % 2;
-        if (!core_pin) begin
-          core_fall = core_edges + core_pin_early;
-          core_fall_time = $realtime + (core_pin_early ? 0.75 : 0.25) * period_ns;
-          record_purge(core_fall);
+      if (follow_reset(CORE, core_edges)) begin
+        if (!reset_pin[CORE]) begin
+          core_fall_time = $realtime + (reset_early[CORE] ? 0.75 : 0.25) * period_ns;
+          record_purge(reset_fall[CORE]);
           model.log_hold();
         end else begin
-          core_rise = core_edges + core_pin_early;
+          // A write held through a core reset is issued again, so its bound counts from the release.
           model.log_release($realtime + 106.0 * period_ns);
         end
       end
@@ -2241,10 +2094,9 @@ module lpm_top_tb;
         result_data[pipe] = data[64 * pipe +: 64];
       edge_number = core_edges + 1;
       at = $realtime + period_ns / 2.0;
-      if (!core_checking && core_fall >= 0 && edge_number >= core_fall + 4)
-        core_checking = 1'b1;
+      start_checks(CORE, edge_number);
       for (int pipe = 0; pipe < 4; pipe++) begin
-        if (core_checking)
+        if (checking[CORE])
           check_result(pipe, edge_number);
         retire_settled(pipe, at);
         drive_request(pipe, edge_number, at);
@@ -2258,21 +2110,13 @@ module lpm_top_tb;
       int edge_number;
       ring_edges = edges;
       out_valid = valid;
-      if (ring_pin_request !== ring_pin) begin
-        ring_pin = ring_pin_request;
-        ring_pin_early = $urandom % 2;
-        if (!ring_pin)
-          ring_fall = ring_edges + ring_pin_early;
-        else
-          ring_rise = ring_edges + ring_pin_early;
-      end
+      void'(follow_reset(RING, ring_edges));
 
       out_first = first;
       out_data = data;
       edge_number = ring_edges + 1;
-      if (!ring_checking && ring_fall >= 0 && edge_number >= ring_fall + 4)
-        ring_checking = 1'b1;
-      if (ring_checking)
+      start_checks(RING, edge_number);
+      if (checking[RING])
         check_ring(edge_number);
       drive_ring(edge_number, $realtime + ring_ns / 2.0);
       next_valid = word_valid;
@@ -2298,27 +2142,23 @@ module lpm_top_tb;
       model.clear();
 
       // initial values
-      core_pin = 1'b1;
-      ring_pin = 1'b1;
-      core_pin_request = 1'b1;
-      ring_pin_request = 1'b1;
+      for (int domain = CORE; domain <= RING; domain++) begin
+        reset_pin[domain] = 1'b1;
+        reset_request[domain] = 1'b1;
+        reset_early[domain] = 1'b0;
+        checking[domain] = 1'b0;
+        reset_fall[domain] = -100;
+        reset_rise[domain] = -100;
+      end
       test_pin = 1'b0;
       test_pin_request = 1'b0;
-      core_pin_early = 1'b0;
-      ring_pin_early = 1'b0;
       core_edges = 0;
       ring_edges = 0;
       drive_valid = 4'd0;
       word_valid = 1'b0;
       word_first = 1'b0;
       word_data = 32'd0;
-      core_checking = 1'b0;
-      ring_checking = 1'b0;
-      core_fall = -100;
-      core_rise = -100;
       core_fall_time = 0.0;
-      ring_fall = -100;
-      ring_rise = -100;
       lookups_checked = 0;
       effects_seen = 0;
       frames_sent = 0;
@@ -2475,27 +2315,27 @@ module lpm_top_tb;
     #(clock_ns / 4.0);
     if (bench != null) begin
       test_mode = bench.test_pin;
-      if (!bench.core_pin_early)
-        rst_n = bench.core_pin;
+      if (!bench.reset_early[CORE])
+        rst_n = bench.reset_pin[CORE];
     end
   end
 
   always @(posedge clk) begin
     #(clock_ns / 4.0);
-    if (bench != null && bench.core_pin_early)
-      rst_n = bench.core_pin;
+    if (bench != null && bench.reset_early[CORE])
+      rst_n = bench.reset_pin[CORE];
   end
 
   always @(negedge ring_clk) begin
     #(ring_clock_ns / 4.0);
-    if (bench != null && !bench.ring_pin_early)
-      ring_rst_n = bench.ring_pin;
+    if (bench != null && !bench.reset_early[RING])
+      ring_rst_n = bench.reset_pin[RING];
   end
 
   always @(posedge ring_clk) begin
     #(ring_clock_ns / 4.0);
-    if (bench != null && bench.ring_pin_early)
-      ring_rst_n = bench.ring_pin;
+    if (bench != null && bench.reset_early[RING])
+      ring_rst_n = bench.reset_pin[RING];
   end
 
   initial begin

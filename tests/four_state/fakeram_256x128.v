@@ -1,30 +1,4 @@
-module fakeram_256x128 (
-  input  logic         clk,
-  input  logic         ce_in,
-  input  logic         we_in,
-  input  logic [7:0]   addr_in,
-  input  logic [127:0] wd_in,
-  output logic [127:0] rd_out
-);
-
-  logic [127:0] rows [256];
-
-  // A write that may happen with an unknown enable, write enable or address could hit any row, so
-  // every row becomes unknown. A read with the enable low returns X, as in the kit's own model.
-  always @(posedge clk) begin
-    if (ce_in !== 1'b0 && we_in !== 1'b0 && ^{ce_in, we_in, addr_in} === 1'bx) begin
-      for (int row = 0; row < 256; row++) begin
-        rows[row] <= 'x;
-      end
-    end else if (ce_in === 1'b1 && we_in === 1'b1) begin
-      rows[addr_in] <= wd_in;
-    end
-
-    if (ce_in === 1'b1) begin
-      rd_out <= rows[addr_in];
-    end else begin
-      rd_out <= 'x;
-    end
-  end
-
+module fakeram_256x128 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [127:0] wd_in,
+                        output [127:0] rd_out);
+  sram_model #(.WIDTH(128)) u_model (.*);
 endmodule

@@ -14,56 +14,16 @@ module lpm_top_four_state_tb;
   // Ring trailer status
   localparam logic [1:0] STATUS_ACCEPTED = 2'b01;
 
-  logic         clk;
-  logic         rst_n;
-  logic [3:0]   req_valid;
-  logic [287:0] req_data [4];
-  wire  [3:0]   res_valid;
-  wire  [63:0]  res_data [4];
-  logic         ring_clk;
-  logic         ring_rst_n;
-  logic         ring_in_valid;
-  logic         ring_in_first;
-  logic [31:0]  ring_in_data;
-  wire          ring_out_valid;
-  wire          ring_out_first;
-  wire  [31:0]  ring_out_data;
-  wire  [19:0]  scan_out;
-  wire  [3:0]   wr_done;
-  wire  [3:0]   tap_enable;
+  // PORTS
+  `include "tb/lpm_top_dut.svh"
 
-  lpm_top dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .req0_valid(req_valid[0]),
-    .req0_data(req_data[0]),
-    .res0_valid(res_valid[0]),
-    .res0_data(res_data[0]),
-    .req1_valid(req_valid[1]),
-    .req1_data(req_data[1]),
-    .res1_valid(res_valid[1]),
-    .res1_data(res_data[1]),
-    .req2_valid(req_valid[2]),
-    .req2_data(req_data[2]),
-    .res2_valid(res_valid[2]),
-    .res2_data(res_data[2]),
-    .req3_valid(req_valid[3]),
-    .req3_data(req_data[3]),
-    .res3_valid(res_valid[3]),
-    .res3_data(res_data[3]),
-    .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
-    .ring_in_valid(ring_in_valid),
-    .ring_in_first(ring_in_first),
-    .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
-    .ring_out_first(ring_out_first),
-    .ring_out_data(ring_out_data),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(20'd0),
-    .scan_out(scan_out)
-  );
+  wire [3:0] wr_done;
+  wire [3:0] tap_enable;
+
+  // functional mode only
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in = 20'd0;
 
   assign wr_done = {dut.u_slice3.wr_done, dut.u_slice2.wr_done, dut.u_slice1.wr_done, dut.u_slice0.wr_done};
   assign tap_enable = {dut.u_gate3.enable, dut.u_gate2.enable, dut.u_gate1.enable, dut.u_gate0.enable};
