@@ -26,6 +26,11 @@ set_input_delay {*}$outside -min 0 $slice_inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# The scan ports run through the spine straight to the top's pins, whose own budget already keeps 30% of
+# the cycle outside the top, so the spine's wires come on top of that share.
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -536,7 +536,10 @@ The pin to stage A path keeps 970 - 400 = 570 ps and stage D to the pin keeps
 the slice budget only has to cover one short hop. The slice sign-off
 configuration gives the spine 40% of the cycle on each side in ``func``
 (400 ps in and out, leaving the slice 570 ps) and 30% of the 10 ns cycle in
-``shift``, with a BUFx2 driver and a 10 fF load. At placement, stage B into a
+``shift``, with a BUFx2 driver and a 10 fF load. The slice scan ports are the
+exception in ``shift``, where the spine takes 40% (4.0 ns). They run through the
+spine straight to the top's scan pins, which already keep 30% of the cycle
+outside the top, so the spine's wires come on top of that share. At placement, stage B into a
 slice keeps 627.1 ps of slack and the worst request or result pin 208.7 ps (run
 record *Top placement on the placed slice abstract*, estimate with ideal
 clocks). The paths from the slice into stage C are not judged yet, because the

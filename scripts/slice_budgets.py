@@ -40,8 +40,11 @@ def applies(entry, name, mode):
 
 def budget_for(ports, name, mode):
     """(input min, input max, output min, output max) in ps for one slice port."""
+    # A named entry tightens "*", so it binds where it matches.
+    matching = [entry for entry in ports if applies(entry, name, mode)]
+    named = [entry for entry in matching if entry["name"] != "*"]
     found = {(tuple(entry.get("input_ns", ())), tuple(entry.get("output_ns", ())), entry.get("against", "pin"))
-             for entry in ports if applies(entry, name, mode)}
+             for entry in (named or matching)}
     if len(found) != 1:
         raise CheckError(f"port {name} in mode {mode} has {len(found)} different budgets")
     inputs, outputs, against = found.pop()

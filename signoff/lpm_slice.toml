@@ -43,6 +43,17 @@ against = "mean"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The scan ports run through the spine straight to the top's pins, which keep 30% of the shift cycle
+# outside the top, so in shift the spine takes 40% on them.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -29,12 +29,10 @@ foreach inst [$block getInsts] {
 
 # TREE
 # Clock wires are estimated on M5, where the tree is routed, in place of the platform's average layer.
-# Clusters span at most 30 um: a leaf net of 45 um gave its flops a clock slew of 63 ps at TT, over
-# the 60 ps that sign-off allows.
 set_wire_rc -clock -layer M5
 set clock_buffers [lmap drive {4 6f 8 12f} { format BUFx%s_ASAP7_75t_%s $drive $clock_vt }]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets
 
 # CLOCK PORT BUFFER
 # The tree's root buffer stands in the middle of its sinks, away from the pin. A buffer at the pin
@@ -43,6 +41,59 @@ set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$clock_vt -net clk -buffer_name clk_port_buffer -net_name clk_root \
     -location [list [expr {[$pin_box xMin] / double($dbu) - 3.0}] [expr {[$pin_box yMin] / double($dbu)}]]
+
+# SLOW LEAVES
+# The builder leaves the few flops behind a small clock gate on one leaf net, however far apart they
+# lie. Leaves of 35 to 51 um gave their flops 62 to 67 ps of clock slew at TT, against the 60 ps that
+# sign-off allows. A leaf whose flops see over 55 ps at SS is split in two along its longer side, and
+# the second half gets a copy of the leaf buffer at its centre, fed from the same net, so every flop
+# keeps its depth. The builder's dummy loads stay with the first half.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set split_index 0
+foreach driver [$block getInsts] {
+    if {![string match clkbuf_* [$driver getName]]} continue
+    set leaf [[$driver findITerm Y] getNet]
+    set sinks {}
+    set other 0
+    foreach sink [$leaf getITerms] {
+        set inst [$sink getInst]
+        if {$inst eq $driver || [string match clkload* [$inst getName]]} continue
+        if {[[$inst getMaster] isSequential]} { lappend sinks $sink } else { incr other }
+    }
+    if {[llength $sinks] < 2 || $other} continue
+    set slew [tcl::mathfunc::max {*}[lmap sink $sinks {
+        get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] slew_max
+    }]]
+    if {$slew <= 55.0} continue
+    set box [$leaf getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis [lmap sink $sinks { list $sink {*}[lrange [$sink getAvgXY] 1 2] }]]
+    set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach item $half {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+    }
+    set net [odb::dbNet_create $block clknet_split_$split_index]
+    $net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_index]
+    $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    [$copy findITerm VDD] connect [$block findNet VDD]
+    [$copy findITerm VSS] connect [$block findNet VSS]
+    foreach item $half {
+        set sink [lindex $item 0]
+        $sink disconnect
+        $sink connect $net
+    }
+    puts [format "Leaf %s split: %.1f ps, %.1f x %.1f um, %d of %d flops moved" [$leaf getName] $slew \
+        [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}] [llength $half] [llength $sinks]]
+    incr split_index
+}
 
 # BRANCH BALANCE
 # The tree builder balances gated branches coarsely: the small ones came out up to 25 ps late and the
