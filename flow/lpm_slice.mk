@@ -70,8 +70,11 @@ $(SLICE_BUILD)/grt.stamp: $(SLICE_BUILD)/4_cts.odb lpm-slice-always
 $(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/5_1_grt.odb lpm-slice-always
 	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_route.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
-$(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/5_2_route.odb lpm-slice-always
-	$(call slice_stamp,$< $(SLICE_BUILD)/reports/route_drc.rpt $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_eco.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+$(SLICE_BUILD)/extract.stamp: $(SLICE_BUILD)/5_2_route.odb lpm-slice-always
+	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_extract.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+
+$(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/5_2_route.spef lpm-slice-always
+	$(call slice_stamp,$(SLICE_BUILD)/5_2_route.odb $< $(SLICE_BUILD)/reports/route_drc.rpt $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_eco.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/5_3_eco.odb lpm-slice-always
 	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_final.tcl slice_clock_report.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
@@ -116,6 +119,10 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/route.stamp
 	test -f $@
 
 # ECO ON THE ROUTED SLICE
+$(SLICE_BUILD)/5_2_route.spef: $(SLICE_BUILD)/extract.stamp
+	$(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_2_extract.log $(SLICE_SCRIPTS)/slice_extract.tcl
+	test -f $@
+
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco.stamp
 	$(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_3_eco.log $(SLICE_SCRIPTS)/slice_eco.tcl
 	test -f $@

@@ -27,12 +27,6 @@ close $report
 puts "Nets under router markers: [dict keys $marked]"
 
 # EXTRACTED TIMING
-# The routed database is written first, since extraction drops the router's patches. ASAP7 has one
-# set of extraction rules, so every corner reads the same parasitics.
-write_db $slice_work/5_3_eco.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $slice_work/5_2_route.spef
 foreach corner {slow typical fast} {
     read_spef -corner $corner $slice_work/5_2_route.spef
 }
@@ -90,4 +84,5 @@ if {$repair || [dict size $marked]} {
     write_db $slice_work/5_3_eco.odb
 } else {
     puts "No ECO needed"
+    write_db $slice_work/5_3_eco.odb
 }
