@@ -77,7 +77,7 @@ $(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/5_2_route.spef lpm-slice-always
 	$(call slice_stamp,$(SLICE_BUILD)/5_2_route.odb $< $(SLICE_BUILD)/reports/route_drc.rpt $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_eco.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/5_3_eco.odb lpm-slice-always
-	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_final.tcl slice_clock_report.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_final.tcl slice_slew.tcl slice_clock_report.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/abstract.stamp: $(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb lpm-slice-always
 	$(call slice_stamp,$< $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),$(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/6_final_$(corner).spef)) constraints/lpm_slice_func.sdc $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_abstract.tcl),stage=$(SLICE_ABSTRACT_STAGE) vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
@@ -137,6 +137,7 @@ SLICE_GDS_FILES = $(foreach vt,$(SLICE_VT),$(FLOW_HOME)/platforms/asap7/gds/asap
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v \
     $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/6_final_$(corner).spef) &: $(SLICE_BUILD)/final.stamp
 	$(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/6_final.log $(SLICE_SCRIPTS)/slice_final.tcl
+	$(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/6_slew.log $(SLICE_SCRIPTS)/slice_slew.tcl
 	test -f $(SLICE_BUILD)/6_final.odb
 
 $(SLICE_LYT): $(SLICE_BUILD)/6_final.def

@@ -75,12 +75,55 @@ if {$repair || [dict size $marked]} {
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
         }
     }
+
+    # The router finds access points again for every pin in the slice, and a pin next to a new cell
+    # can lose the one that its old wire ends on (DRT-1231 on an untouched net). The signal nets of the
+    # cells within 2 um of a new or moved cell are routed again too, and a pin that the router still
+    # names loses its net's wires before another try.
+    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+    set changed_boxes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] \
+                && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        set box [$inst getBBox]
+        lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach near $changed_boxes {
+            lassign $near x0 y0 x1 y1
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+            }
+            break
+        }
+    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "ECO: $changed cells new, resized or moved; [dict size $touched] nets routed again"
     global_route -end_incremental
-    detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1
+    set log_name $slice_work/logs/5_3_eco.log
+    for {set attempt 1} {1} {incr attempt} {
+        set log_start [expr {[file exists $log_name] ? [file size $log_name] : 0}]
+        if {![catch {detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} break
+        set log [open $log_name]
+        seek $log $log_start
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+        close $log
+        if {$attempt == 3 || ![llength $pins]} { error "ECO detailed route: $message" }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            puts "No access point at $pin: [$net getName] routed again"
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
     write_db $slice_work/5_3_eco.odb
 } else {
     puts "No ECO needed"

@@ -1,0 +1,70 @@
+Slice, second pass
+==================
+
+We built the slice again from synthesis with five threads (``make slice-views NUM_CORES=5``) to clear
+the three misses of its first sign-off: clock slew at TT on one leaf net, one M5 short at the bucket
+table's pins, and a hold miss at FF on a scan input. Placement came out bit for bit as in the first
+pass (6,817 cells, 1,063.5 um2, setup +39.8 ps). A second build of the same commit in a clean
+checkout gave identical placed, clock tree and global route databases (same MD5), and was stopped
+during detailed routing.
+
+Clock slew
+----------
+
+The clock report of the first pass named one leaf net of 45 um. The builder leaves the few flops
+behind a small clock gate on one leaf net however far apart they lie, and its cluster diameter did
+not change that: with ``-sink_clustering_max_diameter 30`` the tree came out identical. A leaf whose
+flops see over 55 ps of slew at SS on the placement estimate is now split in two, with a copy of its
+leaf buffer at the centre of the second half, fed from the same net::
+
+   Leaf clknet_4_6__leaf__4714_ split: 60.9 ps, 32.2 x 35.9 um, 5 of 10 flops moved
+   Leaf clknet_4_10__leaf__4713_ split: 55.1 ps, 42.9 x 19.5 um, 5 of 10 flops moved
+   Leaf clknet_4_10__leaf__4712_ split: 72.1 ps, 52.4 x 45.6 um, 3 of 6 flops moved
+
+A first version split every leaf wider than 30 um, 30 leaves where only three were slow, and the
+slew criterion replaced it. With the three splits the balance step moved
+three clock gates (none in the first pass), and the SRAM clock step then put the key banks at 272
+to 276 ps against a flop mean of 216 ps (234 to 241 ps in the first pass). Paths between registers
+and SRAMs keep over 200 ps of setup slack at the tree stage. We did not trace which net each key
+bank buffer took.
+
+Routing
+-------
+
+Global route had no overflow (123,594 um). The router took 67 minutes and again ended with one
+marker at the bucket table's east pins, now a short between a net and the macro on M4::
+
+   violation type: Short
+       srcs: inst:u_bucket_select.u_bucket_table.u_macro net:net2660
+       bbox = (170.7730, 105.2640) - (170.7920, 105.2880) on Layer M4
+
+ECO
+---
+
+The ECO stage repairs hold under a 6 ps margin at SS, TT and FF on the extracted parasitics and
+routes the nets under the router's markers again. Three tries:
+
+1. Extraction in the ECO's own session (the first pass's script). The router found 113,326 markers
+   at 30% of its first pass and 320,830 at its end. The same router, run on the routed database
+   loaded untouched, found 26 at that point, so the extraction had dropped the router's patches
+   from the database in memory. Extraction now runs in a session of its own.
+2. 28 new or resized cells, 57 nets routed again. The first passes ended with 109 and 85 markers,
+   and the third stopped on the same pin as in the first pass::
+
+      [ERROR DRT-1231] Pin res_data\[51\]$_DFFE_PP_/D does not have access point
+
+   The net on that pin was not touched. The router finds access points again for every pin, and a
+   pin beside a new cell can lose the one that its old wire ends on.
+3. The signal nets of every cell within 2 um of a new or moved cell are routed again as well (2,413
+   nets), and a pin that the router still names loses its net's wires before another try. The
+   first passes ended with 2,107 and 313 markers.
+
+Timing at each corner before the ECO, from the extracted routed slice:
+
+==========  =========  =========
+Corner      Setup      Hold
+==========  =========  =========
+SS          +36.4 ps   +20.9 ps
+TT                     +8.5 ps
+FF                     -0.9 ps
+==========  =========  =========
