@@ -42,3 +42,11 @@ top_signoff1,lpm_top,signoff,0.0416,0,-0.0039,0,0,2370.4,15406,008eab1+wt,FAIL: 
 own1,both,checks,0.0192,0,-0.0086,,,,,28424d4,flat SS; insertion 424.3 ps skew 75.9 ps; hold buffers 5.67% and 10.46%; SLVT 12.78% and 0%; idle 4.56%; scan shift pass
 signoff2,lpm_slice,signoff,0.0467,0.0,-0.0036,,0,1203.5,8315,6b66fd5,OPEN routing lvs slack clocks; record failed on power 8.08 to 31.08 mW with macro powers; IR 0.15%
 signoff2,lpm_top,signoff,0.0416,0,-0.0039,0,0,2370.4,15406,6b66fd5,OPEN macros lvs slack levels; IR 1.29% at 127.8 mW with slices at 31.08 mW
+place8,lpm_slice,place,0.0398,0.0,-0.0116,,,1063.5,6817,c3df5be,second pass from synthesis at 5 threads; identical to place5; a clean checkout gave the same database
+cts8,lpm_slice,cts,-0.0053,-0.0136,0.0046,,,1223.5,8653,c3df5be,three slow leaves split (55 to 72 ps at SS); flops 191-255 ps; key bank SRAMs 272-276 ps
+grt8,lpm_slice,grt,0.0238,0.0,0.0060,0,,1227.0,8704,c3df5be,123594 um; same MD5 in a clean checkout
+route8,lpm_slice,route,,,,,1,1227.0,8704,c3df5be,67 min; one M4 marker net2660 against the bucket table at its east pins
+eco8a,lpm_slice,eco,,,,,,,,2d4e5c1,extraction in the ECO session: 320830 markers after the first pass; stopped
+eco8b,lpm_slice,eco,0.0364,0.0,-0.0009,,,,,d191193,57 nets rerouted; 109 and 85 markers; stopped on DRT-1231 at res_data[51] D
+eco8c,lpm_slice,eco,,,,,1,1228.6,8732,c8e8d7a,2413 nets rerouted (neighbours of new cells); 2107 then 313 markers; ended on the same M4 marker
+final8,lpm_slice,final,0.0395,0.0,0.0052,,1,1228.6,8732,c8e8d7a,SS and FF; 107408 um; five drivers over 300 ps swapped to SLVT after it
