@@ -68,3 +68,45 @@ SS          +36.4 ps   +20.9 ps
 TT                     +8.5 ps
 FF                     -0.9 ps
 ==========  =========  =========
+
+The third try ran for 52 minutes. Its first passes ended with 2,107 and 313 markers, and after 64
+passes the one marker of the route was left, on the same net and at the same place. The ECO's hold
+repair put in 37 hold buffers, and the final database has setup +39.5 ps and hold +5.2 ps at SS and FF.
+
+Sign-off
+--------
+
+The first run on this database failed electrical on three hold buffers over the 320 ps slew limit
+at SS (347 ps worst, ``hold2256/Y``), and record on the cell area (1,228.6 against 1,203.5 um2).
+No repair follows the ECO's route, so a stage after the final database now swaps every driver over
+300 ps at SS to its SLVT flavour, which keeps the footprint, the wires and the parasitics::
+
+   Drivers over 300.0 ps swapped to SLVT: 5
+     _9113_ NOR2x1_ASAP7_75t_R 310.3 ps
+     hold2210 HB1xp67_ASAP7_75t_R 323.9 ps
+     hold2216 HB1xp67_ASAP7_75t_R 341.3 ps
+     hold2252 HB1xp67_ASAP7_75t_R 304.2 ps
+     hold2256 HB1xp67_ASAP7_75t_R 347.0 ps
+
+The second run, with ``--record``, gave::
+
+   SIGNOFF OPEN lpm_slice (not signed off): 26 passed; open: routing; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=========================  ==================  ==================
+Figure                     First pass          Second pass
+=========================  ==================  ==================
+Setup, SS                  +46.7 ps            +32.3 ps
+Hold, worst corner         -3.6 ps at FF       +5.1 ps at FF
+Hold at TT                 met                 +14.1 ps
+Clock slew at TT           63.3 ps             56.5 ps
+Clock skew (sign-off)      42.3 ps             56.9 ps
+Router markers             1 (M5 short)        1 (M4, net to macro)
+LVS                        1 short             clean
+Cell area                  1,203.5 um2         1,228.6 um2
+Wire                       106,508 um          107,408 um
+Power, IR drop             31.08 mW, 0.15%     31.10 mW, 0.15%
+=========================  ==================  ==================
+
+Not done: the marker at the bucket table's ``wd_in[8]`` pin is not traced further than its place.
+Both passes ended on the pins ``wd_in[7]`` and ``wd_in[8]`` at the macro's east edge, 20 um below
+the core's north edge.

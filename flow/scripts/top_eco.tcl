@@ -22,6 +22,10 @@ foreach corner {slow typical fast} {
 report_clock_taps $top_build/5_3_eco_clock_before.rpt
 
 remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 global_route -start_incremental
 
 # SLICE BRANCHES AGAINST THE SLICE VIEW
@@ -132,11 +136,83 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 5
 detailed_placement
 check_placement -verbose
+
+# NETS ROUTED AGAIN
+# The router finds access points again for every pin, and a pin beside a new or moved cell can lose
+# the one that its old wire ends on (DRT-1231 on an untouched scan enable pin). Every net on a new,
+# resized or moved cell and the signal nets of the cells within 2 um of one lose their wires, and a pin
+# that the router still names loses its net's wires before another try.
+set reach [ord::microns_to_dbu 2.0]
+set changed_boxes {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] \
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach near $changed_boxes {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+    break
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [llength $changed_boxes] cells new, resized or moved; [dict size $touched] nets routed again"
 global_route -end_incremental
 report_clock_taps $top_build/5_3_eco_clock.rpt
 
 # DETAILED ROUTE AND FILL
-detailed_route -output_drc $top_build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set log_name $top_build/5_3_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  set log_start [expr {[file exists $log_name] ? [file size $log_name] : 0}]
+  if {![catch {detailed_route -output_drc $top_build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  set log [open $log_name]
+  seek $log $log_start
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$attempt == 3 || ![llength $pins]} {
+    error "ECO detailed route: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "No access point at $pin: [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set fill_cells {}
 foreach vt {R L} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
