@@ -50,3 +50,12 @@ eco8a,lpm_slice,eco,,,,,,,,2d4e5c1,extraction in the ECO session: 320830 markers
 eco8b,lpm_slice,eco,0.0364,0.0,-0.0009,,,,,d191193,57 nets rerouted; 109 and 85 markers; stopped on DRT-1231 at res_data[51] D
 eco8c,lpm_slice,eco,,,,,1,1228.6,8732,c8e8d7a,2413 nets rerouted (neighbours of new cells); 2107 then 313 markers; ended on the same M4 marker
 final8,lpm_slice,final,0.0395,0.0,0.0052,,1,1228.6,8732,c8e8d7a,SS and FF; 107408 um; five drivers over 300 ps swapped to SLVT after it
+signoff8a,lpm_slice,signoff,0.0395,0.0,0.0051,,1,1228.6,8732,c8e8d7a,FAIL: routing (M4 marker) electrical (3 hold buffers over 320 ps slew) record (area) and stale pending rows; drc ir mutants pass
+signoff8b,lpm_slice,signoff,0.0323,0.0,0.0051,,1,1228.6,8732,c8e8d7a,OPEN routing only; 26 passed; recorded; clock slew 56.5 ps at TT; IR 0.15%
+top_cts_pass2,lpm_top,cts,-0.0009,,0.0024,,,2303.7,14581,c3df5be,on slice views from before the slice ECO; 1291 hold buffers (5.7%)
+top_grt_pass2,lpm_top,grt,0.0051,,0.0051,0,,2312.6,,c3df5be,300359 um
+top_route_pass2,lpm_top,route,0.0003,,0.0002,,0,,,c3df5be,39 min; hold +12.4 ps at TT
+top_eco_pass2a,lpm_top,eco,,,,,,,,c8e8d7a,stopped on DRT-1231 at u_port3.a_data[110] SE in its third pass
+top_eco_pass2b,lpm_top,eco,,,,,0,,,14529aa,2276 nets routed again; 0 markers
+top_final_pass2,lpm_top,final,0.0151,,0.0042,,0,2314.6,14685,14529aa,hold +13.2 ps at TT; 271340 um
+own3,both,checks,0.0015,0,0.0042,,,,,14529aa,flat met; insertion 389.1 ps; skew 109.6 ps at SS (fails); hold buffers 7.52% and 5.81%; SLVT 12.31% and 0%; scan shift and four-state pass
