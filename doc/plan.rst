@@ -548,9 +548,10 @@ abstract was written before the slice had a clock tree.
 Targets
 -------
 
-The figures come from the routed views of commit 28424d4 (run records *Slice
-sign-off*, *Top sign-off* and *Own checks on the routed views*). Timing through
-the SRAMs rests on their typical-only models and is an estimate.
+The figures come from the second pass of both levels (run records *Slice, second
+pass* and *Top, second pass*), on the routed databases of commits c8e8d7a (slice)
+and 14529aa (top). Timing through the SRAMs rests on their typical-only models and
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -563,41 +564,40 @@ the SRAMs rests on their typical-only models and is an estimate.
    * - Setup, both modes
      - 1.0 ns, 30 ps uncertainty
      - Sign-off timing, each level, flat timing script
-     - Slice +46.7 ps, top +41.6 ps, flat +19.2 ps at SS
+     - Slice +32.3 ps, top +3.4 ps, flat +1.5 ps at SS
    * - Hold at SS and FF
      - 10 ps uncertainty
      - Sign-off timing, flat timing script
-     - Slice -3.6 ps at FF, top -3.9 ps at TT, flat -8.6 ps at SS (open)
+     - Slice +5.1 ps at FF, top +4.2 ps at FF, flat +4.2 ps at FF
    * - Insertion delay
      - 590 ps, pin to any flop or SRAM clock pin
      - Own script on flat timing
-     - 424.3 ps at SS, 263.7 ps at FF
+     - 389.1 ps at SS, 253.1 ps at FF
    * - Skew
      - 100 ps across slices and spine
      - Own script on flat timing, tap by tap
-     - 75.9 ps at SS, 41.8 ps at FF
+     - 109.6 ps at SS (open), 79.4 ps at FF
    * - Hold buffers
      - Under 10% of cell area
      - Own script, each level
-     - Slice 5.67%, top 10.46% (open)
+     - Slice 7.52%, top 5.81%
    * - Idle standard-cell power
      - 15% of full load
      - Own script from the workload run
-     - 4.56%, without parasitics (estimate)
+     - 4.50% at TT, without parasitics (estimate)
    * - SLVT
      - 35% of cells
      - Own script, each level
-     - Slice 12.78%, top 0%
+     - Slice 12.31%, top 0%
    * - IR drop
      - 0.5% slice, 2.5% top
      - Sign-off ``ir``
      - Slice 0.15% (31.1 mW), top 1.29% (127.8 mW), with the specification's
-       macro powers (run record *Sign-off with the joined pending list and
-       the specification's macro powers*)
+       macro powers
    * - Utilization
      - 53%
      - Floorplan check in CI
-     - 52.86% at the floorplan, 54.0% routed
+     - 52.86% at the floorplan, 54.1% routed
    * - Outline
      - 1:1 to 1.5:1, channel 10 um
      - Top floorplan script

@@ -90,3 +90,40 @@ is 4.50% of full load::
    window   from ns     to ns    seq mW   comb mW  clock mW  cells mW  macro mW
    full     17572.2   19552.2    15.567     6.493    12.380    34.440   124.178
    idle     19612.0   20612.0     0.389     0.678     0.482     1.549     5.672
+
+Sign-off
+--------
+
+``signoff run`` on the top, with ``--record``, ended::
+
+   SIGNOFF FAIL lpm_top (not signed off): 24 passed; failed: macros, lvs, slack, clocks; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Macros, LVS and slack failed only on pending rows from the first pass, under which nothing failed
+any more::
+
+   fail pending/lef/lpm_slice: nothing fails under the pending row lpm_top:macros:lef/lpm_slice: remove the row
+   fail pending/hold/*: nothing fails under the pending row lpm_top:slack:hold/*: remove the row
+   fail pending/wells: nothing fails under the pending row lpm_top:lvs:wells: remove the row
+   fail pending/shorts: nothing fails under the pending row lpm_top:lvs:shorts: remove the row
+
+Those rows are removed. The one new miss is port skew at SS::
+
+   fail port_skew/func/SS/clk: 0.053697 ns (at most 0.05), u_port2.res_valid$_SDFF_PN0_/CLK at 0.3692, mean 0.3155; 6 of 1435 port registers over
+
+=========================  ==================  ==================
+Figure                     First pass          Second pass
+=========================  ==================  ==================
+Setup, SS                  +41.6 ps            +3.4 ps
+Hold, worst corner         -3.9 ps at TT       +4.2 ps at FF
+Clock slew at TT           met                 53.9 ps
+Clock skew (sign-off)      n/a                 83.3 ps
+Port skew at SS            met                 53.7 ps (open)
+LVS                        2,492 wells, 1      clean
+                           short
+DRC, router markers        0, 0                0, 0
+Cell area                  2,370.4 um2         2,314.6 um2
+Wire                       277,686 um          271,341 um
+Power, IR drop             127.82 mW, 1.29%    127.77 mW, 1.29%
+=========================  ==================  ==================
+
+DRC took 27 of the run's 32 minutes. Not run: a second full run with the cleaned pending list.

@@ -15,24 +15,25 @@ ring node, the write crossing and the root clock gates.
 
 ## Targets and results
 
-Figures are from the routed databases of commit 28424d4 and the sign-off runs
-of commit 6b66fd5 (RTL frozen at c9fca1b). Each names its run
-record in `runs/`. Timing through the SRAMs rests on their typical-only models
-and is an estimate.
+Figures are from the second pass: the routed slice of commit c8e8d7a (sign-off
+recorded at 2d0d511, run record *Slice, second pass*) and the routed top of commit
+14529aa (sign-off and own checks, run record *Top, second pass*). The RTL is frozen at c9fca1b. Timing through the
+SRAMs rests on their typical-only models and is an estimate.
 
 | Target | Limit | Slice | Top or flat | Run record |
 |---|---|---|---|---|
-| Setup, func and shift, SS | met at 1.0 GHz | +46.7 ps | top +41.6 ps, flat +19.2 ps | *Slice sign-off*, *Top sign-off*, *Own checks on the routed views* |
-| Hold, SS and FF | met | -3.6 ps at FF, 1 endpoint | top -3.9 ps at TT, flat -8.6 ps at SS | same |
-| Insertion, `clk` pin to any flop or SRAM | 590 ps | 234 ps inside the slice | 424.3 ps at SS, flat | *Own checks on the routed views* |
-| Skew across slices and spine | 100 ps | 42.3 ps | 75.9 ps at SS, flat | same |
-| Hold buffers | under 10% of cell area | 5.67% | 10.46% | same |
-| Idle standard-cell power | 15% of full load | | 4.56% (no parasitics, estimate) | same |
-| SLVT | 35% of cells | 12.78% | 0% | same |
-| Static IR drop | 0.5% slice, 2.5% top | 0.15% | 1.29% | *Sign-off with the joined pending list and the specification's macro powers* |
-| Clock slew at TT | 60 ps (sign-off) | 63.3 ps on one leaf net | met | *Slice sign-off*, *Top sign-off* |
-| DRC | no marker beyond a stock block's | 0 | 0 | *Slice sign-off*, *Top sign-off* |
-| LVS | clean | 1 short | 2,492 untapped n-wells, 1 short | same |
+| Setup, func and shift, SS | met at 1.0 GHz | +32.3 ps | top +3.4 ps, flat +1.5 ps | *Slice, second pass*, *Top, second pass* |
+| Hold, SS, TT and FF | met | +5.1 ps at FF | top +4.2 ps at FF, flat +4.2 ps at FF | same |
+| Insertion, `clk` pin to any flop or SRAM | 590 ps | | 389.1 ps at SS, 253.1 ps at FF, flat | *Top, second pass* |
+| Skew across slices and spine | 100 ps | 56.9 ps (sign-off) | 109.6 ps at SS (open), 79.4 ps at FF, flat | same |
+| Hold buffers | under 10% of cell area | 7.52% | 5.81% | same |
+| Idle standard-cell power | 15% of full load | | 4.50% at TT (no parasitics, estimate) | same |
+| SLVT | 35% of cells | 12.31% | 0% | same |
+| Static IR drop | 0.5% slice, 2.5% top | 0.15% (31.10 mW) | 1.29% (127.77 mW) | *Slice, second pass*, *Top, second pass* |
+| Clock slew at TT | 60 ps (sign-off) | 56.5 ps | 53.9 ps | same |
+| DRC | no marker beyond a stock block's | 0 | 0 | same |
+| LVS | clean | clean | clean | same |
+| Router markers | none | 1 (M4, at the bucket table's pins) | 0 | same |
 | Throughput | 4 lookups a cycle | | 4.0 | *Testbench, coverage and mutants* |
 | Latency | 15 cycles at the pins, 11 in a slice | 11 | 15 (checked on every result) | same |
 | Outline | 1:1 to 1.5:1, channels at most 10 um | 177.07 x 127.71 um | 400.14 x 267.57 um, 1.495, 9.956 um | *Top placement on the placed slice abstract* |
@@ -80,40 +81,59 @@ a cache folder.
 
 ## Status
 
-Neither level is signed off. Both levels are routed to GDS and `signoff` has
-run in full on each. The slice ends SIGNOFF OPEN (24 checks pass; routing,
-LVS, slack and clocks open; its last full run also failed `record` on the
-power figure, since renewed) and the top SIGNOFF OPEN (26 checks pass; macros,
-LVS, slack and levels open). Every miss stands in
-`signoff/pending` with its figure.
+Neither level is signed off. Both levels were built again from synthesis in this
+pass, routed to GDS, and `signoff` ran in full on each.
+
+- Slice: SIGNOFF OPEN, 26 checks passed, routing open. One router marker stays at
+  the bucket table's east pins, net2660 against the macro on M4, after the route
+  and after the ECO stage's reroute of 2,413 nets. Hold, clock slew, LVS and the
+  electrical checks of the first pass now pass.
+- Top: SIGNOFF FAIL, 24 checks passed. Port skew at SS misses (below), and
+  `levels` is open until the slice passes. The other failures (macros, LVS,
+  slack) were only pending rows left from the first pass, under which nothing
+  failed any more: the slice LEF now matches, LVS is clean (the LVT taps cleared
+  the 2,492 n-well markers, and the scan output short is gone), and hold meets at
+  SS, TT and FF. Those rows are removed.
 
 Closed:
 
 - Specification, reference model, RTL of both levels, testbench (10 runs),
-  coverage (every line and branch) and mutants (30 of 30 and 20 of 20 on each
-  level), four-state run, scan shift through all 20 chains.
+  coverage (every line and branch) and mutants (30 of 30 in the slice, 29 of 30
+  in the top with the listed survivor), four-state run.
 - Floorplan, power grid, clock trees, placement and routing of both levels,
-  hand-off views (`make views`), DRC, IR drop, insertion delay, skew, SLVT
-  share, idle power.
-- The RTL is frozen at commit c9fca1b. The first full pass to GDS called for no
-  RTL change. A later RTL change needs a reason from a report, a review or a
+  DRC, IR drop, insertion delay, SLVT share, hold buffers (7.52% and 5.81%),
+  and flat timing in both modes at SS and FF. The slice's hand-off views were
+  written in this pass; the top's were not written again (`make top-views`).
+- Clock slew in the slice: the three slow leaf nets of the tree are split.
+- The top's n-wells: the top places the slice's LVT tap, so sign-off sees the
+  taps inside the slice instances.
+- The paths from `scan_en` and `test_mode` are ten-cycle multicycles in the flow,
+  backed by the interface's settling rule and a testbench assertion on every
+  change of either pin.
+- The RTL is frozen at commit c9fca1b. Neither pass to GDS called for an RTL
+  change. A later RTL change needs a reason from a report, a review or a
   failing test.
 
 Open, with the cause as far as it is known:
 
-- Hold of a few picoseconds at both levels and flat: the top tree was balanced
-  to the slice view of the clock tree stage, and the routed slice is 26 ps
-  earlier. One buffer in each branch and a routed ECO round remain.
-- One M5 short in the slice at the bucket table's pins; the scripted ECO
-  reroute has not finished on this database.
-- One clock leaf net in the slice at 63.3 ps of slew against 60.
-- Top LVS: untapped n-well markers inside the slice instances and one short on
-  a slice scan output, not yet traced. The slice LEF the top was placed with
-  differs from the routed slice's on implant obstructions only.
-- The top's hold buffers are 10.46% of its cell area.
-- The slice scan ports have no spine register, so their budget share misses.
-- `make signoff` has not yet been run from a clean checkout.
+- The slice's router marker at the bucket table's pins (above). Both passes
+  ended with one marker at pins `wd_in[7]` and `wd_in[8]` of that macro.
+- Top port skew at SS: 53.7 ps against 50 on 6 of 1,435 port registers (worst
+  `u_port2.res_valid`), not traced yet.
+- Flat clock skew at SS: 109.6 ps against 100 (79.4 ps at FF). The spine's request
+  input registers are clocked about 28 ps ahead of its mean, and the slice's key
+  bank SRAMs came out about 65 ps after its flops' mean in this pass.
+- The slice scan ports in `func` have no spine register, so the spine side of
+  their budget misses in the flat timing (`slice_budgets` in the pending list).
+  In `shift` the spine now takes 40% on them.
+- The top was built on the slice's views from before its ECO, which differ by
+  up to 32 ps on five request inputs. Sign-off reads the final views. A `make`
+  run rebuilds the top from its clock tree on them, which was not run.
+- `make signoff` has not run to its end from a clean checkout. A clean checkout
+  of d191193 built the same placed, clock tree and global route databases (same
+  MD5) as the working build, and was stopped in detailed routing, before the ECO
+  script was mended.
 
-The slice is about 8,300 placed cells, not the 22,000 of the first estimate:
+The slice is about 8,700 placed cells, not the 22,000 of the first estimate:
 the trial synthesis of every key count is in `runs/keys_trial.rst`, and
 `doc/plan.rst` explains why KEYS stays 8.
