@@ -116,7 +116,7 @@ Figure                     First pass          Second pass
 Setup, SS                  +41.6 ps            +3.4 ps
 Hold, worst corner         -3.9 ps at TT       +4.2 ps at FF
 Clock slew at TT           met                 53.9 ps
-Clock skew (sign-off)      n/a                 83.3 ps
+Clock skew (sign-off)      not kept            83.3 ps
 Port skew at SS            met                 53.7 ps (open)
 LVS                        2,492 wells, 1      clean
                            short

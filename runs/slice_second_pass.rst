@@ -4,9 +4,9 @@ Slice, second pass
 We built the slice again from synthesis with five threads (``make slice-views NUM_CORES=5``) to clear
 the three misses of its first sign-off: clock slew at TT on one leaf net, one M5 short at the bucket
 table's pins, and a hold miss at FF on a scan input. Placement came out bit for bit as in the first
-pass (6,817 cells, 1,063.5 um2, setup +39.8 ps). A second build of the same commit in a clean
-checkout gave identical placed, clock tree and global route databases (same MD5), and was stopped
-during detailed routing.
+pass (6,817 cells, 1,063.5 um2, setup +39.8 ps). A clean checkout of d191193, whose scripts
+for these stages are the same, gave identical placed, clock tree and global route databases (same
+MD5) under ``make signoff``, and was stopped during detailed routing.
 
 Clock slew
 ----------
