@@ -126,4 +126,9 @@ Wire                       277,686 um          271,341 um
 Power, IR drop             127.82 mW, 1.29%    127.77 mW, 1.29%
 =========================  ==================  ==================
 
-DRC took 27 of the run's 32 minutes. Not run: a second full run with the cleaned pending list.
+DRC took 27 of the run's 32 minutes. With the cleaned pending list, a run of the failing groups
+alone (``--only macros,slack,lvs,clocks,levels``) ended::
+
+   SIGNOFF PARTIAL lpm_top (not signed off): 3 passed; open: clocks, levels; not run: ...
+
+A second full run with the cleaned list was not made.

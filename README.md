@@ -93,7 +93,8 @@ pass, routed to GDS, and `signoff` ran in full on each.
   slack) were only pending rows left from the first pass, under which nothing
   failed any more: the slice LEF now matches, LVS is clean (the LVT taps cleared
   the 2,492 n-well markers, and the scan output short is gone), and hold meets at
-  SS, TT and FF. Those rows are removed.
+  SS, TT and FF. Those rows are removed, and a run of those groups alone then
+  left only clocks and levels open (run record *Top, second pass*).
 
 Closed:
 
