@@ -100,7 +100,8 @@ Closed:
 
 - Specification, reference model, RTL of both levels, testbench (10 runs),
   coverage (every line and branch) and mutants (30 of 30 in the slice, 29 of 30
-  in the top with the listed survivor), four-state run.
+  in the top with the listed survivor), four-state run, scan shift through all
+  20 chains of the final netlists.
 - Floorplan, power grid, clock trees, placement and routing of both levels,
   DRC, IR drop, insertion delay, SLVT share, hold buffers (7.52% and 5.81%),
   and flat timing in both modes at SS and FF. The slice's hand-off views were
