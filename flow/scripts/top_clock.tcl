@@ -75,35 +75,6 @@ proc spine_groups {} {
   return $groups
 }
 
-# A group feeds from the input ports when most of its registers take D from a port through its buffer.
-proc port_input_entries {} {
-  set counts {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set entry [clock_entry [$inst findITerm CLK]]
-    dict incr counts $entry 0
-    set net [[$inst findITerm D] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set input [[$iterm getInst] findITerm A]
-        if {$input ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
-          dict incr counts $entry 2
-        }
-      }
-    }
-    dict incr counts $entry -1
-  }
-  set entries {}
-  dict for {entry count} $counts {
-    if {$count > 0} {
-      lappend entries $entry
-    }
-  }
-  return $entries
-}
-
 proc group_mean_max {groups} {
   set latest 0.0
   dict for {entry arrivals} $groups {

@@ -176,22 +176,14 @@ set clock_delays 0
 # insertion then measures it.
 set delay_step 25.0
 
-# The input registers of the request ports are clocked a little ahead of the rest. Their hold against
-# the pins' zero minimum delay is then met with fewer buffers, while they stay well within the port
-# registers' allowed distance from the mean arrival.
-set input_lead 25.0
-set input_entries [port_input_entries]
-puts "Entries of input registers: $input_entries"
-
-# The target is the later of the slices' mean and the latest group other than the input registers.
+# Every group is balanced to one target. The second pass clocked the request ports' input registers
+# 25 ps ahead of the rest, to meet their hold against the pins' zero minimum delay with fewer buffers;
+# in flat timing at SS they were then the earliest registers of the die (279.4 ps against 389.1 ps for
+# the latest slice register, 109.6 ps of skew against the limit of 100).
+#
+# The target is the later of the slices' mean and the latest group.
 # Slices short of it get the same number of buffers in each branch, so the four branches stay equal.
-set groups [spine_groups]
-set latest 0.0
-dict for {entry arrivals} $groups {
-  if {$entry ni $input_entries} {
-    set latest [expr {max($latest, [mean $arrivals])}]
-  }
-}
+set latest [group_mean_max [spine_groups]]
 set target [expr {max([slice_mean], $latest)}]
 puts [format "Slices %.1f ps, latest spine group %.1f ps" [slice_mean] $latest]
 set slice_short [expr {$target - [slice_mean]}]
@@ -213,7 +205,7 @@ if {$common_short > $tolerance} {
 }
 for {set round 0} {$round < 3} {incr round} {
   dict for {entry arrivals} [spine_groups] {
-    set short [expr {$target - [mean $arrivals] - ($entry in $input_entries ? $input_lead : 0)}]
+    set short [expr {$target - [mean $arrivals]}]
     if {$short > $tolerance} {
       add_delay $entry [expr {max(1, int($short / $delay_step))}]
     }

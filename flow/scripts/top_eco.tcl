@@ -1,5 +1,6 @@
 source [file dirname [info script]]/top_setup.tcl
 source [file dirname [info script]]/top_clock.tcl
+source [file dirname [info script]]/route_retry.tcl
 set ::clock_tree_built 1
 # Sign-off checks hold at TT as well, where the slice's typical view can leave stage C closer than at either
 # end, so the ECO repairs hold at all three corners.
@@ -53,9 +54,13 @@ foreach slice {0 1 2 3} {
 
 # CLOCK LEAVES
 # A leaf net of the spine or ring tree whose registers lie far apart, so that its slew at SS passes 75 ps,
-# is split at the widest gap between its registers along the longer side, and each part gets a BUFx8 of
-# its own near them. Sign-off holds clock pins to 60 ps at TT.
+# is split at the widest gap between its registers along the longer side. The part nearer the leaf's
+# buffer stays on it, and the other part gets a copy of that buffer, fed from the same net and placed
+# among its registers. The leaf keeps its number of stages: a new stage below the leaf (a BUFx8 for each
+# part, as in the second pass) made its 18 registers 40 ps later than the rest of their group in flat
+# timing at SS. Sign-off holds clock pins to 60 ps at TT.
 set split 0
+set split_nets [dict create]
 foreach net [$block getNets] {
   set driver ""
   set sinks {}
@@ -95,19 +100,43 @@ foreach net [$block getNets] {
       set half $i
     }
   }
+  lassign [$driver getLocation] driver_x driver_y
+  set parts {}
   foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
-    set pins [lmap point $group {get_pins [[[lindex $point 2] getInst] getName]/CLK}]
     set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
-    set name clock_leaf_[incr split]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -buffer_name $name -net_name $name \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend parts [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $group]
   }
+  lassign [lindex [lsort -real -index 0 $parts] end] distance x y group
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input $iterm
+    }
+  }
+  set name clock_leaf_[incr split]
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  set clone_net [odb::dbNet_create $block $name]
+  $clone_net setSigType CLOCK
+  [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $clone_net
+    }
+  }
+  foreach point $group {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation [expr {int($x)}] [expr {int($y)}]
+  $clone setPlacementStatus PLACED
+  dict set split_nets [$net getName] $net
   puts [format "Clock leaf %s split, %.1f ps at SS over %d registers" [$net getName] $worst [llength $sinks]]
 }
 
-# A split leaf adds a stage to its group. A group whose latest register then arrives more than 10 ps after
-# the slices' latest gives up one BUFx2 of the chain at its entry.
+# A group whose latest register arrives more than 10 ps after the slices' latest gives up one BUFx2 of the
+# chain at its entry.
 lassign [slice_insertion] low high
 set slice_latest 0.0
 foreach slice {0 1 2 3} {
@@ -144,7 +173,8 @@ check_placement -verbose
 # that the router still names loses its net's wires before another try.
 set reach [ord::microns_to_dbu 2.0]
 set changed_boxes {}
-set touched [dict create]
+# A split leaf net keeps its buffer but loses registers, so it is routed again too.
+set touched $split_nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] \
@@ -190,29 +220,8 @@ global_route -end_incremental
 report_clock_taps $top_build/5_3_eco_clock.rpt
 
 # DETAILED ROUTE AND FILL
-set log_name $top_build/5_3_eco.log
-for {set attempt 1} {1} {incr attempt} {
-  set log_start [expr {[file exists $log_name] ? [file size $log_name] : 0}]
-  if {![catch {detailed_route -output_drc $top_build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  set log [open $log_name]
-  seek $log $log_start
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {$attempt == 3 || ![llength $pins]} {
-    error "ECO detailed route: $message"
-  }
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "No access point at $pin: [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+detailed_route_with_retries \
+  -output_drc $top_build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set fill_cells {}
 foreach vt {R L} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
