@@ -76,7 +76,11 @@ $(SLICE_BUILD)/extract.stamp: $(SLICE_BUILD)/5_2_route.odb lpm-slice-always
 $(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/5_2_route.spef lpm-slice-always
 	$(call slice_stamp,$(SLICE_BUILD)/5_2_route.odb $< $(SLICE_BUILD)/reports/route_drc.rpt $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_eco.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
-$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/5_3_eco.odb lpm-slice-always
+# The router reports that the mending reads come from the same runs as the databases.
+$(SLICE_BUILD)/mend.stamp: $(SLICE_BUILD)/5_3_eco.odb lpm-slice-always
+	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_mend.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+
+$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/5_4_mend.odb lpm-slice-always
 	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_final.tcl slice_slew.tcl slice_clock_report.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/abstract.stamp: $(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb lpm-slice-always
@@ -125,6 +129,11 @@ $(SLICE_BUILD)/5_2_route.spef: $(SLICE_BUILD)/extract.stamp
 
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/eco.stamp
 	$(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_3_eco.log $(SLICE_SCRIPTS)/slice_eco.tcl
+	test -f $@
+
+# A router marker left at a macro's pin is mended on the ECO's database by a scripted wire edit.
+$(SLICE_BUILD)/5_4_mend.odb: $(SLICE_BUILD)/mend.stamp
+	$(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/5_4_mend.log $(SLICE_SCRIPTS)/slice_mend.tcl
 	test -f $@
 
 # FILL, EXTRACTION AND GDS

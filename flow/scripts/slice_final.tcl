@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] slice_setup.tcl]
 set ::clock_tree_built 1
-load_slice 5_3_eco.odb {slow fast}
+load_slice 5_4_mend.odb {slow fast}
 set block [ord::get_db_block]
 set report_dir $slice_work/reports
 
