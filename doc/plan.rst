@@ -235,6 +235,15 @@ south half of the east edge face 12.5 um of open rows instead of a 4.1 um
 strip. With the table next to those pins, the first global route of the slice
 left 1,801 overflows in that corner (run record *Slice routing*).
 
+Its pins lie on its east edge, 0.528 um apart, beside an M6 supply strap. In the
+second pass the router reached ``wd_in[8]`` from a VIA45 between two pins on
+the first M5 track outside the edge, whose M4 landing reaches 19 nm into the
+macro's obstruction, and its passes never cleared that short. A scripted stage
+after the ECO reads the router's report and, for a short of this kind, replaces
+the net's detour between the pin and its nearest M5 wire by one M4 wire on the
+pin's own line, once it has checked that no other net's M4 or M5 metal lies
+within spacing of the new wires.
+
 The macros' pins are on M4 along one long edge, so each channel is faced by the
 pins of one macro from each side and holds the logic of that pair. The 256x128
 macros are 84 um tall and cannot be stacked in the slice. The floorplan script
@@ -381,6 +390,18 @@ A pending write for the slice loads the counter in the same way. The counter is
 held at 13 and the gate is forced open while the core or the slice reset is
 asserted, so that the slice flops see reset edges and the slice drains after
 release.
+
+The spine tree is balanced group by group: the registers behind one clock gate,
+and the ungated ones, form a group, and each group gets whole BUFx2 delays at its
+entry until its mean arrival reaches the later of the slices' mean and the latest
+group. Every group has the same target. Until the third pass the request input
+registers were set 25 ps ahead, to meet their hold against the pins' zero
+minimum delay with fewer buffers, and they then set the flat skew (see
+*Targets*). A clock leaf whose slew at SS passes 75 ps after routing is split
+by a copy of its buffer, fed from the same net and placed among the registers
+that it takes over, so the leaf keeps its number of stages; the second pass put
+a new stage below the leaf instead, which left 18 registers 40 ps after their
+group.
 
 The counters are clocked from the balanced spine tree like the other spine
 registers, and the gates sit on the early clock at the root. The enable path
