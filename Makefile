@@ -41,13 +41,14 @@ clean:
 views: slice-views top-views
 
 # FULL SIGN-OFF
-# Rebuilds both levels to GDS, runs the sign-off command on each, the slice first because the top's
-# levels check reads its run, and then every check of the project's own. Every step runs, and the last
-# line counts the steps that failed.
-SIGNOFF_STEPS = slice-signoff top-signoff flat-timing clock-report slice-budgets hold-buffers vt-share \
-    scan-shift four-state idle-power
+# Builds the slice to GDS with its views and runs the sign-off command on it, then does the same for the
+# top, whose levels check reads the slice's run, and then runs every check of the project's own. The
+# slice's sign-off does not wait for the top's build. Every step runs, and the last line counts the
+# steps that failed.
+SIGNOFF_STEPS = slice-views slice-signoff top-views top-signoff flat-timing clock-report slice-budgets \
+    hold-buffers vt-share scan-shift four-state idle-power
 
-signoff: views
+signoff:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
