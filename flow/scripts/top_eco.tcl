@@ -169,8 +169,8 @@ check_placement -verbose
 # NETS ROUTED AGAIN
 # The router finds access points again for every pin, and a pin beside a new or moved cell can lose
 # the one that its old wire ends on (DRT-1231 on an untouched scan enable pin). Every net on a new,
-# resized or moved cell and the signal nets of the cells within 2 um of one lose their wires, and a pin
-# that the router still names loses its net's wires before another try.
+# resized or moved cell and the signal nets of the cells within 2 um of one lose their wires first and
+# get new guides from the incremental global route.
 set reach [ord::microns_to_dbu 2.0]
 set changed_boxes {}
 # A split leaf net keeps its buffer but loses registers, so it is routed again too.
@@ -215,8 +215,20 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [llength $changed_boxes] cells new, resized or moved; [dict size $touched] nets routed again"
+puts "ECO: [llength $changed_boxes] cells new, resized or moved; [dict size $touched] nets get new guides"
 global_route -end_incremental
+
+# In the third pass the router still stopped twice on DRT-1231, at scan inputs of one port beyond the
+# 2 um, and its try after each stop ended with 414 markers. Every other routed net now loses its wires
+# too and is routed again on the guide that it has, so that no old wire ends on a lost access point.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: wires of $rerouted more nets taken up; every net is routed again"
 report_clock_taps $top_build/5_3_eco_clock.rpt
 
 # DETAILED ROUTE AND FILL
