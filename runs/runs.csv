@@ -59,3 +59,13 @@ top_eco_pass2a,lpm_top,eco,,,,,,,,c8e8d7a,stopped on DRT-1231 at u_port3.a_data[
 top_eco_pass2b,lpm_top,eco,,,,,0,,,14529aa,2276 nets routed again; 0 markers
 top_final_pass2,lpm_top,final,0.0151,,0.0042,,0,2314.6,14685,14529aa,hold +13.2 ps at TT; 271340 um
 own3,both,checks,0.0015,0,0.0042,,,,,14529aa,flat met; insertion 389.1 ps; skew 109.6 ps at SS (fails); hold buffers 7.52% and 5.81%; SLVT 12.31% and 0%; scan shift and four-state pass
+mend_trial_v4,lpm_slice,eco,,,,,105,,,9061587,V4 blockage along the bucket table's pin edge and 36 nets routed again (8 threads): DRT-1231 once then 105 markers after 64 passes; dropped
+slice_mend3,lpm_slice,eco,,,,,0,,,9061587,wire edit of net2660 at wd_in[8]; 6 detour elements replaced by one M4 wire; LEF and Liberty unchanged
+signoff9,lpm_slice,signoff,0.0323,0.0,0.0051,,0,1228.6,8732,9061587,PASS 28 checks; record passed
+clean3,lpm_slice,signoff,0.0323,0.0,0.0051,,0,1228.6,8732,8f494b6,clean checkout under make signoff at 7 threads; PASS 27 (lock n/a); databases same MD5 as working build; stopped in top route
+top_cts_pass3,lpm_top,cts,0.0039,,0.0050,,,2299.1,,da5f2f4,one balance target for every spine group; 1239 hold buffers (5.5%)
+top_grt_pass3,lpm_top,grt,0.0115,,0.0051,0,,,,da5f2f4,299900 um
+top_route_pass3,lpm_top,route,0.0117,,-0.0010,,0,,,da5f2f4,46 min; 270864 um; hold at FF before the ECO
+top_eco_pass3a,lpm_top,eco,,,,,414,,,da5f2f4,DRT-1231 twice at u_port2 scan inputs; third try ended with 414 markers
+top_eco_pass3b,lpm_top,eco,,,,,0,,,8cfcdbe,every net routed again on its guide; 37.5 min
+top_final_pass3,lpm_top,final,0.0011,,0.0025,,0,2309.1,,8cfcdbe,1259 hold buffers (5.6%)

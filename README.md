@@ -15,25 +15,28 @@ ring node, the write crossing and the root clock gates.
 
 ## Targets and results
 
-Figures are from the second pass: the routed slice of commit c8e8d7a (sign-off
-recorded at 2d0d511, run record *Slice, second pass*) and the routed top of commit
-14529aa (sign-off and own checks, run record *Top, second pass*). The RTL is frozen at c9fca1b. Timing through the
-SRAMs rests on their typical-only models and is an estimate.
+Figures are from the third pass: the slice of commit 9061587 (the second pass's
+routed slice with its last router short mended, signed off there and from a
+clean checkout of 8f494b6), and the top of commit 8cfcdbe, built again from its
+clock tree on the slice's final views, with its sign-off and the project's own
+checks (run record *Third pass*). The RTL is frozen at c9fca1b. Timing through
+the SRAMs rests on their typical-only models and is an estimate.
 
 | Target | Limit | Slice | Top or flat | Run record |
 |---|---|---|---|---|
-| Setup, func and shift, SS | met at 1.0 GHz | +32.3 ps | top +3.4 ps, flat +1.5 ps | *Slice, second pass*, *Top, second pass* |
-| Hold, SS, TT and FF | met | +5.1 ps at FF | top +4.2 ps at FF, flat +4.2 ps at FF | same |
-| Insertion, `clk` pin to any flop or SRAM | 590 ps | | 389.1 ps at SS, 253.1 ps at FF, flat | *Top, second pass* |
-| Skew across slices and spine | 100 ps | 56.9 ps (sign-off) | 109.6 ps at SS (open), 79.4 ps at FF, flat | same |
-| Hold buffers | under 10% of cell area | 7.52% | 5.81% | same |
-| Idle standard-cell power | 15% of full load | | 4.50% at TT (no parasitics, estimate) | same |
+| Setup, func and shift, SS | met at 1.0 GHz | +32.3 ps | top -1.8 ps at `scan_out[1]` (open), flat -12.5 ps at `scan_out[1]` (open) | *Third pass* |
+| Hold, SS, TT and FF | met | +5.1 ps at FF | top +0.95 ps at FF, flat +3.5 ps at FF | same |
+| Insertion, `clk` pin to any flop or SRAM | 590 ps | | 384.6 ps at SS, 249.0 ps at FF, flat | same |
+| Skew across slices and spine | 100 ps | 56.9 ps (sign-off) | 89.8 ps at SS, 60.1 ps at FF, flat | same |
+| Hold buffers | under 10% of cell area | 7.52% | 5.56% | same |
+| Idle standard-cell power | 15% of full load | | 4.52% at TT (no parasitics, estimate) | same |
 | SLVT | 35% of cells | 12.31% | 0% | same |
-| Static IR drop | 0.5% slice, 2.5% top | 0.15% (31.10 mW) | 1.29% (127.77 mW) | *Slice, second pass*, *Top, second pass* |
-| Clock slew at TT | 60 ps (sign-off) | 56.5 ps | 53.9 ps | same |
+| Static IR drop | 0.5% slice, 2.5% top | 0.15% (31.10 mW) | 1.29% (127.78 mW) | same |
+| Clock slew at TT | 60 ps (sign-off) | 56.5 ps | 68.2 ps on 16 pins of one leaf (open) | same |
 | DRC | no marker beyond a stock block's | 0 | 0 | same |
 | LVS | clean | clean | clean | same |
-| Router markers | none | 1 (M4, at the bucket table's pins) | 0 | same |
+| Router markers | none | 0 | 0 | same |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | FAIL on slack and clocks, 27 checks passed | same |
 | Throughput | 4 lookups a cycle | | 4.0 | *Testbench, coverage and mutants* |
 | Latency | 15 cycles at the pins, 11 in a slice | 11 | 15 (checked on every result) | same |
 | Outline | 1:1 to 1.5:1, channels at most 10 um | 177.07 x 127.71 um | 400.14 x 267.57 um, 1.495, 9.956 um | *Top placement on the placed slice abstract* |
@@ -72,8 +75,8 @@ and failed.
 
 Other targets: `make views` builds both levels to GDS and writes the hand-off
 views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) under
-`build/LEVEL/views`; `make signoff` does the same and then runs `signoff` on
-each level and every check of the project's own (flat timing, the tap-by-tap
+`build/LEVEL/views`; `make signoff` builds the slice and runs `signoff` on it, then does
+the same for the top, and then runs every check of the project's own (flat timing, the tap-by-tap
 clock report, slice budgets, hold buffers, SLVT share, scan shift, four-state
 run, idle power). Stages of the flow (`make slice-place`, `make top-route`
 and so on) are redone only when their inputs' content changes. Build results go to `build/`, which may be a link to
@@ -81,20 +84,14 @@ a cache folder.
 
 ## Status
 
-Neither level is signed off. Both levels were built again from synthesis in this
-pass, routed to GDS, and `signoff` ran in full on each.
+The slice is signed off: SIGNOFF PASS, 28 checks, on the working build, and
+SIGNOFF PASS, 27 checks, from a clean checkout of 8f494b6 under `make signoff`,
+whose slice databases came out with the same MD5 as the working build's (run
+record *Third pass*).
 
-- Slice: SIGNOFF OPEN, 26 checks passed, routing open. One router marker stays at
-  the bucket table's east pins, net2660 against the macro on M4, after the route
-  and after the ECO stage's reroute of 2,413 nets. Hold, clock slew, LVS and the
-  electrical checks of the first pass now pass.
-- Top: SIGNOFF FAIL, 24 checks passed. Port skew at SS misses (below), and
-  `levels` is open until the slice passes. The other failures (macros, LVS,
-  slack) were only pending rows left from the first pass, under which nothing
-  failed any more: the slice LEF now matches, LVS is clean (the LVT taps cleared
-  the 2,492 n-well markers, and the scan output short is gone), and hold meets at
-  SS, TT and FF. Those rows are removed, and a run of those groups alone then
-  left only clocks and levels open (run record *Top, second pass*).
+The top is not signed off: SIGNOFF FAIL, 27 checks passed, on two misses listed
+in the pending list. Routing, DRC, LVS, port skew, hold at SS, TT and FF, IR
+drop and `levels` now pass.
 
 Closed:
 
@@ -102,39 +99,49 @@ Closed:
   coverage (every line and branch) and mutants (30 of 30 in the slice, 29 of 30
   in the top with the listed survivor), four-state run, scan shift through all
   20 chains of the final netlists.
-- Floorplan, power grid, clock trees, placement and routing of both levels,
-  DRC, IR drop, insertion delay, SLVT share, hold buffers (7.52% and 5.81%),
-  and flat timing in both modes at SS and FF. The slice's hand-off views were
-  written in this pass; the top's were not written again (`make top-views`).
+- The slice: floorplan, power grid, clock tree, placement, routing, ECO and
+  sign-off. The router's last marker at the bucket table's `wd_in[8]` pin (a
+  VIA45 landing 19 nm inside the macro's obstruction) is mended by a scripted
+  stage after the ECO, which straightens the pin's access wire.
+- `make signoff` from a clean checkout builds the slice from an empty build
+  folder and signs it off (8f494b6, above); the slice's sign-off now runs as
+  soon as its views exist, before the top is built.
 - Clock slew in the slice: the three slow leaf nets of the tree are split.
 - The top's n-wells: the top places the slice's LVT tap, so sign-off sees the
   taps inside the slice instances.
 - The paths from `scan_en` and `test_mode` are ten-cycle multicycles in the flow,
   backed by the interface's settling rule and a testbench assertion on every
   change of either pin.
-- The RTL is frozen at commit c9fca1b. Neither pass to GDS called for an RTL
+- Each corner's timing view of the slice is written in a session of its own,
+  from an SDC without `set_driving_cell`.
+- The RTL is frozen at commit c9fca1b. No pass to GDS called for an RTL
   change. A later RTL change needs a reason from a report, a review or a
   failing test.
 
 Open, with the cause as far as it is known:
 
-- The slice's router marker at the bucket table's pins (above). Both passes
-  ended with one marker at pins `wd_in[7]` and `wd_in[8]` of that macro.
-- Top port skew at SS: 53.7 ps against 50 on 6 of 1,435 port registers (worst
-  `u_port2.res_valid`), not traced yet.
-- Flat clock skew at SS: 109.6 ps against 100 (79.4 ps at FF). The spine's request
-  input registers are clocked about 28 ps ahead of its mean, and the slice's key
-  bank SRAMs came out about 65 ps after its flops' mean in this pass.
-- The slice scan ports in `func` have no spine register, so the spine side of
-  their budget misses in the flat timing (`slice_budgets` in the pending list).
-  In `shift` the spine now takes 40% on them.
-- The top was built on the slice's views from before its ECO, which differ by
-  up to 32 ps on five request inputs. Sign-off reads the final views. A `make`
-  run rebuilds the top from its clock tree on them, which was not run.
-- `make signoff` has not run to its end from a clean checkout. A clean checkout
-  of d191193 built the same placed, clock tree and global route databases (same
-  MD5) as the working build, and was stopped in detailed routing, before the ECO
-  script was mended.
+- Top setup at `scan_out[1]` in `func` at SS: -1.8 ps in sign-off and -12.5 ps
+  in flat timing, on the path from the slice's last scan flop across the spine
+  by six buffers to the east pin. The flow's own timing of the routed top read
+  +1.1 ps on the same views.
+- Top clock slew at TT: 68.2 ps against 60 on 16 pins of one leaf of the
+  ungated spine group (`u_crossing`, `u_core_reset`, `u_port2` controls). The
+  ECO splits only leaves over 75 ps at SS, and this one stayed under; the
+  criterion is too loose for sign-off's limit at TT.
+- The slice's port budgets (`slice_budgets` in the pending list): in `func`
+  the slice scan ports have no spine register, so the spine side of their
+  budget misses; and the spine side of hold at the result ports misses at SS,
+  where the spine's capture registers have no hold margin of their own (flat
+  hold is met). In `shift` the spine takes 40% on the scan ports and meets.
+- `make signoff` from a clean checkout has not run to its end: the clean run of
+  8f494b6 was stopped in the top's detailed routing, since its top ECO was the
+  one that ended with 414 markers (run record *Third pass*) and the top could
+  not finish before this pass landed. The top's figures come from the working
+  build, made by `make` stage by stage.
+- The slice's ECO keeps its own copy of the router retry, which reads the
+  router's log file; the top's ECO reads the router's messages from memory,
+  since the log file lags behind an error. A retry after an aborted router run
+  starts from what that run left (the 414 markers above).
 
 The slice is about 8,700 placed cells, not the 22,000 of the first estimate:
 the trial synthesis of every key count is in `runs/keys_trial.rst`, and
