@@ -377,10 +377,10 @@ Skew across slices and spine      100 ps      balanced by construction
 Trunk, pin to tap gates           none        about 135 ps
 ================================  ==========  ==============================
 
-The routed block measures 424.3 ps of insertion and 75.9 ps of skew at SS on
-flat timing (run record *Own checks on the routed views*). The slice's own
-tree reaches its flops and SRAM clock pins in at most 234 ps (run record
-*Slice clock tree*).
+The routed block measures 384.6 ps of insertion and 89.8 ps of skew at SS on
+flat timing (run record *Third pass*). Most of that skew is the slice's own: its
+tree reaches its flops and SRAM clock pins between 157 and 253 ps in its timing
+view.
 
 Each tap gate is enabled from a 4-bit counter of its pipeline. A request taken
 at stage A on edge k loads 13, and the gate passes edges k + 1 to k + 13. The
@@ -569,10 +569,9 @@ abstract was written before the slice had a clock tree.
 Targets
 -------
 
-The figures come from the second pass of both levels (run records *Slice, second
-pass* and *Top, second pass*), on the routed databases of commits c8e8d7a (slice)
-and 14529aa (top). Timing through the SRAMs rests on their typical-only models and
-is an estimate.
+The figures come from the third pass (run record *Third pass*): the slice of
+commit 9061587 and the top of commit 8cfcdbe. Timing through the SRAMs rests on
+their typical-only models and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -585,27 +584,28 @@ is an estimate.
    * - Setup, both modes
      - 1.0 ns, 30 ps uncertainty
      - Sign-off timing, each level, flat timing script
-     - Slice +32.3 ps, top +3.4 ps, flat +1.5 ps at SS
+     - Slice +32.3 ps, top -1.8 ps (open), flat -12.5 ps at SS (open), both
+       at ``scan_out[1]`` in ``func``
    * - Hold at SS and FF
      - 10 ps uncertainty
      - Sign-off timing, flat timing script
-     - Slice +5.1 ps at FF, top +4.2 ps at FF, flat +4.2 ps at FF
+     - Slice +5.1 ps at FF, top +0.95 ps at FF, flat +3.5 ps at FF
    * - Insertion delay
      - 590 ps, pin to any flop or SRAM clock pin
      - Own script on flat timing
-     - 389.1 ps at SS, 253.1 ps at FF
+     - 384.6 ps at SS, 249.0 ps at FF
    * - Skew
      - 100 ps across slices and spine
      - Own script on flat timing, tap by tap
-     - 109.6 ps at SS (open), 79.4 ps at FF
+     - 89.8 ps at SS, 60.1 ps at FF
    * - Hold buffers
      - Under 10% of cell area
      - Own script, each level
-     - Slice 7.52%, top 5.81%
+     - Slice 7.52%, top 5.56%
    * - Idle standard-cell power
      - 15% of full load
      - Own script from the workload run
-     - 4.50% at TT, without parasitics (estimate)
+     - 4.52% at TT, without parasitics (estimate)
    * - SLVT
      - 35% of cells
      - Own script, each level
@@ -629,8 +629,8 @@ is an estimate.
      - 4.0, latency checked on every result (run record *Testbench, coverage
        and mutants*)
 
-No target is signed off yet. The open items stand in the sign-off pending list
-with their figures.
+The slice is signed off (SIGNOFF PASS). The top is not: its open items stand in
+the sign-off pending list with their figures.
 
 RTL freeze
 ----------
