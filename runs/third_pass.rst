@@ -191,3 +191,12 @@ Scan shift        all chains of the final netlists. Pass.
 Four-state        no control output unknown after reset. Pass.
 Idle power        4.52% of full load at TT (no parasitics, estimate). Pass.
 ================  ==========================================================================
+
+With the three rows in the pending list, ``signoff run signoff/lpm_top.toml -j 8 --only slack,clocks
+--out build/signoff/lpm_top.pending`` reads::
+
+   OPEN  slack        35 of 36 items passed, 83 s
+   OPEN  clocks       14 of 16 items passed, 395 s
+   SIGNOFF PARTIAL lpm_top (not signed off): 0 passed; open: slack, clocks; not run: ...
+
+A full run with the rows in place was not made before this pass landed.

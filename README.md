@@ -89,9 +89,10 @@ SIGNOFF PASS, 27 checks, from a clean checkout of 8f494b6 under `make signoff`,
 whose slice databases came out with the same MD5 as the working build's (run
 record *Third pass*).
 
-The top is not signed off: SIGNOFF FAIL, 27 checks passed, on two misses listed
-in the pending list. Routing, DRC, LVS, port skew, hold at SS, TT and FF, IR
-drop and `levels` now pass.
+The top is not signed off: SIGNOFF FAIL, 27 checks passed, on two misses that
+now stand in the pending list (a run of those two groups with the rows in place
+reads them OPEN). Routing, DRC, LVS, port skew, hold at SS, TT and FF, IR drop
+and `levels` now pass.
 
 Closed:
 
