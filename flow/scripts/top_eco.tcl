@@ -53,12 +53,26 @@ foreach slice {0 1 2 3} {
 }
 
 # CLOCK LEAVES
-# A leaf net of the spine or ring tree whose registers lie far apart, so that its slew at SS passes 75 ps,
-# is split at the widest gap between its registers along the longer side. The part nearer the leaf's
-# buffer stays on it, and the other part gets a copy of that buffer, fed from the same net and placed
-# among its registers. The leaf keeps its number of stages: a new stage below the leaf (a BUFx8 for each
-# part, as in the second pass) made its 18 registers 40 ps later than the rest of their group in flat
-# timing at SS. Sign-off holds clock pins to 60 ps at TT.
+# A leaf net of the spine or ring tree whose registers lie far apart, so that the slew at one of them
+# passes 50 ps at TT, is split at the widest gap between its registers along the longer side. Sign-off
+# holds clock pins to 60 ps at TT; these leaves are long wires, whose slew changes little between corners
+# (68.2 ps at TT and 74.5 at SS on the one that failed the third pass, where the ECO split only leaves
+# over 75 ps at SS), and the 10 ps allow for the wires that the router draws anew. The part nearer the
+# leaf's buffer stays on it, and the other part gets a copy of that buffer, fed from the same net and
+# placed among its registers. The leaf keeps its number of stages: a new stage below the leaf (a BUFx8
+# for each part, as in the second pass) made its 18 registers 40 ps later than the rest of their group in
+# flat timing at SS.
+set leaf_slew_limit 50.0
+set typical_scene [sta::find_scenes typical]
+proc typical_slew {pin_name} {
+  set worst 0.0
+  foreach vertex [[get_pins $pin_name] vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $::typical_scene max 0 2])}]
+    }
+  }
+  return $worst
+}
 set split 0
 set split_nets [dict create]
 foreach net [$block getNets] {
@@ -76,9 +90,9 @@ foreach net [$block getNets] {
   }
   set worst 0.0
   foreach iterm $sinks {
-    set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max])}]
+    set worst [expr {max($worst, [typical_slew [[$iterm getInst] getName]/CLK])}]
   }
-  if {$worst <= 75.0} {
+  if {$worst <= $leaf_slew_limit} {
     continue
   }
   set points {}
@@ -132,7 +146,7 @@ foreach net [$block getNets] {
   $clone setLocation [expr {int($x)}] [expr {int($y)}]
   $clone setPlacementStatus PLACED
   dict set split_nets [$net getName] $net
-  puts [format "Clock leaf %s split, %.1f ps at SS over %d registers" [$net getName] $worst [llength $sinks]]
+  puts [format "Clock leaf %s split, %.1f ps at TT over %d registers" [$net getName] $worst [llength $sinks]]
 }
 
 # A group whose latest register arrives more than 10 ps after the slices' latest gives up one BUFx2 of the
@@ -158,6 +172,29 @@ dict for {entry arrivals} [spine_groups] {
       [expr {[tcl::mathfunc::max {*}$arrivals] - $slice_latest}] $chain_end]
   }
 }
+
+# OUTPUT PATHS
+# In the third pass, the path from the first slice's last scan register to scan_out[1] met by 11.7 ps here
+# and missed by 1.8 ps at sign-off, and flat timing, which reads the slice's own netlist in place of its
+# view, read 12.5 ps worse again. Every RVT buffer and inverter of the top on a path to an output that
+# meets by less than 40 ps at SS becomes its LVT twin, of the same size and pins; on the routed third-pass
+# database this took the worst scan output from 11.7 to 44.9 ps.
+set output_swaps 0
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 40] {
+  foreach point [get_property $path points] {
+    set inst [[get_property $point pin] instance]
+    if {$inst eq "NULL" || ![$inst is_leaf]} {
+      continue
+    }
+    if {[regexp {^((BUF|INV)[^_]*_ASAP7_75t)_R$} [get_name [$inst cell]] -> stem]} {
+      replace_cell $inst [lindex [get_lib_cells */${stem}_L] 0]
+      incr output_swaps
+    }
+  }
+}
+puts "Output paths: $output_swaps buffers and inverters to LVT"
+puts "Worst setup slack at slow after the swaps: [worst_slack max slow] ps"
 
 # REPAIR
 # Nets keep their extracted parasitics, and the repair estimates only what it changes.

@@ -98,7 +98,65 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts "Data path cells swapped to RVT for hold: [llength $slower]"
-if {[llength $swapped] || [llength $faster] || [llength $slower]} {
+
+# What is left has neither a clock gate nor a data path cell to swap: in the fourth pass, a scan hop in
+# u_port1 from one register's output straight to the next one's scan input missed by 1.0 ps at FF. The
+# LVT buffer that drives the launching register's clock pin takes its RVT twin, which launches that
+# leaf's registers a few ps later. A swap stays only if the worst hold slack over the three corners
+# rises and setup at SS stays met; else the buffer takes its LVT master back.
+proc worst_hold {} {
+  set worst {}
+  foreach scene {slow typical fast} {
+    lappend worst [worst_slack min $scene]
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+set later {}
+for {set round 0} {$round < 3} {incr round} {
+  set found 0
+  foreach scene {slow typical fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -slack_max 0] {
+      set start [sta::sta_to_db_pin [get_property $path startpoint]]
+      if {$start eq "NULL"} {
+        continue
+      }
+      set clock_pin [[$start getInst] findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set leaf ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set leaf [$iterm getInst]
+        }
+      }
+      if {$leaf eq "" || [lsearch -exact $later [$leaf getName]] >= 0
+          || ![regexp {^(BUF.*_ASAP7_75t_)L$} [[$leaf getMaster] getName] -> stem]} {
+        continue
+      }
+      set hold_before [worst_hold]
+      set fast_master [$leaf getMaster]
+      $leaf swapMaster [[ord::get_db] findMaster ${stem}R]
+      set hold_after [worst_hold]
+      set setup_after [worst_slack max slow]
+      if {$hold_after > $hold_before && $setup_after >= 0} {
+        lappend later [$leaf getName]
+        incr found
+        puts "Leaf [$leaf getName] to RVT: worst hold $hold_before to $hold_after ps, setup at SS $setup_after ps"
+      } else {
+        $leaf swapMaster $fast_master
+        puts "Leaf [$leaf getName] kept: worst hold $hold_before to $hold_after ps, setup at SS $setup_after ps"
+      }
+      break
+    }
+  }
+  if {!$found} {
+    break
+  }
+}
+puts "Leaf buffers swapped to RVT for hold: [llength $later] $later"
+
+if {[llength $swapped] || [llength $faster] || [llength $slower] || [llength $later]} {
   write_db $top_build/$stage.odb
   write_def $top_build/$stage.def
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $top_build/$stage.v
