@@ -88,19 +88,29 @@ foreach line [split $listing \n] {
 if {[llength $missing]} { error "[llength $missing] loaded nets have no parasitics: [lrange $missing 0 9]" }
 
 # CONSTRAINTS
-# The SDC picks its port reference registers from propagated arrivals once the tree is built.
-if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
-read_sdc $sdc
-if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
-
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in shift every register behind a gate would
-# go unclocked. The scan enable is held on the scan flops' SE pins instead, and the gates see it as a signal.
-set scan_enable [sta::get_port_pin [get_ports scan_en]]
-if {[sta::pin_case_logic_value $scan_enable] eq "1"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_flops [get_cells -hierarchical -filter {ref_name =~ SDF*}]
-    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter {lib_pin_name == SE}]
+# go unclocked. The scan enable is held on the scan flops' SE pins instead, and the gates see it as a signal. This
+# is done while the SDC is read, since the SDC picks its port reference registers by their mean clock arrival
+# after it holds scan_en: held on the port, the gated registers would be left out of that mean (in the fourth
+# pass this chose u_node.word_index[1] for the ring ports at FF, 4.6 ps before the register that sign-off chose).
+set scan_flops [get_cells -hierarchical -filter {ref_name =~ SDF*}]
+set scan_enable_pins [get_pins -of_objects $scan_flops -filter {lib_pin_name == SE}]
+set scan_enable_port [get_ports scan_en]
+# The SDC runs in the global namespace, where set_case_analysis is imported from OpenSTA's own.
+rename ::set_case_analysis ::flat_imported_case_analysis
+proc ::set_case_analysis {value pins} {
+    if {$value eq "1" && $pins eq $::scan_enable_port} {
+        set pins $::scan_enable_pins
+    }
+    ::sta::set_case_analysis $value $pins
 }
+if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
+set sdc_read [catch {read_sdc $sdc} sdc_error sdc_options]
+rename ::set_case_analysis ""
+rename ::flat_imported_case_analysis ::set_case_analysis
+if {$sdc_read} { return -options $sdc_options $sdc_error }
+if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+if {[sta::pin_case_logic_value [sta::get_port_pin $scan_enable_port]] eq "1"} { error "scan_en is still held on its port" }
 
 # The SRAMs have only a typical view. The top's SDC sees them only inside the slice's Liberty, so the slice's own
 # 10% derate is applied here.
