@@ -377,8 +377,8 @@ Skew across slices and spine      100 ps      balanced by construction
 Trunk, pin to tap gates           none        about 135 ps
 ================================  ==========  ==============================
 
-The routed block measures 384.6 ps of insertion and 89.8 ps of skew at SS on
-flat timing (run record *Third pass*). Most of that skew is the slice's own: its
+The routed block measures 384.6 ps of insertion and 88.5 ps of skew at SS on
+flat timing (run record *Fourth pass*). Most of that skew is the slice's own: its
 tree reaches its flops and SRAM clock pins between 157 and 253 ps in its timing
 view.
 
@@ -397,11 +397,13 @@ entry until its mean arrival reaches the later of the slices' mean and the lates
 group. Every group has the same target. Until the third pass the request input
 registers were set 25 ps ahead, to meet their hold against the pins' zero
 minimum delay with fewer buffers, and they then set the flat skew (see
-*Targets*). A clock leaf whose slew at SS passes 75 ps after routing is split
+*Targets*). A clock leaf whose slew at TT passes 50 ps after routing is split
 by a copy of its buffer, fed from the same net and placed among the registers
 that it takes over, so the leaf keeps its number of stages; the second pass put
 a new stage below the leaf instead, which left 18 registers 40 ps after their
-group.
+group. The leaves are long wires, whose slew changes little between corners,
+and sign-off holds clock pins to 60 ps at TT, so the limit is read at TT (the
+third pass split at 75 ps at SS, and one leaf kept 68.2 ps at TT).
 
 The counters are clocked from the balanced spine tree like the other spine
 registers, and the gates sit on the early clock at the root. The enable path
@@ -569,8 +571,9 @@ abstract was written before the slice had a clock tree.
 Targets
 -------
 
-The figures come from the third pass (run record *Third pass*): the slice of
-commit 9061587 and the top of commit 8cfcdbe. Timing through the SRAMs rests on
+The figures come from the fourth pass (run record *Fourth pass*): the slice of
+commit 9061587 and the top of commit b4734e7, with flat timing from the script
+of commit d2e0a50. Timing through the SRAMs rests on
 their typical-only models and is an estimate.
 
 .. list-table::
@@ -584,12 +587,11 @@ their typical-only models and is an estimate.
    * - Setup, both modes
      - 1.0 ns, 30 ps uncertainty
      - Sign-off timing, each level, flat timing script
-     - Slice +32.3 ps, top -1.8 ps (open), flat -12.5 ps at SS (open), both
-       at ``scan_out[1]`` in ``func``
+     - Slice +32.3 ps, top +46.8 ps, flat +33.8 ps at SS
    * - Hold at SS and FF
      - 10 ps uncertainty
      - Sign-off timing, flat timing script
-     - Slice +5.1 ps at FF, top +0.95 ps at FF, flat +3.5 ps at FF
+     - Slice +5.1 ps at FF, top +1.4 ps at FF, flat +1.4 ps at FF
    * - Insertion delay
      - 590 ps, pin to any flop or SRAM clock pin
      - Own script on flat timing
@@ -597,15 +599,15 @@ their typical-only models and is an estimate.
    * - Skew
      - 100 ps across slices and spine
      - Own script on flat timing, tap by tap
-     - 89.8 ps at SS, 60.1 ps at FF
+     - 88.5 ps at SS, 60.5 ps at FF
    * - Hold buffers
      - Under 10% of cell area
      - Own script, each level
-     - Slice 7.52%, top 5.56%
+     - Slice 7.52%, top 5.57%
    * - Idle standard-cell power
      - 15% of full load
      - Own script from the workload run
-     - 4.52% at TT, without parasitics (estimate)
+     - 4.56% at TT, without parasitics (estimate)
    * - SLVT
      - 35% of cells
      - Own script, each level
@@ -629,8 +631,9 @@ their typical-only models and is an estimate.
      - 4.0, latency checked on every result (run record *Testbench, coverage
        and mutants*)
 
-The slice is signed off (SIGNOFF PASS). The top is not: its open items stand in
-the sign-off pending list with their figures.
+Both levels are signed off (SIGNOFF PASS). The project's own check of the slice
+port budgets still misses, and stands in the sign-off pending list with its
+figures.
 
 RTL freeze
 ----------

@@ -69,3 +69,6 @@ top_route_pass3,lpm_top,route,0.0117,,-0.0010,,0,,,da5f2f4,46 min; 270864 um; ho
 top_eco_pass3a,lpm_top,eco,,,,,414,,,da5f2f4,DRT-1231 twice at u_port2 scan inputs; third try ended with 414 markers
 top_eco_pass3b,lpm_top,eco,,,,,0,,,8cfcdbe,every net routed again on its guide; 37.5 min
 top_final_pass3,lpm_top,final,0.0011,,0.0025,,0,2309.1,,8cfcdbe,1259 hold buffers (5.6%)
+top_eco_pass4,lpm_top,eco,0.0449,,-0.0010,,0,,,b4734e7,leaves split at 50 ps TT (3); 22 output-path buffers to LVT; every net routed again; 44 min 56 s; 271057 um
+top_final_pass4,lpm_top,final,0.0489,,0.0014,,0,2310.1,14641,b4734e7,hold stage: clkbuf_leaf_1__3797_ to RVT (FF hold -1.0 to +1.4 ps); 1261 hold buffers (5.57%)
+own4,both,checks,0.0338,0,0.0014,,,,,d2e0a50,flat met in both modes (shift FF -0.5 ps before the reference fix); insertion 384.6 ps; skew 88.5 ps at SS; slice budgets miss

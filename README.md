@@ -15,28 +15,28 @@ ring node, the write crossing and the root clock gates.
 
 ## Targets and results
 
-Figures are from the third pass: the slice of commit 9061587 (the second pass's
-routed slice with its last router short mended, signed off there and from a
-clean checkout of 8f494b6), and the top of commit 8cfcdbe, built again from its
-clock tree on the slice's final views, with its sign-off and the project's own
-checks (run record *Third pass*). The RTL is frozen at c9fca1b. Timing through
-the SRAMs rests on their typical-only models and is an estimate.
+Figures are from the fourth pass: the slice of commit 9061587 (signed off there
+and from a clean checkout of 8f494b6), and the top of commit b4734e7, taken
+from the third pass's routed top through a new ECO and final stage on the same
+slice views, with its sign-off and the project's own checks (flat timing with
+the script of d2e0a50; run record *Fourth pass*). The RTL is frozen at c9fca1b.
+Timing through the SRAMs rests on their typical-only models and is an estimate.
 
 | Target | Limit | Slice | Top or flat | Run record |
 |---|---|---|---|---|
-| Setup, func and shift, SS | met at 1.0 GHz | +32.3 ps | top -1.8 ps at `scan_out[1]` (open), flat -12.5 ps at `scan_out[1]` (open) | *Third pass* |
-| Hold, SS, TT and FF | met | +5.1 ps at FF | top +0.95 ps at FF, flat +3.5 ps at FF | same |
+| Setup, func and shift, SS | met at 1.0 GHz | +32.3 ps | top +46.8 ps, flat +33.8 ps | *Fourth pass* |
+| Hold, SS, TT and FF | met | +5.1 ps at FF | top +1.4 ps at FF, flat +1.4 ps at FF | same |
 | Insertion, `clk` pin to any flop or SRAM | 590 ps | | 384.6 ps at SS, 249.0 ps at FF, flat | same |
-| Skew across slices and spine | 100 ps | 56.9 ps (sign-off) | 89.8 ps at SS, 60.1 ps at FF, flat | same |
-| Hold buffers | under 10% of cell area | 7.52% | 5.56% | same |
-| Idle standard-cell power | 15% of full load | | 4.52% at TT (no parasitics, estimate) | same |
+| Skew across slices and spine | 100 ps | 56.9 ps (sign-off) | 88.5 ps at SS, 60.5 ps at FF, flat | same |
+| Hold buffers | under 10% of cell area | 7.52% | 5.57% | same |
+| Idle standard-cell power | 15% of full load | | 4.56% at TT (no parasitics, estimate) | same |
 | SLVT | 35% of cells | 12.31% | 0% | same |
-| Static IR drop | 0.5% slice, 2.5% top | 0.15% (31.10 mW) | 1.29% (127.78 mW) | same |
-| Clock slew at TT | 60 ps (sign-off) | 56.5 ps | 68.2 ps on 16 pins of one leaf (open) | same |
+| Static IR drop | 0.5% slice, 2.5% top | 0.15% (31.10 mW) | 1.29% (127.8 mW) | same |
+| Clock slew at TT | 60 ps (sign-off) | 56.5 ps | 57.2 ps | same |
 | DRC | no marker beyond a stock block's | 0 | 0 | same |
 | LVS | clean | clean | clean | same |
 | Router markers | none | 0 | 0 | same |
-| Sign-off | SIGNOFF PASS | PASS, 28 checks | FAIL on slack and clocks, 27 checks passed | same |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | same |
 | Throughput | 4 lookups a cycle | | 4.0 | *Testbench, coverage and mutants* |
 | Latency | 15 cycles at the pins, 11 in a slice | 11 | 15 (checked on every result) | same |
 | Outline | 1:1 to 1.5:1, channels at most 10 um | 177.07 x 127.71 um | 400.14 x 267.57 um, 1.495, 9.956 um | *Top placement on the placed slice abstract* |
@@ -84,15 +84,10 @@ a cache folder.
 
 ## Status
 
-The slice is signed off: SIGNOFF PASS, 28 checks, on the working build, and
-SIGNOFF PASS, 27 checks, from a clean checkout of 8f494b6 under `make signoff`,
-whose slice databases came out with the same MD5 as the working build's (run
-record *Third pass*).
-
-The top is not signed off: SIGNOFF FAIL, 27 checks passed, on two misses that
-now stand in the pending list (a run of those two groups with the rows in place
-reads them OPEN). Routing, DRC, LVS, port skew, hold at SS, TT and FF, IR drop
-and `levels` now pass.
+Both levels are signed off on the working build. The slice: SIGNOFF PASS, 28
+checks (commit 9061587), and SIGNOFF PASS, 27 checks, from a clean checkout of
+8f494b6 under `make signoff` (run record *Third pass*). The top: SIGNOFF PASS,
+29 checks, on the build of b4734e7 (run record *Fourth pass*).
 
 Closed:
 
@@ -104,10 +99,15 @@ Closed:
   sign-off. The router's last marker at the bucket table's `wd_in[8]` pin (a
   VIA45 landing 19 nm inside the macro's obstruction) is mended by a scripted
   stage after the ECO, which straightens the pin's access wire.
-- `make signoff` from a clean checkout builds the slice from an empty build
-  folder and signs it off (8f494b6, above); the slice's sign-off now runs as
-  soon as its views exist, before the top is built.
-- Clock slew in the slice: the three slow leaf nets of the tree are split.
+- The top: clock tree, routing, ECO and sign-off. The ECO splits every clock
+  leaf whose slew passes 50 ps at TT, and gives the RVT buffers on output paths
+  within 40 ps of their limit at SS their LVT twins; the final stage mends a
+  hold miss that has no clock gate or data cell to swap by the RVT twin of the
+  launching register's leaf buffer.
+- Flat timing across both levels meets in both modes at SS and FF. The flat
+  script now holds `scan_en` on the scan flops while the SDC picks its port
+  reference registers, as sign-off's choice showed.
+- Clock slew in both levels, port skew, IR drop, DRC, LVS and `levels`.
 - The top's n-wells: the top places the slice's LVT tap, so sign-off sees the
   taps inside the slice instances.
 - The paths from `scan_en` and `test_mode` are ten-cycle multicycles in the flow,
@@ -121,28 +121,20 @@ Closed:
 
 Open, with the cause as far as it is known:
 
-- Top setup at `scan_out[1]` in `func` at SS: -1.8 ps in sign-off and -12.5 ps
-  in flat timing, on the path from the slice's last scan flop across the spine
-  by six buffers to the east pin. The flow's own timing of the routed top read
-  +1.1 ps on the same views.
-- Top clock slew at TT: 68.2 ps against 60 on 16 pins of one leaf of the
-  ungated spine group (`u_crossing`, `u_core_reset`, `u_port2` controls). The
-  ECO splits only leaves over 75 ps at SS, and this one stayed under; the
-  criterion is too loose for sign-off's limit at TT.
 - The slice's port budgets (`slice_budgets` in the pending list): in `func`
   the slice scan ports have no spine register, so the spine side of their
-  budget misses; and the spine side of hold at the result ports misses at SS,
-  where the spine's capture registers have no hold margin of their own (flat
-  hold is met). In `shift` the spine takes 40% on the scan ports and meets.
-- `make signoff` from a clean checkout has not run to its end: the clean run of
-  8f494b6 was stopped in the top's detailed routing, since its top ECO was the
-  one that ended with 414 markers (run record *Third pass*) and the top could
-  not finish before this pass landed. The top's figures come from the working
-  build, made by `make` stage by stage.
+  budget misses; and the spine side of hold at 259 result ports misses by up
+  to 27.0 ps at SS, where the spine's capture registers are clocked after the
+  slices' mean and keep no hold margin of their own (flat hold is met). In
+  `shift` the spine takes 40% on the scan ports and meets.
+- `make signoff` from a clean checkout has built and signed off the slice
+  (8f494b6) but has not yet run through the top.
 - The slice's ECO keeps its own copy of the router retry, which reads the
   router's log file; the top's ECO reads the router's messages from memory,
   since the log file lags behind an error. A retry after an aborted router run
-  starts from what that run left (the 414 markers above).
+  starts from what that run left (run record *Third pass*).
+- The top's worst clock pin slew at TT is 57.2 ps against 60, and its worst
+  hold at FF 1.4 ps; both are small margins for a later ECO.
 
 The slice is about 8,700 placed cells, not the 22,000 of the first estimate:
 the trial synthesis of every key count is in `runs/keys_trial.rst`, and
