@@ -40,8 +40,10 @@ The block builds its clock tree from the ``clk`` pin, with an insertion delay of
 at most 590 ps to any flop or SRAM clock pin. The port budgets below count from
 the mean clock arrival at the block's registers, not from the pin, so the chip
 tree must feed ``clk`` early by the block's insertion delay to line its
-registers up with the pipeline registers outside. The insertion will be given
-by the tap-by-tap report once the block has a clock tree. The block stops each
+registers up with the pipeline registers outside. On the routed block the
+tap-by-tap report reads 384.6 ps at SS and 249.0 ps at FF from the pin to the
+latest register, with the registers' mean at 320.9 ps at SS and 205.0 ps at FF
+(run record *Fourth pass*). The block stops each
 slice clock by itself when its pipeline is idle, so the chip need not gate
 ``clk``.
 
@@ -143,44 +145,45 @@ The static IR limit of 3% a rail is shared as 2.5% at the top and 0.5% inside
 the slices, measured from the bumps. Drop in the package and above the bumps is
 not in that figure. If the chip's bump map differs, ``make top-bumps``
 regenerates the source points from the floorplan, and the top's IR check must
-be run again. The block's power has not been measured yet.
+be run again. Sign-off measured 127.8 mW for the block at TT with the workload's
+activity, each slice counted at its own 31.1 mW, and an IR drop of 1.26% on VDD
+and 1.29% on VSS at the top (run record *Fourth pass*).
 
 Hand-off views
 --------------
 
-``make`` builds into ``build/lpm_slice`` and ``build/lpm_top`` of the checkout.
-The slice views are collected by ``make slice-views`` into
-``build/lpm_slice/views``. The top's routed stages are not in the flow yet, and
-the default target (``views``) that is to collect both levels is not defined
-yet.
+``make`` builds both levels into ``build/lpm_slice`` and ``build/lpm_top`` of
+the checkout and collects each level's views in its ``views`` folder. Each
+corner's Liberty view is written in a session of its own, from the functional
+SDC without a port driver.
 
 =========  ===================================  ======================================
-View       Slice (``build/lpm_slice/views``)    Top
+View       Slice (``build/lpm_slice/views``)    Top (``build/lpm_top/views``)
 =========  ===================================  ======================================
-GDS        ``lpm_slice.gds``                    Not built yet
-LEF        ``lpm_slice.lef``                    Not built yet
-Liberty    ``lpm_slice_slow.lib``,              Not built yet
-           ``lpm_slice_typical.lib``,
-           ``lpm_slice_fast.lib``
-Netlist    ``lpm_slice.v``, routed              ``build/lpm_top/1_synth.v``
-                                                (``make top-synth``), synthesized
-SPEF       ``lpm_slice_slow.spef``,             Not built yet
-           ``lpm_slice_fast.spef``
-SDC        ``lpm_slice_func.sdc``,              ``constraints/lpm_top_func.sdc``,
-           ``lpm_slice_shift.sdc``              ``constraints/lpm_top_shift.sdc``
+GDS        ``lpm_slice.gds``                    ``lpm_top.gds``
+LEF        ``lpm_slice.lef``                    ``lpm_top.lef``
+Liberty    ``lpm_slice_slow.lib``,              ``lpm_top_slow.lib``,
+           ``lpm_slice_typical.lib``,           ``lpm_top_typical.lib``,
+           ``lpm_slice_fast.lib``               ``lpm_top_fast.lib``
+Netlist    ``lpm_slice.v``, routed              ``lpm_top.v``, routed
+SPEF       ``lpm_slice_slow.spef``,             ``lpm_top_slow.spef``,
+           ``lpm_slice_fast.spef``              ``lpm_top_fast.spef``
+SDC        ``lpm_slice_func.sdc``,              ``lpm_top_func.sdc``,
+           ``lpm_slice_shift.sdc``              ``lpm_top_shift.sdc``
 =========  ===================================  ======================================
 
-No routed run of either level has been recorded yet, so none of these views has
-been through sign-off. ``make top-bumps`` writes the bump source points to
-``build/lpm_top/bumps.toml``. The SDCs source the sign-off installation's
-``sdc.tcl`` to measure the mean clock arrival, so a chip timing session needs
-that file or the measured arrival in its place.
+The typical corner has no extraction rules of its own, so its Liberty views
+are timed with the slow SPEF. Both levels' views passed sign-off (slice at
+commit 9061587, top at b4734e7). ``make top-bumps`` writes the bump source
+points to ``build/lpm_top/bumps.toml``. The SDCs source the sign-off
+installation's ``sdc.tcl`` to measure the mean clock arrival, so a chip timing
+session needs that file or the measured arrival in its place.
 
 Limits
 ------
 
-The block is signed off against these limits. It is not signed off yet, and
-the latest figures are kept in the plan, section Targets.
+The block is signed off against these limits, and the latest figures are kept
+in the plan, section Targets.
 
 .. list-table::
    :header-rows: 1

@@ -565,8 +565,11 @@ spine straight to the top's scan pins, which already keep 30% of the cycle
 outside the top, so the spine's wires come on top of that share. At placement, stage B into a
 slice keeps 627.1 ps of slack and the worst request or result pin 208.7 ps (run
 record *Top placement on the placed slice abstract*, estimate with ideal
-clocks). The paths from the slice into stage C are not judged yet, because the
-abstract was written before the slice had a clock tree.
+clocks). On the routed block the paths from the slice into stage C meet setup
+and hold in sign-off and in flat timing, but the spine side of their hold
+budget does not: the stage C registers are clocked up to 27 ps after the
+slices' mean at SS and lean on the slice's own hold margin (run record
+*Fourth pass*, slice budgets).
 
 Targets
 -------
