@@ -567,8 +567,8 @@ slice keeps 627.1 ps of slack and the worst request or result pin 208.7 ps (run
 record *Top placement on the placed slice abstract*, estimate with ideal
 clocks). On the routed block the paths from the slice into stage C meet setup
 and hold in sign-off and in flat timing, but the spine side of their hold
-budget does not: the stage C registers are clocked up to 27 ps after the
-slices' mean at SS and lean on the slice's own hold margin (run record
+budget misses by up to 27.0 ps at SS, since the stage C registers are clocked
+after the slices' mean and lean on the slice's own hold margin (run record
 *Fourth pass*, slice budgets).
 
 Targets
