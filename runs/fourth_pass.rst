@@ -113,3 +113,44 @@ and stops if ``scan_en`` is still held on its port; a first version of the chang
 wrong command, stopped there. With the fix, flat timing chose ``u_node.staged_data[122]`` too, and met
 in both modes at both corners (commit d2e0a50).
 
+Clean checkout
+--------------
+
+A clean clone of c3e680b in a cache folder, with an empty build folder, ran ``make slice-views
+slice-signoff SLICE_CORES=7 NUM_CORES=8`` from 08:40 to 11:09 UTC (SIGNOFF PASS lpm_slice, 27
+checks). The clone was then fast-forwarded to ca49e6c, which changes no slice input, and ran ``make
+signoff SLICE_CORES=7 NUM_CORES=8`` from 11:09 to 14:11 UTC. Every slice stage was found current by
+its content stamps, and the slice's sign-off ran again. The top was built from synthesis. While the
+top's sign-off ran, the four flat timing sessions were started by hand in the clone (``make
+flat-timing -j4``), so that ``make signoff`` found them current; every other check ran inside
+``make signoff``.
+
+- Slice: routed, ECO, mended and final databases, LEF and the three Liberty views have the same MD5 as
+  the working build's.
+- Top: the synthesized netlist differs from the working build's only in its source paths, and the
+  placed database in the detailed placer's mirroring (5,977 cells mirrored against 5,980 in the
+  working build's older placement). From the clock tree on, the databases (4_cts, 5_1_grt, 5_route,
+  5_2_route, 5_3_eco, 6_final), the final netlist, LEF and the three Liberty views have the same MD5
+  as the working build's of b4734e7.
+
+``make signoff`` reported::
+
+   SIGNOFF PASS lpm_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS lpm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS clock report: insertion, skew and tap enables within their limits at both corners
+   FAIL slice budgets: func slow spine setup: 32 ports, worst -362.5 ps at u_slice0/scan_out[3]; ...
+   PASS hold buffers under 10% of cell area at every level
+   PASS SLVT share at most 35% of standard cells at every level
+   SCAN SHIFT PASS (final netlists)
+   FOUR STATE PASS
+   IDLE POWER PASS (final netlists)
+   1 steps failed
+
+Flat timing read the same figures as on the working build (met in both modes at both corners).
+
+``lock`` is not applicable outside the project folder, where the locked limits are not found; both
+``record`` checks compared the figures with the committed record and passed. The top's DRC took
+2,379 s.
+
+CI: ``.ci/run`` on a fresh clone of ca49e6c with an empty HOME, alongside the clean run: 11 passed,
+0 failed.

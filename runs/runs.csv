@@ -72,3 +72,5 @@ top_final_pass3,lpm_top,final,0.0011,,0.0025,,0,2309.1,,8cfcdbe,1259 hold buffer
 top_eco_pass4,lpm_top,eco,0.0449,,-0.0010,,0,,,b4734e7,leaves split at 50 ps TT (3); 22 output-path buffers to LVT; every net routed again; 44 min 56 s; 271057 um
 top_final_pass4,lpm_top,final,0.0489,,0.0014,,0,2310.1,14641,b4734e7,hold stage: clkbuf_leaf_1__3797_ to RVT (FF hold -1.0 to +1.4 ps); 1261 hold buffers (5.57%)
 own4,both,checks,0.0338,0,0.0014,,,,,d2e0a50,flat met in both modes (shift FF -0.5 ps before the reference fix); insertion 384.6 ps; skew 88.5 ps at SS; slice budgets miss
+clean5_slice,lpm_slice,signoff,0.0323,0.0,0.0051,,0,1228.6,8732,c3e680b,clean checkout at 7 threads; PASS 27 (lock n/a); databases and views same MD5 as working build
+clean5,both,signoff,0.0468,0,0.0014,,0,2310.1,14641,ca49e6c,make signoff after fast-forward; slice and top PASS (lock n/a); top same MD5 from the clock tree on; own checks pass but slice budgets

@@ -84,10 +84,16 @@ a cache folder.
 
 ## Status
 
-Both levels are signed off on the working build. The slice: SIGNOFF PASS, 28
-checks (commit 9061587), and SIGNOFF PASS, 27 checks, from a clean checkout of
-8f494b6 under `make signoff` (run record *Third pass*). The top: SIGNOFF PASS,
-29 checks, on the build of b4734e7 (run record *Fourth pass*).
+Both levels are signed off. On the working build: the slice SIGNOFF PASS, 28
+checks (commit 9061587, run record *Third pass*), and the top SIGNOFF PASS, 29
+checks (commit b4734e7). From a clean checkout, `make signoff` of ca49e6c built
+both levels to GDS, signed off the slice (27 checks) and the top (29 checks),
+with `lock` not applicable outside the project folder, and ran every check of
+the project's own (its four flat timing sessions were started by hand alongside
+the top's sign-off, and `make signoff` found them current); only the slice
+budgets failed (run record *Fourth pass*). Its
+databases from the top's clock tree on, and every slice database and view, have
+the same MD5 as the working build's.
 
 Closed:
 
@@ -107,6 +113,8 @@ Closed:
 - Flat timing across both levels meets in both modes at SS and FF. The flat
   script now holds `scan_en` on the scan flops while the SDC picks its port
   reference registers, as sign-off's choice showed.
+- `make signoff` from a clean checkout runs through both levels to GDS,
+  sign-off and the project's own checks.
 - Clock slew in both levels, port skew, IR drop, DRC, LVS and `levels`.
 - The top's n-wells: the top places the slice's LVT tap, so sign-off sees the
   taps inside the slice instances.
@@ -127,8 +135,6 @@ Open, with the cause as far as it is known:
   to 27.0 ps at SS, where the spine's capture registers are clocked after the
   slices' mean and keep no hold margin of their own (flat hold is met). In
   `shift` the spine takes 40% on the scan ports and meets.
-- `make signoff` from a clean checkout has built and signed off the slice
-  (8f494b6) but has not yet run through the top.
 - The slice's ECO keeps its own copy of the router retry, which reads the
   router's log file; the top's ECO reads the router's messages from memory,
   since the log file lags behind an error. A retry after an aborted router run
