@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 15000
 
 [limits]
 ir_drop_pct = 2.5
@@ -79,3 +79,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 107066
