@@ -46,7 +46,7 @@ views: slice-views top-views
 # slice's sign-off does not wait for the top's build. Every step runs, and the last line counts the
 # steps that failed.
 SIGNOFF_STEPS = slice-views slice-signoff top-views top-signoff flat-timing clock-report slice-budgets \
-    hold-buffers vt-share scan-shift four-state idle-power
+    hold-buffers vt-share scan-shift four-state clock-gating clock-gating-faults idle-power
 
 signoff:
 	@failed=0; \
@@ -73,7 +73,7 @@ early: slice-early top-early
 # CONTINUOUS INTEGRATION
 flow-ci: slice-place slice-check slice-early top-place top-check top-early
 
-CI_STEPS = lock model-test four-state function-slice function-top slice-place slice-check slice-early top-place top-check top-early
+CI_STEPS = lock model-test four-state clock-gating clock-gating-faults function-slice function-top slice-place slice-check slice-early top-place top-check top-early
 
 # Every step runs, and the last line counts the steps that passed and failed. The top is placed on an
 # abstract of the placed slice, so CI never routes.

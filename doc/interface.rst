@@ -357,9 +357,49 @@ in flight, ``res_valid`` and ``wr_done`` are low, and ``req_valid`` and
 Clocking and power
 ------------------
 
-Each slice clock passes a clock gate at the root of the tree. The gate of
-pipeline N is open from the cycle after a request is sampled on pipeline N, or
-a write for slice N is pending, until 13 cycles after the last of them, and
-always while the core or the slice is in reset or ``scan_en`` is high. It also
-stays open for 13 cycles after the slice reset ends. With no requests and a
-quiet ring, every slice clock stops 13 cycles after the last request.
+Each slice clock passes a clock gate at the root of its tree, in the spine: the
+gate of pipeline N drives the ``clk`` pin of slice N. The gate is an integrated
+clock gate with a latch, so a rising edge of ``clk`` reaches the slice pin when
+the gate's enable, or ``scan_en``, is high in the cycle before that edge. A
+passed edge is a rising edge at the slice's ``clk`` pin; a stopped clock stays
+low. Edges are numbered as in `Lookup`_ and `Resets`_. In functional operation
+(``scan_en`` low), the gate of pipeline N passes exactly the edges of these
+windows, and no other:
+
+- Request: a request taken on pipeline N at edge k opens edges k + 1 to
+  k + 13. The slice samples it at edge k + 2 and its ``res_valid`` has cleared
+  after edge k + 13. A request that is not taken (the core is in reset, or
+  ``test_mode`` is high) opens nothing, and requests on other pipelines never
+  open gate N.
+- Write: for a write that slice N samples on ``wr_valid`` at edge w, every
+  edge from w - 1 to w + 23 passes. The spine samples the slice's ``wr_done``
+  at edge w + 10 and keeps the gate open for 13 edges after it. A write that is
+  issued again after a core reset opens its windows again.
+- Core reset: with ``rst_n`` falling between two edges, edge 3 after the fall
+  is the first that the core reset opens, and every edge passes while the core
+  or the slice is in reset. The slice's ``rst_n`` follows the core reset one
+  edge later, so after ``rst_n`` rises edge 5 is the last that samples the
+  slice in reset, and edges 6 to 18 after the rise pass as its window. Edges 1
+  and 2 after the fall pass only if another window holds them.
+- A ring reset does not touch the gates.
+
+Windows that overlap or abut merge. With no request taken on pipeline N for 13
+edges, no write for slice N open, and the core out of reset since at least
+edge 18 after the rise of ``rst_n``, the clock of slice N is stopped.
+
+While ``scan_en`` is high, every edge of ``clk`` passes every gate. With
+``test_mode`` high and ``scan_en`` low (a capture cycle), the gates follow their
+enables, which the scan chains load like any other register.
+
+Chip integration may rely on the following:
+
+- The gates add no latency. A request sampled at edge k gives its result at
+  edge k + 15 whatever the idle time before it.
+- An idle block clocks only the spine. Thirteen edges after its last request
+  and write window, and 18 edges after a core reset ends, no edge reaches a
+  slice, its tree or any of its eleven SRAMs. The idle power target rests on
+  this.
+- ``scan_en`` high runs all four slice clocks on every edge, so the shift power
+  of the block is that of all its registers and trees at the shift clock.
+- ``clk`` keeps running through every window above: stopping it at chip level
+  with a window open leaves a lookup, a write or a slice reset unfinished.

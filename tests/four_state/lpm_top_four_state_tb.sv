@@ -11,9 +11,6 @@ module lpm_top_four_state_tb;
   // Result status codes
   localparam logic [3:0] STATUS_BUCKET_MISS = 4'b0010;
 
-  // Ring trailer status
-  localparam logic [1:0] STATUS_ACCEPTED = 2'b01;
-
   // PORTS
   `include "tb/lpm_top_dut.svh"
 
@@ -28,25 +25,6 @@ module lpm_top_four_state_tb;
   assign wr_done = {dut.u_slice3.wr_done, dut.u_slice2.wr_done, dut.u_slice1.wr_done, dut.u_slice0.wr_done};
   assign tap_enable = {dut.u_gate3.enable, dut.u_gate2.enable, dut.u_gate1.enable, dut.u_gate0.enable};
 
-  // CLOCKS
-  initial begin
-    clk = 1'b0;
-    forever #(CLOCK_NS / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    ring_clk = 1'b0;
-    #(RING_NS * 0.37);
-    forever #(RING_NS / 2.0) ring_clk = ~ring_clk;
-  end
-
-  int core_edges = 0;
-  int ring_edges = 0;
-
-  always @(posedge clk) core_edges++;
-
-  always @(posedge ring_clk) ring_edges++;
-
   // BOOKKEEPING
   int          errors = 0;
   bit          traffic = 1'b0;
@@ -55,9 +33,6 @@ module lpm_top_four_state_tb;
   logic [8:0]  driven_tag [MAX_EDGES][4];
   int          core_falls [$];          // edge before each pin change
   int          core_rises [$];
-  int          ring_words = 0;          // words of the returning frame so far
-  int          frames_back = 0;
-  logic [1:0]  last_status;
   logic [8:0]  next_tag [4];
   int          results [4];
   int          expected [4];
@@ -70,16 +45,7 @@ module lpm_top_four_state_tb;
     end
   endfunction
 
-  // The core is in reset from edge 3 after the pin falls to edge 4 after it rises.
-  function automatic bit core_in_reset(input int edge_number);
-    for (int index = 0; index < core_falls.size(); index++) begin
-      if (edge_number >= core_falls[index] + 3
-          && (index >= core_rises.size() || edge_number <= core_rises[index] + 4)) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
+  `include "tests/four_state/lpm_top_drivers.svh"
 
   // A request sampled at edge k shows after edge k + 14 unless the core is in reset at an edge in between.
   function automatic bit result_due(input int pipe, input int edge_number);
@@ -168,85 +134,15 @@ module lpm_top_four_state_tb;
       fail($sformatf("ring_out_valid %b ring_out_first %b after ring edge %0d", ring_out_valid, ring_out_first,
                      ring_edges));
     end
-    if (ring_out_valid === 1'b1 && ring_out_first === 1'b1) begin
-      ring_words = 1;
-    end else if (ring_out_valid === 1'b1 && ring_words > 0) begin
-      ring_words++;
-    end
-    if (ring_words == 6) begin
-      last_status = ring_out_data[1:0];
-      frames_back++;
-      ring_words = 0;
-    end
   end
-
-  // Reset pins change a quarter period after a falling edge, clear of both clock edges.
-  task automatic core_pin(input logic value);
-    @(negedge clk);
-    #(CLOCK_NS / 4.0);
-    if (value) begin
-      core_rises.push_back(core_edges);
-    end else begin
-      core_falls.push_back(core_edges);
-    end
-    rst_n = value;
-  endtask
-
-  task automatic ring_pin(input logic value);
-    @(negedge ring_clk);
-    #(RING_NS / 4.0);
-    ring_rst_n = value;
-  endtask
 
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(negedge clk);
   endtask
 
-  // One frame at a time, sent again until its trailer comes back accepted.
-  task automatic write_frame(input int slice, input logic [3:0] select, input logic [7:0] address,
-                             input logic [127:0] data);
-    logic [31:0] words [6];
-    int          returned;
-    int          waited;
-    words[0] = {1'b0, 4'd0, 2'(slice), select, address, 13'h0A5};
-    for (int word = 0; word < 4; word++) begin
-      words[word + 1] = data[32 * word +: 32];
-    end
-    words[5] = 32'h0000_0000;
-    do begin
-      returned = frames_back;
-      for (int word = 0; word < 6; word++) begin
-        @(negedge ring_clk);
-        ring_in_valid = 1'b1;
-        ring_in_first = word == 0;
-        ring_in_data = words[word];
-      end
-      @(negedge ring_clk);
-      ring_in_valid = 1'b0;
-      ring_in_first = 1'b0;
-      waited = 0;
-      while (frames_back == returned && waited < 8) begin
-        @(negedge ring_clk);
-        waited++;
-      end
-      if (frames_back == returned) begin
-        fail("a frame did not come back whole");
-        return;
-      end
-    end while (last_status != STATUS_ACCEPTED);
-  endtask
-
   // SEQUENCE
   initial begin
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    core_falls.push_back(0);
-    req_valid = 4'd0;
-    ring_in_valid = 1'b0;
-    ring_in_first = 1'b0;
-    ring_in_data = 32'd0;
     for (int pipe = 0; pipe < 4; pipe++) begin
-      req_data[pipe] = '0;
       next_tag[pipe] = 9'd0;
       results[pipe] = 0;
       expected[pipe] = 0;
