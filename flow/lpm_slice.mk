@@ -74,7 +74,7 @@ $(SLICE_BUILD)/extract.stamp: $(SLICE_BUILD)/5_2_route.odb lpm-slice-always
 	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_extract.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/5_2_route.spef lpm-slice-always
-	$(call slice_stamp,$(SLICE_BUILD)/5_2_route.odb $< $(SLICE_BUILD)/reports/route_drc.rpt $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_eco.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$(SLICE_BUILD)/5_2_route.odb $< $(SLICE_BUILD)/reports/route_drc.rpt $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_eco.tcl slice_report.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 # The router reports that the mending reads come from the same runs as the databases.
 $(SLICE_BUILD)/mend.stamp: $(SLICE_BUILD)/5_3_eco.odb lpm-slice-always

@@ -73,7 +73,7 @@ $(TOP_BUILD)/extract.stamp: $(TOP_BUILD)/5_route.odb lpm-top-always
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb lpm-top-always
 	$(call top_stamp,$< $(TOP_BUILD)/5_2_route_slow.spef $(TOP_BUILD)/5_2_route_fast.spef $(TOP_SDC) $(TOP_SLICE_LIBS) \
-		$(TOP_SLICE_TYPICAL) $(TOP_SETUP) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/route_retry.tcl)
+		$(TOP_SLICE_TYPICAL) $(TOP_SETUP) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/route_retry.tcl $(TOP_SCRIPTS)/route_retry_session.tcl)
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_3_eco.odb lpm-top-always
 	$(call top_stamp,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SETUP) $(TOP_SCRIPTS)/top_final.tcl \

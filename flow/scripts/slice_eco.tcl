@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] slice_setup.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
 set ::clock_tree_built 1
 # Sign-off judges hold at TT as well as at SS and FF, so the ECO times all three corners.
 load_slice 5_2_route.odb {slow typical fast}
@@ -107,24 +108,9 @@ if {$repair || [dict size $marked]} {
     }
     puts "ECO: $changed cells new, resized or moved; [dict size $touched] nets routed again"
     global_route -end_incremental
-    set log_name $slice_work/logs/5_3_eco.log
-    for {set attempt 1} {1} {incr attempt} {
-        set log_start [expr {[file exists $log_name] ? [file size $log_name] : 0}]
-        if {![catch {detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} break
-        set log [open $log_name]
-        seek $log $log_start
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-        close $log
-        if {$attempt == 3 || ![llength $pins]} { error "ECO detailed route: $message" }
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            puts "No access point at $pin: [$net getName] routed again"
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-    }
-    write_db $slice_work/5_3_eco.odb
+    # A try that stops on a pin without access point is repeated from the database saved here.
+    detailed_route_with_retries $slice_work/5_3_eco_unrouted.odb [list write_db $slice_work/5_3_eco.odb] \
+        -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1
 } else {
     puts "No ECO needed"
     write_db $slice_work/5_3_eco.odb

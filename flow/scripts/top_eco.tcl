@@ -269,15 +269,18 @@ puts "ECO: wires of $rerouted more nets taken up; every net is routed again"
 report_clock_taps $top_build/5_3_eco_clock.rpt
 
 # DETAILED ROUTE AND FILL
-detailed_route_with_retries \
-  -output_drc $top_build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A try that stops on a pin without access point is repeated from the database saved here. Fill and
+# the database's write follow in the session whose route succeeded.
 set fill_cells {}
 foreach vt {R L} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $top_build/5_3_eco.odb
+set finish [join [list \
+  [list filler_placement $fill_cells] \
+  global_connect \
+  [list check_placement -verbose] \
+  [list write_db $top_build/5_3_eco.odb]] "\n"]
+detailed_route_with_retries $top_build/5_3_eco_unrouted.odb $finish \
+  -output_drc $top_build/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
