@@ -27,6 +27,40 @@ set_input_delay {*}$outside -min 0 $slice_inputs
 set_output_delay {*}$outside -max 400 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# RESULT HOLD SPLIT
+# The slice holds each result port until this many ps after its mean flop clock, at each corner, and
+# the spine's capture registers rely on that hold share (Implementation plan, slice port budgets).
+set result_hold_split_ps {slow 37 typical 20 fast 7}
+# A sign-off session times one corner and takes its split. A flow session that times several corners
+# at once takes the smallest of theirs, which binds at fast, and so does one with only the default corner.
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set split_corners [list $::env(SIGNOFF_ROLE)]
+} else {
+    set split_corners [sta::scenes]
+}
+set result_hold_split {}
+foreach corner $split_corners {
+    if {$corner eq "default"} {
+        set split [tcl::mathfunc::min {*}[dict values $result_hold_split_ps]]
+    } elseif {[dict exists $result_hold_split_ps $corner]} {
+        set split [dict get $result_hold_split_ps $corner]
+    } else {
+        error "no result hold split for the corner $corner"
+    }
+    if {$result_hold_split eq "" || $split < $result_hold_split} { set result_hold_split $split }
+}
+set_output_delay {*}$outside -min [expr {-$result_hold_split}] [get_ports {res_valid res_data[*]}]
+
+# SCAN PORTS
+# In functional operation the scan ports run through the spine straight to the top's pins, with no
+# spine register between. Each budget is that path's: the top pin's own 40% or 45% of the cycle and the
+# spine's wires to it, measured flat at slow, with the rest of the path's slack split evenly. The last
+# flop of chain 2 lies farther from its pin, and scan_out[3] has the longest wires at the top.
+set_input_delay {*}$outside -max 750 [get_ports scan_in*]
+set_output_delay {*}$outside -max 750 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$outside -max 740 [get_ports {scan_out[2]}]
+set_output_delay {*}$outside -max 780 [get_ports {scan_out[3]}]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -26,6 +26,30 @@ set_input_delay {*}$outside -min 0 $slice_inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# RESULT HOLD SPLIT
+# The slice holds each result port until this many ps after its mean flop clock, at each corner, and
+# the spine's capture registers rely on that hold share (Implementation plan, slice port budgets).
+set result_hold_split_ps {slow 37 typical 20 fast 7}
+# A sign-off session times one corner and takes its split. A flow session that times several corners
+# at once takes the smallest of theirs, which binds at fast, and so does one with only the default corner.
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set split_corners [list $::env(SIGNOFF_ROLE)]
+} else {
+    set split_corners [sta::scenes]
+}
+set result_hold_split {}
+foreach corner $split_corners {
+    if {$corner eq "default"} {
+        set split [tcl::mathfunc::min {*}[dict values $result_hold_split_ps]]
+    } elseif {[dict exists $result_hold_split_ps $corner]} {
+        set split [dict get $result_hold_split_ps $corner]
+    } else {
+        error "no result hold split for the corner $corner"
+    }
+    if {$result_hold_split eq "" || $split < $result_hold_split} { set result_hold_split $split }
+}
+set_output_delay {*}$outside -min [expr {-$result_hold_split}] [get_ports {res_valid res_data[*]}]
+
 # The scan ports run through the spine straight to the top's pins, whose own budget already keeps 30% of
 # the cycle outside the top, so the spine's wires come on top of that share.
 set_input_delay {*}$outside -max 4000 [get_ports scan_in*]

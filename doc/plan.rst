@@ -559,17 +559,63 @@ The pin to stage A path keeps 970 - 400 = 570 ps and stage D to the pin keeps
 the slice budget only has to cover one short hop. The slice sign-off
 configuration gives the spine 40% of the cycle on each side in ``func``
 (400 ps in and out, leaving the slice 570 ps) and 30% of the 10 ns cycle in
-``shift``, with a BUFx2 driver and a 10 fF load. The slice scan ports are the
-exception in ``shift``, where the spine takes 40% (4.0 ns). They run through the
-spine straight to the top's scan pins, which already keep 30% of the cycle
-outside the top, so the spine's wires come on top of that share. At placement, stage B into a
-slice keeps 627.1 ps of slack and the worst request or result pin 208.7 ps (run
-record *Top placement on the placed slice abstract*, estimate with ideal
-clocks). On the routed block the paths from the slice into stage C meet setup
-and hold in sign-off and in flat timing, but the spine side of their hold
-budget misses by up to 27.0 ps at SS, since the stage C registers are clocked
-after the slices' mean and lean on the slice's own hold margin (run record
-*Fourth pass*, slice budgets).
+``shift``, with a BUFx2 driver and a 10 fF load. Two port groups differ, and
+their budgets are derived below from the flat timing of the routed block
+(run record *Fourth pass*), counted from the mean clock arrival at the slice's
+own flops.
+
+Slice scan ports
+~~~~~~~~~~~~~~~~
+
+The slice scan ports have no spine register. They run through the spine
+straight to the top's scan pins, which keep 400 ps (in) and 450 ps (out) of the
+cycle outside the top in ``func`` and 3.0 ns in ``shift``, so a slice scan
+budget is the top pin's share plus the spine's wires. In ``shift`` the spine
+takes 4.0 ns. In ``func`` the whole path has little slack at SS, so we measured
+for each port group the window between the latest time the slice gives and the
+latest time the spine accepts at the slice pin, and put the boundary near its
+middle:
+
+==============  ======================  =============  ==========
+Ports           Window at SS (ps)       Boundary (ps)  Budget
+==============  ======================  =============  ==========
+``scan_in``     734.1 to 773.8          750            input 750 ps
+``scan_out[0]`` 188.8 to 243.3          220            output 750 ps
+``scan_out[1]`` 200.2 to 230.6          220            output 750 ps
+``scan_out[2]`` 219.7 to 243.7          230            output 740 ps
+``scan_out[3]`` 167.2 to 207.5          190            output 780 ps
+==============  ======================  =============  ==========
+
+An output boundary lies at 970 ps less the budget. At FF every window is
+more than 240 ps wide. The last flop of chain 2 lies farther from its pin than
+the others, and ``scan_out[3]`` has the longest wires at the top, so the four
+outputs do not share one budget: at SS no single value fits all four windows.
+
+Result hold split
+~~~~~~~~~~~~~~~~~
+
+Stage C samples the result ports next to each slice. Its registers are clocked
+after the slices' mean, so with a minimum output delay of 0 the spine had no
+hold share of its own and missed by up to 27.0 ps at SS on 259 ports. The
+slice now guarantees that a result port keeps its value until a split H after
+its mean clock (minimum output delay -H in the slice SDC), and the spine may
+rely on that much. The hold boundary lies at H plus the 10 ps hold
+uncertainty. Measured flat, the slice's results change no earlier than, and
+stage C needs them held until:
+
+======  ===============  ==============  =====  ==============
+Corner  Slice (ps)       Spine (ps)      H      Margins (ps)
+======  ===============  ==============  =====  ==============
+SS      58.0             37.0            37     11.0 and 10.0
+FF      25.4             8.8             7      8.4 and 8.2
+======  ===============  ==============  =====  ==============
+
+No single split fits both corners, so H is set per corner in the SDC, and TT
+takes 20 ps, between the two. A session that times several corners at once
+(the slice flow's) takes the smallest, 7 ps. The slice alone drives the
+budget's 10 fF load and so reads later outputs than in the block: its own
+output hold slack is 55.2 ps at SS, 40.4 ps at TT and 34.7 ps at FF against
+these splits (sign-off timing of the fourth-pass slice with these constraints).
 
 Targets
 -------
@@ -634,9 +680,7 @@ their typical-only models and is an estimate.
      - 4.0, latency checked on every result (run record *Testbench, coverage
        and mutants*)
 
-Both levels are signed off (SIGNOFF PASS). The project's own check of the slice
-port budgets still misses, and stands in the sign-off pending list with its
-figures.
+Both levels are signed off (SIGNOFF PASS).
 
 RTL freeze
 ----------

@@ -17,7 +17,7 @@ SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 
 # BUDGETS FROM THE SLICE CONFIGURATION
 def read_configuration(path):
-    """The port and clock entries of a signoff configuration and the files that it includes."""
+    """The port, clock and mode entries of a signoff configuration and the files that it includes."""
     try:
         with open(path, "rb") as handle:
             data = tomllib.load(handle)
@@ -26,16 +26,48 @@ def read_configuration(path):
     timing = data.get("timing", {})
     ports = list(timing.get("port", []))
     clocks = list(timing.get("clock", []))
+    modes = list(data.get("mode", []))
     included = data.get("include", [])
     for name in [included] if isinstance(included, str) else included:
-        more_ports, more_clocks = read_configuration(name)
+        more_ports, more_clocks, more_modes = read_configuration(name)
         ports += more_ports
         clocks += more_clocks
-    return ports, clocks
+        modes += more_modes
+    return ports, clocks, modes
+
+
+# The result ports' hold split is set per corner in each mode's SDC, on this one line.
+SPLIT = re.compile(r"set result_hold_split_ps \{((?:\w+ \d+(?:\.\d+)?\s*)+)\}")
+
+
+def read_hold_splits(modes):
+    """{mode: {corner: split in ps}} from the one split line of each mode's SDC files."""
+    splits = {}
+    for entry in modes:
+        found = []
+        for path in entry.get("sdc", []):
+            try:
+                text = open(path).read()
+            except OSError as error:
+                raise CheckError(f"cannot read {path}: {error.strerror}")
+            for line in text.splitlines():
+                if "result_hold_split_ps {" not in line:
+                    continue
+                match = SPLIT.fullmatch(line.strip())
+                if not match:
+                    raise CheckError(f"{path}: unparsed hold split line '{line}'")
+                words = match.group(1).split()
+                found.append({corner: float(value) for corner, value in zip(words[::2], words[1::2])})
+        if len(found) != 1:
+            raise CheckError(f"mode {entry.get('name')}: {len(found)} hold split lines in its SDC, not one")
+        splits[entry["name"]] = found[0]
+    return splits
 
 
 def applies(entry, name, mode):
-    return fnmatch.fnmatchcase(name, entry["name"]) and mode in entry.get("modes", [mode])
+    # Brackets in a port name are its bus index, not a set of characters.
+    pattern = entry["name"].replace("[", "[[]")
+    return fnmatch.fnmatchcase(name, pattern) and mode in entry.get("modes", [mode])
 
 
 def budget_for(ports, name, mode):
@@ -67,7 +99,7 @@ def clock_for(clocks, mode):
 
 
 # ONE FLAT TIMING RUN
-def check_run(run, ports, clocks, lines):
+def check_run(run, ports, clocks, splits, lines):
     _, summary = read_table(os.path.join(run, "summary.txt"), SUMMARY, header=False)
     summary = dict(summary)
     (mode, corner, clocking), sinks = read_table(os.path.join(run, "clock_sinks.txt"), SINK)
@@ -93,6 +125,7 @@ def check_run(run, ports, clocks, lines):
     worst = {}
     failures = {}
     skipped = {}
+    groups = {}
     timed = 0
     for slice_name, name, direction, state, latest, setup_required, earliest, hold_required in rows:
         if state:
@@ -100,6 +133,15 @@ def check_run(run, ports, clocks, lines):
             continue
         timed += 1
         input_min, input_max, output_min, output_max = budget_for(ports, name, mode)
+        if direction == "output" and output_min < 0:
+            # A hold split: the entry gives the smallest over the corners, and the run's corner binds here.
+            split = splits.get(mode, {})
+            if corner not in split:
+                raise CheckError(f"port {name} has a hold split in mode {mode}, and the SDC gives none for {corner}")
+            if abs(-output_min - min(split.values())) > 0.05:
+                raise CheckError(f"port {name} in mode {mode}: the configuration's hold split {-output_min:g} ps "
+                                 f"is not the smallest of the SDC's {split}")
+            output_min = -split[corner]
         mean = means[slice_name]
         latest, setup_required = float(latest), float(setup_required)
         earliest, hold_required = float(earliest), float(hold_required)
@@ -123,6 +165,13 @@ def check_run(run, ports, clocks, lines):
             if slack < 0:
                 failures[key] = failures.get(key, 0) + 1
 
+        # Port groups for the budget table: a bus by its name, a port with a budget of its own by itself.
+        own = any(applies(entry, name, mode) and "[" in entry["name"] for entry in ports)
+        group = groups.setdefault(name if own else name.split("[")[0], {"direction": direction})
+        group["budget"] = (input_min, input_max) if direction == "input" else (output_min, output_max)
+        for key, slack in checks.items():
+            group[key] = min(group.get(key, slack), slack)
+
     if not timed:
         raise CheckError(f"{run}: no timed slice port")
 
@@ -141,6 +190,15 @@ def check_run(run, ports, clocks, lines):
             lines.append(f"{side:<6} {check:<6} {slack:>9.1f} {failed:>6}  {port}")
             if failed:
                 missed.append(f"{mode} {corner} {side} {check}: {failed} ports, worst {slack:.1f} ps at {port}")
+    lines.append("Port groups, budget min and max in ps, worst slack of each side in ps")
+    lines.append(f"{'group':<12} {'dir':<6} {'min':>6} {'max':>6} {'spine_setup':>11} {'spine_hold':>10} "
+                 f"{'slice_setup':>11} {'slice_hold':>10}")
+    for name in sorted(groups):
+        group = groups[name]
+        budget_min, budget_max = group["budget"]
+        lines.append(f"{name:<12} {group['direction']:<6} {budget_min:>6.0f} {budget_max:>6.0f} "
+                     f"{group[('spine', 'setup')]:>11.1f} {group[('spine', 'hold')]:>10.1f} "
+                     f"{group[('slice', 'setup')]:>11.1f} {group[('slice', 'hold')]:>10.1f}")
     lines.append("")
     return missed
 
@@ -153,12 +211,13 @@ def main():
     options = parser.parse_args()
 
     def measure(lines):
-        ports, clocks = read_configuration(options.configuration)
+        ports, clocks, modes = read_configuration(options.configuration)
         if not ports:
             raise CheckError(f"{options.configuration} gives no port budgets")
+        splits = read_hold_splits(modes)
         missed = []
         for run in options.runs:
-            missed += check_run(run, ports, clocks, lines)
+            missed += check_run(run, ports, clocks, splits, lines)
         return missed
 
     return judge(measure, "slice budgets", "slice budgets: both sides of every slice port fit their share",

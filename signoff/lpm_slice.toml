@@ -54,6 +54,74 @@ against = "mean"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The spine's capture registers rely on the slice holding each result port until the split after its
+# mean clock: 37 ps at slow, 20 at typical and 7 at fast, set per corner in the SDC. The entry gives
+# the smallest, which the SDC's value meets at every corner.
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [-0.007, 0.4]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [-0.007, 3.0]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# In functional operation the scan ports run through the spine straight to the top's pins. Each
+# budget is that path's: the top pin's own share and the spine's wires to it.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.4]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[0]"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.75]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.75]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[2]"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.74]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[3]"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.78]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
