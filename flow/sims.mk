@@ -1,5 +1,6 @@
 # OWN SIMULATIONS
 # Stage of the netlists that scan-shift and idle-power read: final (6_final.odb) or place (3_place.odb).
+# Idle-power also reads the SPEF beside a final database. The placed stage has none, so it gives an estimate.
 SIMS_STAGE ?= final
 SIMS_BUILD = $(abspath $(BUILD))/sims
 PYTHON ?= python3
