@@ -5,18 +5,18 @@ lpm_slice,bench_full_start_ns,17572.2
 lpm_slice,bench_idle_end_ns,20612
 lpm_slice,bench_idle_start_ns,19612
 lpm_slice,bench_lookups_per_cycle,4
-lpm_slice,cell_area_um2,1228.58
+lpm_slice,cell_area_um2,1206.41
 lpm_slice,core_area_um2,21315.1
 lpm_slice,die_area_um2,22613.1
 lpm_slice,excepted_endpoints,0
 lpm_slice,exceptions,4
-lpm_slice,hold_slack_ns,0.005146
+lpm_slice,hold_slack_ns,0.006057
 lpm_slice,period_ns,1
-lpm_slice,power_mw,31.1005
-lpm_slice,setup_slack_ns,0.03232
+lpm_slice,power_mw,31.0847
+lpm_slice,setup_slack_ns,0.023212
 lpm_slice,synth_cells,5892
 lpm_slice,timed_endpoints,8063
-lpm_slice,wire_length_um,107408
+lpm_slice,wire_length_um,106202
 lpm_top,bench_cycles,20631
 lpm_top,bench_full_end_ns,19552.2
 lpm_top,bench_full_start_ns,17572.2
