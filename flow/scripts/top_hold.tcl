@@ -29,6 +29,20 @@ puts "Buffers swapped to LVT for slew: [llength $faster] $faster"
 # database, DEF and netlist are then written again, and the extracted wires still hold. This runs in a
 # session of its own, since extraction drops the router's patches from the database in memory.
 free_test_controls
+
+# In the fifth pass sign-off read 2.8 ps less hold than this stage on a path from a request pin, since
+# the register at the mean clock arrival that the SDC picks for the pins' reference differs between the
+# two sessions. Every path within 3 ps of a hold miss at any corner is mended here. A margin of 6 ps
+# took the gate above that reference register to LVT, which moved every request pin's reference earlier
+# and left the pin 1.6 ps short in sign-off.
+set hold_margin 3.0
+proc worst_hold {} {
+  set worst {}
+  foreach scene {slow typical fast} {
+    lappend worst [worst_slack min $scene]
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
 proc clock_gate_above {inst} {
   set iterm [$inst findITerm CLK]
   while {$iterm ne "NULL"} {
@@ -48,23 +62,51 @@ proc clock_gate_above {inst} {
   }
   return ""
 }
+# The candidates of a round are gathered before any swap, since a swap retimes the design and leaves the
+# paths already found stale.
+proc hold_paths_cells {kind} {
+  set found {}
+  foreach scene {slow typical fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -slack_max $::hold_margin] {
+      if {$kind eq "gate"} {
+        set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$endpoint ne "NULL"} {
+          set gate [clock_gate_above [$endpoint getInst]]
+          if {$gate ne "" && $gate ni $found} {
+            lappend found $gate
+          }
+        }
+        continue
+      }
+      foreach point [get_property $path points] {
+        set pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$pin ne "NULL" && [$pin isOutputSignal] && [$pin getInst] ni $found} {
+          lappend found [$pin getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set swapped {}
 for {set round 0} {$round < 3} {incr round} {
   set found 0
-  foreach scene {slow typical fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -slack_max 0] {
-      set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
-      if {$endpoint eq "NULL"} {
-        continue
-      }
-      set gate [clock_gate_above [$endpoint getInst]]
-      if {$gate eq "" || ![regexp {^(ICG.*_ASAP7_75t_)R$} [[$gate getMaster] getName] -> stem]} {
-        continue
-      }
-      $gate swapMaster [[ord::get_db] findMaster ${stem}L]
-      lappend swapped [$gate getName]
-      incr found
+  foreach gate [hold_paths_cells gate] {
+    if {![regexp {^(ICG.*_ASAP7_75t_)R$} [[$gate getMaster] getName] -> stem]} {
+      continue
     }
+    # The gate also launches its group earlier, so a swap stays only if the worst hold does not fall
+    # and setup at SS keeps 5 ps.
+    set hold_before [worst_hold]
+    set slow_master [$gate getMaster]
+    $gate swapMaster [[ord::get_db] findMaster ${stem}L]
+    if {[worst_hold] < $hold_before || [worst_slack max slow] < 5.0} {
+      $gate swapMaster $slow_master
+      continue
+    }
+    lappend swapped [$gate getName]
+    incr found
   }
   if {!$found} {
     break
@@ -77,21 +119,19 @@ puts "Clock gates swapped to LVT for hold: [llength $swapped] $swapped"
 set slower {}
 for {set round 0} {$round < 3} {incr round} {
   set found 0
-  foreach scene {slow typical fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -slack_max 0] {
-      foreach point [get_property $path points] {
-        set pin [sta::sta_to_db_pin [get_property $point pin]]
-        if {$pin eq "NULL" || ![$pin isOutputSignal]} {
-          continue
-        }
-        set inst [$pin getInst]
-        if {[regexp {^((BUF|HB|INV|AND|OR|AO|OA|NAND|NOR).*_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} {
-          $inst swapMaster [[ord::get_db] findMaster ${stem}R]
-          lappend slower [$inst getName]
-          incr found
-        }
-      }
+  foreach inst [hold_paths_cells data] {
+    if {![regexp {^((BUF|HB|INV|AND|OR|AO|OA|NAND|NOR).*_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} {
+      continue
     }
+    # A swap that would cost setup at SS its last 5 ps is taken back.
+    set fast_master [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster ${stem}R]
+    if {[worst_slack max slow] < 5.0} {
+      $inst swapMaster $fast_master
+      continue
+    }
+    lappend slower [$inst getName]
+    incr found
   }
   if {!$found} {
     break
@@ -104,18 +144,11 @@ puts "Data path cells swapped to RVT for hold: [llength $slower]"
 # LVT buffer that drives the launching register's clock pin takes its RVT twin, which launches that
 # leaf's registers a few ps later. A swap stays only if the worst hold slack over the three corners
 # rises and setup at SS stays met; else the buffer takes its LVT master back.
-proc worst_hold {} {
-  set worst {}
-  foreach scene {slow typical fast} {
-    lappend worst [worst_slack min $scene]
-  }
-  return [tcl::mathfunc::min {*}$worst]
-}
 set later {}
 for {set round 0} {$round < 3} {incr round} {
   set found 0
   foreach scene {slow typical fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -slack_max $hold_margin] {
       set start [sta::sta_to_db_pin [get_property $path startpoint]]
       if {$start eq "NULL"} {
         continue
