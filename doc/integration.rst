@@ -41,11 +41,48 @@ at most 590 ps to any flop or SRAM clock pin. The port budgets below count from
 the mean clock arrival at the block's registers, not from the pin, so the chip
 tree must feed ``clk`` early by the block's insertion delay to line its
 registers up with the pipeline registers outside. On the routed block the
-tap-by-tap report reads 384.6 ps at SS and 249.0 ps at FF from the pin to the
-latest register, with the registers' mean at 320.9 ps at SS and 205.0 ps at FF
-(run record *Fourth pass*). The block stops each
-slice clock by itself when its pipeline is idle, so the chip need not gate
-``clk``.
+tap-by-tap report reads 369.7 ps at SS and 245.2 ps at FF from the pin to the
+latest register, with the registers' mean at 325.7 ps at SS and 208.4 ps at FF
+(run record *Fifth pass*). The block stops each slice clock by itself when its
+pipeline is idle (interface, section Clocking and power), so the chip need not
+gate ``clk``.
+
+Slice port budgets
+------------------
+
+Each slice is signed off against its share of the paths through its ports,
+and the spine must meet the rest. Shares count from the mean clock arrival at
+the slice's own flops. Setup leaves 970 ps after the 30 ps uncertainty: an
+input boundary lies at the spine's share after the mean, and an output boundary
+at the slice's share. For hold, the spine changes a slice input no earlier than
+the mean, and the slice holds a result until the split after the mean (37 ps
+at SS, 20 ps at TT, 7 ps at FF). The derivation is in the plan, section Port
+budgets. The worst slack of each side is from the flat timing of the fifth pass
+over SS and FF (run record *Fifth pass*).
+
+==========================  =====  ===========  ===========  ===========  ===============  ===============
+Ports                       Mode   Spine share  Slice share  Hold         Spine setup/hold  Slice setup/hold
+==========================  =====  ===========  ===========  ===========  ===============  ===============
+``req_*``                   func   400 ps in    570 ps       at mean      +190.4 / -1.1    +258.4 / +19.1
+``wr_valid`` to ``wr_data`` func   400 ps in    570 ps       at mean      +101.2 / +3.3    +317.5 / +16.7
+``rst_n``                   func   400 ps in    570 ps       at mean      +126.5 / +42.4   +27.9 / +25.7
+``res_*``                   func   400 ps out   570 ps       split        +205.8 / +23.5   +293.3 / +9.5
+``wr_done``                 func   400 ps out   570 ps       at mean      +157.6 / +72.1   +343.1 / +62.2
+``scan_in``                 func   750 ps in    220 ps       at mean      +23.1 / +95.1    +17.4 / +14.8
+``scan_out[0]``             func   750 ps out   220 ps       at mean      -3.7 / +171.1    +45.9 / +40.2
+``scan_out[1]``             func   750 ps out   220 ps       at mean      -7.6 / +161.8    +28.3 / +42.2
+``scan_out[2]``             func   740 ps out   230 ps       at mean      -12.4 / +168.6   +47.2 / +46.7
+``scan_out[3]``             func   780 ps out   190 ps       at mean      +10.9 / +160.1   +8.0 / +47.4
+Scan ports                  shift  4.0 ns       5.97 ns      at mean      +673.1 / +95.1   +5767.4 / +14.8
+Other ports                 shift  3.0 ns       6.97 ns      as in func   +2701.2 / -1.1   +6639.5 / +9.5
+==========================  =====  ===========  ===========  ===========  ===============  ===============
+
+The slice side meets everywhere. The spine side misses on three scan outputs
+in ``func`` at SS and on hold at three request and write inputs at FF. These
+budgets were derived on the fourth pass, and in the fifth the slices' flops are
+clocked later and the spine's earlier. This stands open in the sign-off pending
+list. Flat timing of the whole block meets, and the block's own port budgets
+below are not affected.
 
 Resets and start-up
 -------------------
@@ -145,9 +182,9 @@ The static IR limit of 3% a rail is shared as 2.5% at the top and 0.5% inside
 the slices, measured from the bumps. Drop in the package and above the bumps is
 not in that figure. If the chip's bump map differs, ``make top-bumps``
 regenerates the source points from the floorplan, and the top's IR check must
-be run again. Sign-off measured 127.8 mW for the block at TT with the workload's
-activity, each slice counted at its own 31.1 mW, and an IR drop of 1.26% on VDD
-and 1.29% on VSS at the top (run record *Fourth pass*).
+be run again. Sign-off measured 127.7 mW for the block at TT with the workload's
+activity, each slice counted at its own 31.1 mW, and an IR drop of 1.26% on
+VDD and 1.29% on VSS at the top (run record *Fifth pass*).
 
 Hand-off views
 --------------
@@ -173,8 +210,9 @@ SDC        ``lpm_slice_func.sdc``,              ``lpm_top_func.sdc``,
 =========  ===================================  ======================================
 
 The typical corner has no extraction rules of its own, so its Liberty views
-are timed with the slow SPEF. Both levels' views passed sign-off (slice at
-commit 9061587, top at b4734e7). ``make top-bumps`` writes the bump source
+are timed with the slow SPEF. The slice's views passed sign-off at commit
+c77d98f. The top's views of commit c17f642 pass every sign-off check but one
+hold path at FF, which misses by 0.06 ps (run record *Fifth pass*). ``make top-bumps`` writes the bump source
 points to ``build/lpm_top/bumps.toml``. The SDCs source the sign-off
 installation's ``sdc.tcl`` to measure the mean clock arrival, so a chip timing
 session needs that file or the measured arrival in its place.

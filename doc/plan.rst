@@ -620,10 +620,9 @@ these splits (sign-off timing of the fourth-pass slice with these constraints).
 Targets
 -------
 
-The figures come from the fourth pass (run record *Fourth pass*): the slice of
-commit 9061587 and the top of commit b4734e7, with flat timing from the script
-of commit d2e0a50. Timing through the SRAMs rests on
-their typical-only models and is an estimate.
+The figures come from the fifth pass (run record *Fifth pass*): the slice of
+commit c77d98f and the top with the hold stage of commit c17f642. Timing through
+the SRAMs rests on their typical-only models and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -636,35 +635,36 @@ their typical-only models and is an estimate.
    * - Setup, both modes
      - 1.0 ns, 30 ps uncertainty
      - Sign-off timing, each level, flat timing script
-     - Slice +32.3 ps, top +46.8 ps, flat +33.8 ps at SS
+     - Slice +23.2 ps, top +19.0 ps, flat +19.5 ps at SS
    * - Hold at SS and FF
      - 10 ps uncertainty
      - Sign-off timing, flat timing script
-     - Slice +5.1 ps at FF, top +1.4 ps at FF, flat +1.4 ps at FF
+     - Slice +6.1 ps at FF, top -0.06 ps at FF (open), flat +3.6 ps at FF
    * - Insertion delay
      - 590 ps, pin to any flop or SRAM clock pin
      - Own script on flat timing
-     - 384.6 ps at SS, 249.0 ps at FF
+     - 369.7 ps at SS, 245.2 ps at FF
    * - Skew
      - 100 ps across slices and spine
      - Own script on flat timing, tap by tap
-     - 88.5 ps at SS, 60.5 ps at FF
+     - 68.0 ps at SS, 59.2 ps at FF
    * - Hold buffers
      - Under 10% of cell area
      - Own script, each level
-     - Slice 7.52%, top 5.57%
+     - Slice 5.88%, top 5.43%
    * - Idle standard-cell power
      - 15% of full load
      - Own script from the workload run
-     - 4.56% at TT, without parasitics (estimate)
+     - 5.28% at TT and 7.86% at SS, routed netlists with parasitics
+       (estimate)
    * - SLVT
      - 35% of cells
      - Own script, each level
-     - Slice 12.31%, top 0%
+     - Slice 12.75%, top 0%
    * - IR drop
      - 0.5% slice, 2.5% top
      - Sign-off ``ir``
-     - Slice 0.15% (31.1 mW), top 1.29% (127.8 mW), with the specification's
+     - Slice 0.16% (31.1 mW), top 1.29% (127.7 mW), with the specification's
        macro powers
    * - Utilization
      - 53%
@@ -680,7 +680,9 @@ their typical-only models and is an estimate.
      - 4.0, latency checked on every result (run record *Testbench, coverage
        and mutants*)
 
-Both levels are signed off (SIGNOFF PASS).
+The slice is signed off (SIGNOFF PASS). The top's sign-off reads SIGNOFF OPEN, 28 checks passed, with
+one hold miss of 0.06 ps at FF open, and the spine side of the slice port
+budgets misses after the rebuild. Both stand in the pending list.
 
 RTL freeze
 ----------

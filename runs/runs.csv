@@ -74,3 +74,6 @@ top_final_pass4,lpm_top,final,0.0489,,0.0014,,0,2310.1,14641,b4734e7,hold stage:
 own4,both,checks,0.0338,0,0.0014,,,,,d2e0a50,flat met in both modes (shift FF -0.5 ps before the reference fix); insertion 384.6 ps; skew 88.5 ps at SS; slice budgets miss
 clean5_slice,lpm_slice,signoff,0.0323,0.0,0.0051,,0,1228.6,8732,c3e680b,clean checkout at 7 threads; PASS 27 (lock n/a); databases and views same MD5 as working build
 clean5,both,signoff,0.0468,0,0.0014,,0,2310.1,14641,ca49e6c,make signoff after fast-forward; slice and top PASS (lock n/a); top same MD5 from the clock tree on; own checks pass but slice budgets
+slice_pass5,lpm_slice,signoff,0.0232,0,0.0061,,0,1206.4,8385,c77d98f,rebuilt from synthesis on the new port budgets; placement differs from pass 4; mend separates hold_data[7]/[8] on the shared M5 track; PASS 28
+top_pass5,lpm_top,signoff,0.0190,0,-0.00006,,0,2307.1,14600,c17f642,rebuilt from synthesis on the new slice views; hold stage at 3 ps margin; OPEN on hold at FF (req1_data[57]); 6 ps margin read -1.6 ps
+own5,both,checks,0.0195,0,0.0036,,,,,c17f642,flat met; insertion 369.7 ps; skew 68.0 ps at SS; idle 5.28% TT 7.86% SS with SPEF; clock gating pass and faults caught; slice budgets miss on the spine side
