@@ -180,7 +180,7 @@ slice-views: $(SLICE_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=6_final
 	@mkdir -p $(SLICE_VIEWS)
 	cp $(SLICE_ABSTRACT)/lpm_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT)/lpm_slice_$(corner).lib) \
-	    $(SLICE_ABSTRACT)/STAGE $(SLICE_VIEWS)/
+	    $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT)/lpm_slice_clock_$(corner).txt) $(SLICE_ABSTRACT)/STAGE $(SLICE_VIEWS)/
 	cp $(SLICE_BUILD)/6_final.v $(SLICE_VIEWS)/lpm_slice.v
 	$(foreach corner,slow fast,cp $(SLICE_BUILD)/6_final_$(corner).spef $(SLICE_VIEWS)/lpm_slice_$(corner).spef &&) true
 	cp $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS)/lpm_slice.gds

@@ -28,6 +28,7 @@ TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) SLICE_ABSTRACT=$(TOP_ABSTRACT) TOP_SDC
 TOP_SLICE_LEF = $(TOP_ABSTRACT)/lpm_slice.lef
 TOP_SLICE_LIBS = $(TOP_ABSTRACT)/lpm_slice_slow.lib $(TOP_ABSTRACT)/lpm_slice_fast.lib
 TOP_SLICE_TYPICAL = $(TOP_ABSTRACT)/lpm_slice_typical.lib
+TOP_SLICE_CLOCK = $(foreach corner,slow typical fast,$(TOP_ABSTRACT)/lpm_slice_clock_$(corner).txt)
 TOP_SLICE_GDS ?= $(abspath $(BUILD))/lpm_slice/6_final.gds
 
 # CONTENT STAMPS
@@ -73,11 +74,12 @@ $(TOP_BUILD)/extract.stamp: $(TOP_BUILD)/5_route.odb lpm-top-always
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb lpm-top-always
 	$(call top_stamp,$< $(TOP_BUILD)/5_2_route_slow.spef $(TOP_BUILD)/5_2_route_fast.spef $(TOP_SDC) $(TOP_SLICE_LIBS) \
-		$(TOP_SLICE_TYPICAL) $(TOP_SETUP) $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/route_retry.tcl $(TOP_SCRIPTS)/route_retry_session.tcl)
+		$(TOP_SLICE_TYPICAL) $(TOP_SLICE_CLOCK) $(TOP_SETUP) $(TOP_SCRIPTS)/top_scene.tcl $(TOP_SCRIPTS)/top_eco.tcl \
+		$(TOP_SCRIPTS)/route_retry.tcl $(TOP_SCRIPTS)/route_retry_session.tcl)
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_3_eco.odb lpm-top-always
-	$(call top_stamp,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SETUP) $(TOP_SCRIPTS)/top_final.tcl \
-		$(TOP_SCRIPTS)/top_hold.tcl)
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SLICE_CLOCK) $(TOP_SETUP) \
+		$(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_scene.tcl $(TOP_SCRIPTS)/top_hold.tcl)
 
 $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/6_final.odb lpm-top-always
 	$(call top_stamp,$(TOP_BUILD)/6_final.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS))

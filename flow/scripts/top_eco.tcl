@@ -15,6 +15,10 @@ set block [ord::get_db_block]
 foreach corner {slow typical fast} {
   read_spef -corner $corner $top_build/5_2_route_[expr {$corner eq "typical" ? "slow" : $corner}].spef
 }
+
+# PORT REFERENCES WITH THE WIRES
+source [file dirname [info script]]/top_scene.tcl
+read_sdc_with_wires
 puts "Routed, before the ECO"
 puts "Worst setup slack at slow: [worst_slack max slow] ps"
 foreach corner {slow typical fast} {
@@ -30,17 +34,22 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # SLICE BRANCHES AGAINST THE SLICE VIEW
-# The spine was balanced against the slice view of its time. A newer view moves the slices' own insertion,
-# so each branch gets the same whole number of BUFx2 to bring the slices' mean back to the spine's. One
-# buffer is about 19 ps at SS.
-set buffer_delay 19.0
-set spine_arrivals {}
-dict for {entry arrivals} [spine_groups] {
-  lappend spine_arrivals {*}$arrivals
+# The spine was balanced against the slice view of its time, by placement estimates and by each pin's
+# latest arrival. Here each branch gets the same whole number of BUFx2 to bring the slices' mean flop
+# arrival back to the spine's, both as flat timing and the slice port budgets count them: each register
+# midway between its early and late arrival at SS, and a slice's flops by its clk pin and the mean that the
+# slice's views stage measured at that pin's slew. In the fifth pass the older count (latest arrivals and
+# the middle of the view's insertion) put one buffer in each branch, which left the slices' flops 16 to
+# 22 ps after the spine's in flat timing. One buffer is about 23 ps at SS.
+set buffer_delay 23.0
+foreach scene {slow fast} {
+  set slice_means [scene_slice_means $scene]
+  puts [format "Mean flop arrival at %s: slices %s, spine %.1f ps" $scene \
+    [join [lmap value $slice_means {format %.1f $value}] " "] [scene_spine_mean $scene]]
 }
-set early [expr {[mean $spine_arrivals] - [slice_mean]}]
-set count [expr {int(round($early / $buffer_delay))}]
-puts [format "Slices %.1f ps before the spine's mean: %d buffers a branch" $early $count]
+set early [expr {[scene_spine_mean slow] - [mean [scene_slice_means slow]]}]
+set count [expr {max(0, int(round($early / $buffer_delay)))}]
+puts [format "Slices %.1f ps before the spine's mean at SS: %d buffers a branch" $early $count]
 set eco_buffers 0
 foreach slice {0 1 2 3} {
   set pin [get_pins clock_branch$slice/A]
@@ -179,25 +188,41 @@ dict for {entry arrivals} [spine_groups] {
 # view, read 12.5 ps worse again. Every RVT buffer and inverter of the top on a path to an output that
 # meets by less than 40 ps at SS becomes its LVT twin, of the same size and pins; on the routed third-pass
 # database this took the worst scan output from 11.7 to 44.9 ps.
-set output_swaps 0
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes slow -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 40] {
-  foreach point [get_property $path points] {
-    set inst [[get_property $point pin] instance]
-    if {$inst eq "NULL" || ![$inst is_leaf]} {
-      continue
-    }
-    if {[regexp {^((BUF|INV)[^_]*_ASAP7_75t)_R$} [get_name [$inst cell]] -> stem]} {
-      replace_cell $inst [lindex [get_lib_cells */${stem}_L] 0]
-      incr output_swaps
+proc paths_to_lvt {paths} {
+  set swaps 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst eq "NULL" || ![$inst is_leaf]} {
+        continue
+      }
+      if {[regexp {^((BUF|INV)[^_]*_ASAP7_75t)_R$} [get_name [$inst cell]] -> stem]} {
+        replace_cell $inst [lindex [get_lib_cells */${stem}_L] 0]
+        incr swaps
+      }
     }
   }
+  return $swaps
 }
+set output_swaps [paths_to_lvt [find_timing_paths -to [all_outputs] -path_delay max -scenes slow \
+  -group_path_count 1000 -endpoint_path_count 1 -slack_max 40]]
 puts "Output paths: $output_swaps buffers and inverters to LVT"
+
+# SLICE SCAN OUTPUTS
+# A slice's scan output crosses the spine to its pin with no register between, within the spine's share
+# of the slice port budget (the slice keeps 740 to 780 ps of the cycle). In the fifth pass flat timing gave
+# the spine's share -12.4 ps at SS at u_slice0/scan_out[2], whose wire to the pin ran through six RVT
+# buffers in 323 ps; their LVT twins made it 264 ps on that database. Every RVT buffer and inverter on
+# these paths takes its LVT twin, whatever the slack that this session reads at the top's pin.
+set scan_swaps [paths_to_lvt [find_timing_paths -through [get_pins {u_slice*/scan_out[*]}] -path_delay max \
+  -scenes slow -group_path_count 100 -endpoint_path_count 1]]
+puts "Slice scan outputs: $scan_swaps buffers and inverters to LVT"
 puts "Worst setup slack at slow after the swaps: [worst_slack max slow] ps"
 
 # REPAIR
-# Nets keep their extracted parasitics, and the repair estimates only what it changes.
+# Nets keep their extracted parasitics, and the repair estimates only what it changes. The request and
+# core scan inputs keep 4 ps of hold beyond the rest.
+tighten_input_hold 4.0
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 5
 detailed_placement

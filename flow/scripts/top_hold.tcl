@@ -28,13 +28,18 @@ puts "Buffers swapped to LVT for slew: [llength $faster] $faster"
 # register takes its LVT twin, of the same footprint, which clocks that group a few ps earlier. The
 # database, DEF and netlist are then written again, and the extracted wires still hold. This runs in a
 # session of its own, since extraction drops the router's patches from the database in memory.
-free_test_controls
+# The clock cells above the ports' reference registers are left as they are, and the request and core
+# scan inputs are timed 4 ps early, as in the ECO.
+source [file dirname [info script]]/top_scene.tcl
+set protected [reference_clock_cells [read_sdc_with_wires]]
+puts "Clock cells above the reference registers, left as they are: [llength $protected]"
+tighten_input_hold 4.0
 
-# In the fifth pass sign-off read 2.8 ps less hold than this stage on a path from a request pin, since
-# the register at the mean clock arrival that the SDC picks for the pins' reference differs between the
-# two sessions. Every path within 3 ps of a hold miss at any corner is mended here. A margin of 6 ps
-# took the gate above that reference register to LVT, which moved every request pin's reference earlier
-# and left the pin 1.6 ps short in sign-off.
+# In the fifth pass sign-off read 2.9 ps less hold than this stage on a path from a request pin (-0.06
+# against +2.8 ps). This stage had chosen its reference register before reading the wires, and then took
+# the leaf buffer above that very register to RVT, which moved every request pin's reference later here
+# and nowhere else; a margin of 6 ps had also taken the gate above sign-off's reference to LVT. Every path
+# within 3 ps of a hold miss at any corner is mended here.
 set hold_margin 3.0
 proc worst_hold {} {
   set worst {}
@@ -93,7 +98,8 @@ set swapped {}
 for {set round 0} {$round < 3} {incr round} {
   set found 0
   foreach gate [hold_paths_cells gate] {
-    if {![regexp {^(ICG.*_ASAP7_75t_)R$} [[$gate getMaster] getName] -> stem]} {
+    if {![regexp {^(ICG.*_ASAP7_75t_)R$} [[$gate getMaster] getName] -> stem]
+        || [lsearch -exact $protected [$gate getName]] >= 0} {
       continue
     }
     # The gate also launches its group earlier, so a swap stays only if the worst hold does not fall
@@ -163,7 +169,7 @@ for {set round 0} {$round < 3} {incr round} {
           set leaf [$iterm getInst]
         }
       }
-      if {$leaf eq "" || [lsearch -exact $later [$leaf getName]] >= 0
+      if {$leaf eq "" || [lsearch -exact $later [$leaf getName]] >= 0 || [lsearch -exact $protected [$leaf getName]] >= 0
           || ![regexp {^(BUF.*_ASAP7_75t_)L$} [[$leaf getMaster] getName] -> stem]} {
         continue
       }
