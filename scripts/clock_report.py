@@ -10,6 +10,7 @@ INSERTION_LIMIT_PS = 590.0
 SKEW_LIMIT_PS = 100.0
 TAPS = ["spine", "u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 SINK = re.compile(r"(root|flop|sram) (\S+) (-?\d+\.\d) (-?\d+\.\d)")
+GROUP = re.compile(r"group (\S+) (\S+)")
 TAP_ENABLE = re.compile(r"(u_slice\d) (\S+) (-?\d+\.\d|-?Inf|INF) (-?\d+\.\d|-?Inf|INF)")
 
 
@@ -40,19 +41,44 @@ def corner_report(run, lines):
         if (tap, "flop") not in sinks:
             raise CheckError(f"{run}: no flop on tap {tap}")
 
+    # The spine's flops are shown again by the clock gate that they sit behind.
+    header, groups = read_table(os.path.join(run, "clock_groups.txt"), GROUP)
+    if header != (mode, corner, clocks):
+        raise CheckError(f"{run}: clock_groups.txt and clock_sinks.txt come from different runs")
+    gate_of = dict(groups)
+    spine_flops = {pin: (float(early) + float(late)) / 2 - origin for kind, pin, early, late in rows
+                   if kind == "flop" and tap_of(pin) == "spine"}
+    if sorted(gate_of) != sorted(spine_flops):
+        raise CheckError(f"{run}: clock_groups.txt lists {len(gate_of)} spine flops, clock_sinks.txt {len(spine_flops)}")
+    by_gate = {}
+    registers = {}
+    for pin, arrival in spine_flops.items():
+        by_gate.setdefault(gate_of[pin], []).append(arrival)
+        registers.setdefault(gate_of[pin], []).append(re.match(r"[^\[$/]+", pin).group(0))
+
+    def row(name, kind, values):
+        return (f"{name:<22} {kind:<5} {len(values):>6} {min(values):>7.1f} {statistics.fmean(values):>7.1f} "
+                f"{max(values):>7.1f} {max(values) - min(values):>6.1f}")
+
     lines.append(f"Insertion from clk at {corner} ({os.path.basename(os.path.normpath(run))}), ps")
-    lines.append(f"{'tap':<10} {'kind':<5} {'sinks':>6} {'min':>7} {'mean':>7} {'max':>7}")
+    lines.append(f"{'tap':<22} {'kind':<5} {'sinks':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6}")
     for tap in TAPS:
         for kind in ("flop", "sram"):
             values = sinks.get((tap, kind))
             if values:
-                lines.append(f"{tap:<10} {kind:<5} {len(values):>6} {min(values):>7.1f} "
-                             f"{statistics.fmean(values):>7.1f} {max(values):>7.1f}")
+                lines.append(row(tap, kind, values))
     every = [value for values in sinks.values() for value in values]
     insertion = max(every)
     skew = insertion - min(every)
-    lines.append(f"{'all':<10} {'':<5} {len(every):>6} {min(every):>7.1f} {statistics.fmean(every):>7.1f} "
-                 f"{insertion:>7.1f}")
+    lines.append(row("all", "", every))
+    means = [statistics.fmean(values) for values in sinks.values()]
+    lines.append(f"Across taps: skew {skew:.1f} ps, tap means {min(means):.1f} to {max(means):.1f} ps")
+    lines.append("")
+    lines.append(f"Spine flops by clock gate at {corner}, ps")
+    lines.append(f"{'gate':<22} {'kind':<5} {'sinks':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6}  registers")
+    for gate in sorted(by_gate, key=lambda name: (name == "none", name)):
+        common = statistics.mode(registers[gate])
+        lines.append(row("ungated" if gate == "none" else gate, "flop", by_gate[gate]) + f"  {common}*")
     lines.append("")
 
     header, gates = read_table(os.path.join(run, "tap_enables.txt"), TAP_ENABLE)

@@ -159,6 +159,33 @@ foreach inst [get_cells -hierarchical -filter {ref_name =~ fakeram*}] {
 }
 close $sinks
 
+# SPINE CLOCK GROUPS
+# Each spine flop is listed with the clock gate that it sits behind, found up through the buffers above its clock
+# pin, or with none for the ungated registers.
+proc gate_above {pin} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach other [leaf_pins $pin] {
+            if {[get_property $other direction] eq "output"} { set driver $other }
+        }
+        if {$driver eq "" || [$driver instance] eq "NULL"} { return none }
+        set inst [$driver instance]
+        set cell [get_property $inst ref_name]
+        if {[string match ICG* $cell]} { return [get_full_name $inst] }
+        if {![regexp {^(BUF|INV|HB)} $cell]} { error "clock of [get_full_name $pin] passes $cell [get_full_name $inst]" }
+        set pin [get_pins [get_full_name $inst]/A]
+    }
+    error "no end above [get_full_name $pin]"
+}
+set groups [open $out/clock_groups.txt w]
+puts $groups "# mode $mode corner $corner clocks $clocks"
+foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $slices [lindex [split $name /] 0]] >= 0} continue
+    puts $groups "group $name [gate_above $pin]"
+}
+close $groups
+
 # TAP GATE ENABLES
 set taps [open $out/tap_enables.txt w]
 puts $taps "# mode $mode corner $corner clocks $clocks"
