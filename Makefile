@@ -46,7 +46,7 @@ views: slice-views top-views
 # slice's sign-off does not wait for the top's build. Every step runs, and the last line counts the
 # steps that failed.
 SIGNOFF_STEPS = slice-views slice-signoff top-views top-signoff flat-timing clock-report slice-budgets \
-    hold-buffers vt-share scan-shift four-state clock-gating clock-gating-faults idle-power
+    hold-buffers vt-share scan-shift four-state clock-gating clock-gating-faults idle-power sdc-check sdc-check-fault
 
 signoff:
 	@failed=0; \

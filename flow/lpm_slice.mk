@@ -175,6 +175,8 @@ $(SLICE_ABSTRACT)/STAGE: $(SLICE_BUILD)/abstract.stamp
 	test -f $@
 
 # HAND-OFF VIEWS
+# The SDC of each mode is written by the timer from the committed one, with its port references resolved,
+# so that it reads without the sign-off's helper.
 SLICE_VIEWS := $(SLICE_BUILD)/views
 slice-views: $(SLICE_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_STAGE=6_final
@@ -184,8 +186,8 @@ slice-views: $(SLICE_BUILD)/6_final.gds
 	cp $(SLICE_BUILD)/6_final.v $(SLICE_VIEWS)/lpm_slice.v
 	$(foreach corner,slow fast,cp $(SLICE_BUILD)/6_final_$(corner).spef $(SLICE_VIEWS)/lpm_slice_$(corner).spef &&) true
 	cp $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS)/lpm_slice.gds
-	cp constraints/lpm_slice_func.sdc $(SLICE_VIEWS)/lpm_slice_func.sdc
-	cp constraints/lpm_slice_shift.sdc $(SLICE_VIEWS)/lpm_slice_shift.sdc
+	$(foreach mode,func shift,env VIEWS_LEVEL=lpm_slice VIEWS_MODE=$(mode) \
+	    $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/views_sdc_$(mode).log $(SLICE_SCRIPTS)/write_sdc.tcl &&) true
 
 # SIGN-OFF
 slice-signoff: $(SLICE_BUILD)/6_final.gds

@@ -86,7 +86,8 @@ $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/6_final.odb lpm-top-always
 
 $(TOP_BUILD)/views.stamp: $(TOP_BUILD)/6_final.gds lpm-top-always
 	$(call top_stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef $(TOP_SDC) \
-		$(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SCRIPTS)/top_setup.tcl $(TOP_SCRIPTS)/top_views.tcl)
+		$(TOP_ROOT)/constraints/lpm_top_shift.sdc $(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SCRIPTS)/top_setup.tcl \
+		$(TOP_SCRIPTS)/top_views.tcl $(TOP_SCRIPTS)/write_sdc.tcl)
 
 .PHONY: top-synth top-floorplan top-place top-bumps
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -189,7 +190,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.stamp
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own. The typical view has no parasitics of its
-# own, so it reads the extraction of the slow corner.
+# own, so it reads the extraction of the slow corner. The SDC of each mode is written by the timer from
+# the committed one, with its port references resolved, so that it reads without the sign-off's helper.
 TOP_VIEWS := $(TOP_BUILD)/views
 top-views: $(TOP_VIEWS)/lpm_top.gds
 
@@ -202,7 +204,10 @@ $(TOP_VIEWS)/lpm_top.gds: $(TOP_BUILD)/views.stamp
 	cp $(TOP_BUILD)/6_final.v $(TOP_VIEWS)/lpm_top.v
 	cp $(TOP_BUILD)/6_final_slow.spef $(TOP_VIEWS)/lpm_top_slow.spef
 	cp $(TOP_BUILD)/6_final_fast.spef $(TOP_VIEWS)/lpm_top_fast.spef
-	cp $(TOP_ROOT)/constraints/lpm_top_func.sdc $(TOP_ROOT)/constraints/lpm_top_shift.sdc $(TOP_VIEWS)/
+	for mode in func shift; do \
+		env VIEWS_LEVEL=lpm_top VIEWS_MODE=$$mode $(TOP_OPENROAD) -log $(TOP_BUILD)/views_sdc_$$mode.log \
+			$(TOP_SCRIPTS)/write_sdc.tcl || exit 1; \
+	done
 	cp $(TOP_BUILD)/6_final.gds $@
 
 # FLOORPLAN AND SCAN CHECK
