@@ -147,3 +147,13 @@ reason = "request bits with a zero term in flow hash bits 2:0, the only hash bit
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x32 = 1.0
+
+# OWN CHECKS
+# The placed database is taken as built, so that make starts no flow stage in the copy.
+[[fault]]
+name = "floorplan_bad"
+build = "env PLACED_ODB=build/lpm_slice/3_place.odb BAD_ODB=build/lpm_slice/3_place.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl"
+command = "make slice-check --assume-old=build/lpm_slice/3_place.odb"
+says = "FAIL macro orientation"
+release = true
+needs = ["build/lpm_slice/2_floorplan.odb", "build/lpm_slice/3_place.odb"]
