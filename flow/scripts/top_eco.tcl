@@ -31,7 +31,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
 
 # SLICE BRANCHES AGAINST THE SLICE VIEW
 # The spine was balanced against the slice view of its time, by placement estimates and by each pin's
@@ -83,7 +82,6 @@ proc typical_slew {pin_name} {
   return $worst
 }
 set split 0
-set split_nets [dict create]
 foreach net [$block getNets] {
   set driver ""
   set sinks {}
@@ -154,7 +152,6 @@ foreach net [$block getNets] {
   }
   $clone setLocation [expr {int($x)}] [expr {int($y)}]
   $clone setPlacementStatus PLACED
-  dict set split_nets [$net getName] $net
   puts [format "Clock leaf %s split, %.1f ps at TT over %d registers" [$net getName] $worst [llength $sinks]]
 }
 
@@ -220,69 +217,28 @@ puts "Slice scan outputs: $scan_swaps buffers and inverters to LVT"
 puts "Worst setup slack at slow after the swaps: [worst_slack max slow] ps"
 
 # REPAIR
-# Nets keep their extracted parasitics, and the repair estimates only what it changes. The request and
-# core scan inputs keep 4 ps of hold beyond the rest.
-tighten_input_hold 4.0
+# Nets keep their extracted parasitics, and the repair estimates only what it changes. A first try that
+# also timed the request and core scan inputs 4 ps early for hold inserted 131 hold buffers at the pin
+# strips where 11 had served, and the incremental global route did not finish in 90 minutes.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 5
 detailed_placement
 check_placement -verbose
 
 # NETS ROUTED AGAIN
-# The router finds access points again for every pin, and a pin beside a new or moved cell can lose
-# the one that its old wire ends on (DRT-1231 on an untouched scan enable pin). Every net on a new,
-# resized or moved cell and the signal nets of the cells within 2 um of one lose their wires first and
-# get new guides from the incremental global route.
-set reach [ord::microns_to_dbu 2.0]
-set changed_boxes {}
-# A split leaf net keeps its buffer but loses registers, so it is routed again too.
-set touched $split_nets
+# The router finds access points again for every pin, and a pin beside a new or moved cell can lose the one
+# that its old wire ends on (DRT-1231 on untouched scan pins in the third pass). Every net therefore loses
+# its wires and is routed again. The guides come from a full global route with the settings of the grt
+# stage: in this pass the incremental global route, with 46 hold buffers among the request pins, stayed in
+# maze routing for over 30 minutes on one thread.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] \
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] \
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
   }
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach near $changed_boxes {
-    lassign $near x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-    break
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: [llength $changed_boxes] cells new, resized or moved; [dict size $touched] nets get new guides"
-global_route -end_incremental
-
-# In the third pass the router still stopped twice on DRT-1231, at scan inputs of one port beyond the
-# 2 um, and its try after each stop ended with 414 markers. Every other routed net now loses its wires
-# too and is routed again on the guide that it has, so that no old wire ends on a lost access point.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -290,7 +246,9 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "ECO: wires of $rerouted more nets taken up; every net is routed again"
+puts "ECO: $changed cells new, resized or moved; wires of $rerouted nets taken up"
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $top_build/5_3_congestion.rpt -verbose
 report_clock_taps $top_build/5_3_eco_clock.rpt
 
 # DETAILED ROUTE AND FILL

@@ -28,12 +28,46 @@ puts "Buffers swapped to LVT for slew: [llength $faster] $faster"
 # register takes its LVT twin, of the same footprint, which clocks that group a few ps earlier. The
 # database, DEF and netlist are then written again, and the extracted wires still hold. This runs in a
 # session of its own, since extraction drops the router's patches from the database in memory.
-# The clock cells above the ports' reference registers are left as they are, and the request and core
-# scan inputs are timed 4 ps early, as in the ECO.
+# The clock cells above the ports' reference registers are left as they are.
 source [file dirname [info script]]/top_scene.tcl
+
+# The clock cells above a register, from the one that drives its clock pin up to the clk pin.
+proc clock_cells_above {register} {
+  set cells {}
+  set iterm [$register findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $cells [$driver getName]] >= 0} {
+      break
+    }
+    lappend cells [$driver getName]
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return $cells
+}
+
+# The clock cells above the reference registers: this session's and sign-off's at each corner. A swap
+# among them moves every port's timing at once, and in the fifth pass a gate swapped for one path's hold
+# moved sign-off's reference 1.6 ps earlier and left the request pins short.
+proc reference_clock_cells {offsets} {
+  set registers [list [get_full_name [reference_register clk]]]
+  dict for {scene entry} $offsets {
+    lappend registers [lindex $entry 1]
+  }
+  set cells {}
+  foreach name [lsort -unique $registers] {
+    lappend cells {*}[clock_cells_above [[sta::sta_to_db_pin [get_pins $name]] getInst]]
+  }
+  return [lsort -unique $cells]
+}
+
 set protected [reference_clock_cells [read_sdc_with_wires]]
 puts "Clock cells above the reference registers, left as they are: [llength $protected]"
-tighten_input_hold 4.0
 
 # In the fifth pass sign-off read 2.9 ps less hold than this stage on a path from a request pin (-0.06
 # against +2.8 ps). This stage had chosen its reference register before reading the wires, and then took
@@ -146,54 +180,52 @@ for {set round 0} {$round < 3} {incr round} {
 puts "Data path cells swapped to RVT for hold: [llength $slower]"
 
 # What is left has neither a clock gate nor a data path cell to swap: in the fourth pass, a scan hop in
-# u_port1 from one register's output straight to the next one's scan input missed by 1.0 ps at FF. The
-# LVT buffer that drives the launching register's clock pin takes its RVT twin, which launches that
-# leaf's registers a few ps later. A swap stays only if the worst hold slack over the three corners
-# rises and setup at SS stays met; else the buffer takes its LVT master back.
+# u_port1 from one register's output straight to the next one's scan input missed by 1.0 ps at FF, and in
+# the sixth pass eight hops from u_port0's result registers to its request registers missed by up to
+# 5.7 ps. An LVT buffer on the launching register's clock path, below the point that it shares with the
+# capturing register's, takes its RVT twin, which launches its registers a few ps later. The buffers are
+# tried from the register up. A swap stays only if the worst hold slack over the three corners rises and
+# setup at SS keeps 5 ps; else the buffer takes its LVT master back.
 set later {}
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   set found 0
-  foreach scene {slow typical fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -slack_max $hold_margin] {
+  foreach scene {fast typical slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 20 -slack_max $hold_margin] {
       set start [sta::sta_to_db_pin [get_property $path startpoint]]
-      if {$start eq "NULL"} {
+      set end [sta::sta_to_db_pin [get_property $path endpoint]]
+      if {$start eq "NULL" || $end eq "NULL"} {
         continue
       }
-      set clock_pin [[$start getInst] findITerm CLK]
-      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-      }
-      set leaf ""
-      foreach iterm [[$clock_pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set leaf [$iterm getInst]
+      set shared [clock_cells_above [$end getInst]]
+      foreach name [clock_cells_above [$start getInst]] {
+        if {[lsearch -exact $shared $name] >= 0} {
+          break
         }
+        set buffer [$block findInst $name]
+        if {[lsearch -exact $protected $name] >= 0 || [lsearch -exact $later $name] >= 0
+            || ![regexp {^(BUF.*_ASAP7_75t_)L$} [[$buffer getMaster] getName] -> stem]} {
+          continue
+        }
+        set hold_before [worst_hold]
+        set fast_master [$buffer getMaster]
+        $buffer swapMaster [[ord::get_db] findMaster ${stem}R]
+        set hold_after [worst_hold]
+        set setup_after [worst_slack max slow]
+        if {$hold_after > $hold_before && $setup_after >= 5.0} {
+          lappend later $name
+          incr found
+          puts "Clock buffer $name to RVT: worst hold $hold_before to $hold_after ps, setup at SS $setup_after ps"
+          break
+        }
+        $buffer swapMaster $fast_master
       }
-      if {$leaf eq "" || [lsearch -exact $later [$leaf getName]] >= 0 || [lsearch -exact $protected [$leaf getName]] >= 0
-          || ![regexp {^(BUF.*_ASAP7_75t_)L$} [[$leaf getMaster] getName] -> stem]} {
-        continue
-      }
-      set hold_before [worst_hold]
-      set fast_master [$leaf getMaster]
-      $leaf swapMaster [[ord::get_db] findMaster ${stem}R]
-      set hold_after [worst_hold]
-      set setup_after [worst_slack max slow]
-      if {$hold_after > $hold_before && $setup_after >= 0} {
-        lappend later [$leaf getName]
-        incr found
-        puts "Leaf [$leaf getName] to RVT: worst hold $hold_before to $hold_after ps, setup at SS $setup_after ps"
-      } else {
-        $leaf swapMaster $fast_master
-        puts "Leaf [$leaf getName] kept: worst hold $hold_before to $hold_after ps, setup at SS $setup_after ps"
-      }
-      break
     }
   }
   if {!$found} {
     break
   }
 }
-puts "Leaf buffers swapped to RVT for hold: [llength $later] $later"
+puts "Clock buffers swapped to RVT for hold: [llength $later] $later"
 
 if {[llength $swapped] || [llength $faster] || [llength $slower] || [llength $later]} {
   write_db $top_build/$stage.odb

@@ -129,20 +129,6 @@ proc reference_register {clock} {
   return [lindex $words end]
 }
 
-# INPUT HOLD MARGIN
-# Sign-off extracts the top afresh and takes its reference register corner by corner, and in the fifth
-# pass it read 2.9 ps less hold than the flow's last stage on a path from a request pin (-0.06 against
-# +2.8 ps). The flow's late stages therefore time the request and core scan inputs as arriving a few ps
-# before the SDC's minimum, against the same reference register, so that repair and mending leave them
-# that much more. Sign-off reads the SDC alone.
-proc tighten_input_hold {extra_ps} {
-  set ports [get_ports {req*_valid req*_data[*]}]
-  for {set chain 0} {$chain < 19} {incr chain} {
-    lappend ports [get_ports "scan_in\[$chain\]"]
-  }
-  set_input_delay -clock clk -reference_pin [reference_register clk] -min [expr {-$extra_ps}] $ports
-}
-
 # The SDC chooses its ports' reference register when it is read, and the flow reads it before the wires,
 # while sign-off reads the extracted wires first. After the SPEF the SDC is read again, and the references
 # of sign-off's sessions, one corner each, are reported beside the one chosen here.
@@ -151,32 +137,4 @@ proc read_sdc_with_wires {} {
   free_test_controls
   set_propagated_clock [all_clocks]
   return [reference_offsets clk {slow typical fast}]
-}
-
-# The clock cells above the reference registers: this session's and sign-off's at each corner. A swap
-# among them moves every port's timing at once, and in the fifth pass a gate swapped for one path's hold
-# moved sign-off's reference 1.6 ps earlier and left the request pins short.
-proc reference_clock_cells {offsets} {
-  set registers [list [get_full_name [reference_register clk]]]
-  dict for {scene entry} $offsets {
-    lappend registers [lindex $entry 1]
-  }
-  set cells {}
-  foreach name [lsort -unique $registers] {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    while {$iterm ne "NULL"} {
-      set driver ""
-      foreach candidate [[$iterm getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "" || [lsearch -exact $cells [$driver getName]] >= 0} {
-        break
-      }
-      lappend cells [$driver getName]
-      set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    }
-  }
-  return $cells
 }
