@@ -41,9 +41,21 @@ at most 590 ps to any flop or SRAM clock pin. The port budgets below count from
 the mean clock arrival at the block's registers, not from the pin, so the chip
 tree must feed ``clk`` early by the block's insertion delay to line its
 registers up with the pipeline registers outside. On the routed block the
-tap-by-tap report reads 369.7 ps at SS and 245.2 ps at FF from the pin to the
-latest register, with the registers' mean at 325.7 ps at SS and 208.4 ps at FF
-(run record *Fifth pass*). The block stops each slice clock by itself when its
+tap-by-tap report reads 347.2 ps at SS and 230.3 ps at FF from the pin to the
+latest register, with the registers' mean at 313.5 ps at SS, and 48.9 ps and
+44.3 ps of skew (run record *Sixth pass*). An excerpt at SS, arrivals counted
+from the first cell on the ``clk`` net (the full report, with the spine's
+registers by clock gate and both corners, is ``scripts/clock_report.txt``)::
+
+    tap        kind   sinks     min    mean     max   skew
+    spine      flop    3426   302.1   313.9   335.3   33.2
+    u_slice0   flop    1466   298.3   311.9   345.0   46.6
+    u_slice0   sram      11   307.6   327.1   345.0   37.4
+    u_slice1   flop    1466   300.6   314.1   347.2   46.6
+    u_slice1   sram      11   309.8   329.4   347.2   37.4
+    all                9334   298.3   313.5   347.2   48.9
+
+The block stops each slice clock by itself when its
 pipeline is idle (interface, section Clocking and power), so the chip need not
 gate ``clk``.
 
@@ -57,32 +69,31 @@ input boundary lies at the spine's share after the mean, and an output boundary
 at the slice's share. For hold, the spine changes a slice input no earlier than
 the mean, and the slice holds a result until the split after the mean (37 ps
 at SS, 20 ps at TT, 7 ps at FF). The derivation is in the plan, section Port
-budgets. The worst slack of each side is from the flat timing of the fifth pass
-over SS and FF (run record *Fifth pass*).
+budgets. The worst slack of each side is from the flat timing of the sixth pass
+over SS and FF (run record *Sixth pass*).
 
 ==========================  =====  ===========  ===========  ===========  ===============  ===============
 Ports                       Mode   Spine share  Slice share  Hold         Spine setup/hold  Slice setup/hold
 ==========================  =====  ===========  ===========  ===========  ===============  ===============
-``req_*``                   func   400 ps in    570 ps       at mean      +190.4 / -1.1    +258.4 / +19.1
-``wr_valid`` to ``wr_data`` func   400 ps in    570 ps       at mean      +101.2 / +3.3    +317.5 / +16.7
-``rst_n``                   func   400 ps in    570 ps       at mean      +126.5 / +42.4   +27.9 / +25.7
-``res_*``                   func   400 ps out   570 ps       split        +205.8 / +23.5   +293.3 / +9.5
-``wr_done``                 func   400 ps out   570 ps       at mean      +157.6 / +72.1   +343.1 / +62.2
-``scan_in``                 func   750 ps in    220 ps       at mean      +23.1 / +95.1    +17.4 / +14.8
-``scan_out[0]``             func   750 ps out   220 ps       at mean      -3.7 / +171.1    +45.9 / +40.2
-``scan_out[1]``             func   750 ps out   220 ps       at mean      -7.6 / +161.8    +28.3 / +42.2
-``scan_out[2]``             func   740 ps out   230 ps       at mean      -12.4 / +168.6   +47.2 / +46.7
-``scan_out[3]``             func   780 ps out   190 ps       at mean      +10.9 / +160.1   +8.0 / +47.4
-Scan ports                  shift  4.0 ns       5.97 ns      at mean      +673.1 / +95.1   +5767.4 / +14.8
-Other ports                 shift  3.0 ns       6.97 ns      as in func   +2701.2 / -1.1   +6639.5 / +9.5
+``req_*``                   func   400 ps in    570 ps       at mean      +168.2 / +13.9   +259.8 / +19.8
+``wr_valid`` to ``wr_data`` func   400 ps in    570 ps       at mean      +113.9 / +16.0   +321.8 / +17.6
+``rst_n``                   func   400 ps in    570 ps       at mean      +102.9 / +57.9   +28.5 / +26.5
+``res_*``                   func   400 ps out   570 ps       split        +228.2 / +5.1    +295.9 / +9.8
+``wr_done``                 func   400 ps out   570 ps       at mean      +172.9 / +61.5   +344.4 / +63.1
+``scan_in``                 func   750 ps in    220 ps       at mean      +18.8 / +98.0    +18.8 / +15.7
+``scan_out[0]``             func   750 ps out   220 ps       at mean      +36.0 / +147.6   +49.4 / +41.1
+``scan_out[1]``             func   750 ps out   220 ps       at mean      +43.5 / +141.6   +29.4 / +43.5
+``scan_out[2]``             func   740 ps out   230 ps       at mean      +52.3 / +134.2   +50.0 / +46.9
+``scan_out[3]``             func   780 ps out   190 ps       at mean      +80.1 / +146.0   +10.1 / +47.7
+Scan ports                  shift  4.0 ns       5.97 ns      at mean      +668.8 / +98.0   +5768.8 / +15.7
+Other ports                 shift  3.0 ns       6.97 ns      as in func   +2702.9 / +5.1   +6640.2 / +9.8
 ==========================  =====  ===========  ===========  ===========  ===============  ===============
 
-The slice side meets everywhere. The spine side misses on three scan outputs
-in ``func`` at SS and on hold at three request and write inputs at FF. These
-budgets were derived on the fourth pass, and in the fifth the slices' flops are
-clocked later and the spine's earlier. This stands open in the sign-off pending
-list. Flat timing of the whole block meets, and the block's own port budgets
-below are not affected.
+Both sides meet on every port. The thinnest shares are the spine's hold on the
+result ports at FF (5.1 ps) and both sides of ``scan_in`` setup at SS (18.8 ps).
+The spine's wires from the slice scan outputs to the pins are LVT, and the
+top's tree puts the slices' mean flop arrival within a few ps of the spine's at
+SS, which the budgets assume.
 
 Resets and start-up
 -------------------
@@ -189,8 +200,10 @@ VDD and 1.29% on VSS at the top (run record *Fifth pass*).
 Hand-off views
 --------------
 
-``make`` builds both levels into ``build/lpm_slice`` and ``build/lpm_top`` of
-the checkout and collects each level's views in its ``views`` folder. Each
+From a checkout, ``make views`` builds both levels into ``build/lpm_slice``
+and ``build/lpm_top`` and collects each level's views in its ``views`` folder.
+``make signoff`` does the same and then runs the sign-off of both levels and
+every check of the project's own. No view is kept in the repository. Each
 corner's Liberty view is written in a session of its own, from the functional
 SDC without a port driver.
 
@@ -207,15 +220,40 @@ SPEF       ``lpm_slice_slow.spef``,             ``lpm_top_slow.spef``,
            ``lpm_slice_fast.spef``              ``lpm_top_fast.spef``
 SDC        ``lpm_slice_func.sdc``,              ``lpm_top_func.sdc``,
            ``lpm_slice_shift.sdc``              ``lpm_top_shift.sdc``
+Clock      ``lpm_slice_clock_*.txt``
 =========  ===================================  ======================================
 
 The typical corner has no extraction rules of its own, so its Liberty views
-are timed with the slow SPEF. The slice's views passed sign-off at commit
-c77d98f. The top's views of commit c17f642 pass every sign-off check but one
-hold path at FF, which misses by 0.06 ps (run record *Fifth pass*). ``make top-bumps`` writes the bump source
-points to ``build/lpm_top/bumps.toml``. The SDCs source the sign-off
-installation's ``sdc.tcl`` to measure the mean clock arrival, so a chip timing
-session needs that file or the measured arrival in its place.
+are timed with the slow SPEF. ``make top-bumps`` writes the bump source points
+to ``build/lpm_top/bumps.toml``.
+
+The SDC views are plain SDC, written by the timer from the final database and
+its SPEF after the committed SDC of the mode was read. The port delays name
+their reference register (the register whose clock arrives nearest the mean
+at SS and FF together), so they read in any SDC tool without the helper that
+the committed SDCs source. The one file serves both corners, so the slice's
+result ports carry the smallest hold split (7 ps, that of FF). Comments,
+including the written reason of each exception, are only in the committed
+SDCs. ``make sdc-check`` loads each plain SDC once in a fresh sta session with
+the views and the kit's Liberty alone, and holds its worst slack to that of
+the session that wrote it.
+
+The slice's clock files give the mean clock arrival at its flops from its
+``clk`` pin at each corner, for a range of pin slews. The top balances its
+tree against them, and the slice port budgets count from that mean.
+
+Estimates
+---------
+
+The SRAM macros have a typical view only, which sign-off derates by 10% at
+every corner. These figures rest on it and are estimates:
+
+- timing of every path that starts or ends at an SRAM, at both levels and in
+  flat timing, and the slice's Liberty views that carry those paths;
+- the slice's and the top's setup slack where the worst path crosses an SRAM;
+- the IR drop, which counts each macro at its specified power (3 mW and 1 mW);
+- the idle and full-load power, which leave the SRAMs out, as the target
+  states.
 
 Limits
 ------

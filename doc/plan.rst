@@ -405,6 +405,14 @@ group. The leaves are long wires, whose slew changes little between corners,
 and sign-off holds clock pins to 60 ps at TT, so the limit is read at TT (the
 third pass split at 75 ps at SS, and one leaf kept 68.2 ps at TT).
 
+After routing, the ECO brings the slices' mean flop arrival to the spine's with
+whole BUFx2 in every branch. It counts each register midway between its early
+and late arrival at SS, as flat timing and the slice port budgets do, and a
+slice by its clk pin plus the mean that the slice's views stage writes for the
+pin's slew (183.7 ps at 20 ps of slew, SS). The middle of the view's insertion
+range (188.7 ps) and the latest arrivals, which the ECO read until the fifth
+pass, put a buffer in each branch that left the slices 16 to 22 ps late.
+
 The counters are clocked from the balanced spine tree like the other spine
 registers, and the gates sit on the early clock at the root. The enable path
 therefore launches on a clock about 315 ps later than the one that captures it
