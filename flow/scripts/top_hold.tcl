@@ -189,36 +189,41 @@ puts "Data path cells swapped to RVT for hold: [llength $slower]"
 set later {}
 for {set round 0} {$round < 10} {incr round} {
   set found 0
+  # The pairs are gathered before any swap, since a swap leaves the paths found stale.
+  set pairs {}
   foreach scene {fast typical slow} {
     foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 20 -slack_max $hold_margin] {
       set start [sta::sta_to_db_pin [get_property $path startpoint]]
       set end [sta::sta_to_db_pin [get_property $path endpoint]]
-      if {$start eq "NULL" || $end eq "NULL"} {
+      if {$start ne "NULL" && $end ne "NULL"} {
+        lappend pairs [list $start $end]
+      }
+    }
+  }
+  foreach pair $pairs {
+    lassign $pair start end
+    set shared [clock_cells_above [$end getInst]]
+    foreach name [clock_cells_above [$start getInst]] {
+      if {[lsearch -exact $shared $name] >= 0} {
+        break
+      }
+      set buffer [$block findInst $name]
+      if {[lsearch -exact $protected $name] >= 0 || [lsearch -exact $later $name] >= 0
+          || ![regexp {^(BUF.*_ASAP7_75t_)L$} [[$buffer getMaster] getName] -> stem]} {
         continue
       }
-      set shared [clock_cells_above [$end getInst]]
-      foreach name [clock_cells_above [$start getInst]] {
-        if {[lsearch -exact $shared $name] >= 0} {
-          break
-        }
-        set buffer [$block findInst $name]
-        if {[lsearch -exact $protected $name] >= 0 || [lsearch -exact $later $name] >= 0
-            || ![regexp {^(BUF.*_ASAP7_75t_)L$} [[$buffer getMaster] getName] -> stem]} {
-          continue
-        }
-        set hold_before [worst_hold]
-        set fast_master [$buffer getMaster]
-        $buffer swapMaster [[ord::get_db] findMaster ${stem}R]
-        set hold_after [worst_hold]
-        set setup_after [worst_slack max slow]
-        if {$hold_after > $hold_before && $setup_after >= 5.0} {
-          lappend later $name
-          incr found
-          puts "Clock buffer $name to RVT: worst hold $hold_before to $hold_after ps, setup at SS $setup_after ps"
-          break
-        }
-        $buffer swapMaster $fast_master
+      set hold_before [worst_hold]
+      set fast_master [$buffer getMaster]
+      $buffer swapMaster [[ord::get_db] findMaster ${stem}R]
+      set hold_after [worst_hold]
+      set setup_after [worst_slack max slow]
+      if {$hold_after > $hold_before && $setup_after >= 5.0} {
+        lappend later $name
+        incr found
+        puts "Clock buffer $name to RVT: worst hold $hold_before to $hold_after ps, setup at SS $setup_after ps"
+        break
       }
+      $buffer swapMaster $fast_master
     }
   }
   if {!$found} {
