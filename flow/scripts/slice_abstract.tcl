@@ -31,7 +31,8 @@ if {$corner eq "slow"} {
 # the slice port budgets are judged, against the mean arrival at the slice's flops, each midway between
 # its early and late arrival, as flat timing measures it. This file gives that mean from the clk pin, for
 # a few slews at the pin, since the first buffer's delay follows the slew that the top's branch gives it.
-# The view is written first, so the slews set here leave it as it is.
+# The view is written first, so the slews set here leave it as it is. A placed slice has no tree and
+# gets no file.
 proc flop_mean {} {
     set arrivals {}
     foreach pin [all_registers -clock_pins -clock clk -edge_triggered] {
@@ -43,15 +44,17 @@ proc flop_mean {} {
     }
     return [list [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
-set clock_file [open $view_dir/lpm_slice_clock_$corner.txt w]
-puts $clock_file "# Mean clk arrival at the slice's flops from its clk pin, middle of early and late, $corner corner, stage $stage"
-puts $clock_file "# pin_slew_ps flops flop_mean_ps"
-foreach slew {0 10 20 30 40 60} {
-    set_input_transition $slew [get_ports clk]
-    lassign [flop_mean] count mean
-    puts $clock_file [format "%d %d %.2f" $slew $count $mean]
+if {$::clock_tree_built} {
+    set clock_file [open $view_dir/lpm_slice_clock_$corner.txt w]
+    puts $clock_file "# Mean clk arrival at the slice's flops from its clk pin, middle of early and late, $corner corner, stage $stage"
+    puts $clock_file "# pin_slew_ps flops flop_mean_ps"
+    foreach slew {0 10 20 30 40 60} {
+        set_input_transition $slew [get_ports clk]
+        lassign [flop_mean] count mean
+        puts $clock_file [format "%d %d %.2f" $slew $count $mean]
+    }
+    close $clock_file
 }
-close $clock_file
 
 # The stage is written by the last session, so that it stands only beside a full set of views.
 if {$corner eq "fast"} {
