@@ -195,7 +195,7 @@ not in that figure. If the chip's bump map differs, ``make top-bumps``
 regenerates the source points from the floorplan, and the top's IR check must
 be run again. Sign-off measured 127.7 mW for the block at TT with the workload's
 activity, each slice counted at its own 31.1 mW, and an IR drop of 1.26% on
-VDD and 1.29% on VSS at the top (run record *Fifth pass*).
+VDD and 1.29% on VSS at the top (run record *Sixth pass*).
 
 Hand-off views
 --------------

@@ -628,8 +628,10 @@ these splits (sign-off timing of the fourth-pass slice with these constraints).
 Targets
 -------
 
-The figures come from the fifth pass (run record *Fifth pass*): the slice of
-commit c77d98f and the top with the hold stage of commit c17f642. Timing through
+The figures below come from the fifth pass (run record *Fifth pass*): the
+slice of commit c77d98f and the top with the hold stage of commit c17f642. The
+sixth pass (run record *Sixth pass*) reran the top from its ECO and closed its
+hold and the slice budgets, and its figures are in the README's table. Timing through
 the SRAMs rests on their typical-only models and is an estimate.
 
 .. list-table::

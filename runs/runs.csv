@@ -77,3 +77,10 @@ clean5,both,signoff,0.0468,0,0.0014,,0,2310.1,14641,ca49e6c,make signoff after f
 slice_pass5,lpm_slice,signoff,0.0232,0,0.0061,,0,1206.4,8385,c77d98f,rebuilt from synthesis on the new port budgets; placement differs from pass 4; mend separates hold_data[7]/[8] on the shared M5 track; PASS 28
 top_pass5,lpm_top,signoff,0.0190,0,-0.00006,,0,2307.1,14600,c17f642,rebuilt from synthesis on the new slice views; hold stage at 3 ps margin; OPEN on hold at FF (req1_data[57]); 6 ps margin read -1.6 ps
 own5,both,checks,0.0195,0,0.0036,,,,,c17f642,flat met; insertion 369.7 ps; skew 68.0 ps at SS; idle 5.28% TT 7.86% SS with SPEF; clock gating pass and faults caught; slice budgets miss on the spine side
+top_eco6a,lpm_top,eco,,,,,,,,ad607e9,ECO with request and core scan inputs timed 4 ps early for hold: 131 hold buffers (11 in pass 5); 857 cells new or moved; incremental global route still running after 90 min on one thread; stopped
+top_eco6b,lpm_top,eco,,,,,,,,ad607e9,without the 4 ps input margin: 46 hold buffers; slices balanced (0 branch buffers); incremental global route in maze routing for over 30 min on one thread; stopped; ECO switched to a full global route
+top_eco6c,lpm_top,eco,,,,0,0,,,9ea654a,full global route in the ECO: 0 overflow; 46 hold buffers; slices 2.1 ps before the spine at SS so no branch buffer; 62 scan-output buffers to LVT; 0 markers; eight u_port0 scan hops miss hold at FF by up to 5.7 ps after the old hold stage
+top_hold6d,lpm_top,final,0.0422,0,0.0005,,,2310.4,14631,b189648,hold stage walks the launching clock path: seven clock buffers to RVT and two gates to LVT; hold at FF from -8.0 to +0.5 ps in the flow session
+slice_pass6,lpm_slice,signoff,0.0232,0,0.0061,,0,1206.4,8385,3a033d7,layout of pass 5 (c77d98f) signed off again with the new configuration; PASS 29
+top_pass6,lpm_top,signoff,0.0387,0,0.00045,,0,2310.4,14631,b189648,rerun from the ECO: slices balanced on flop means; scan-output wires LVT; full global route; hold stage walks the launching clock path; PASS 30; clock slew 58.0 ps at TT
+own6,both,checks,0.0372,0,0.0005,,,,,b189648,flat met; insertion 347.2 ps; skew 48.9 ps at SS; slice budgets pass (spine +18.8/+5.1, slice +9.8); idle 5.34% TT 7.91% SS; hand-off SDC check and faults pass

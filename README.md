@@ -15,26 +15,27 @@ ring node, the write crossing and the root clock gates.
 
 ## Targets and results
 
-Figures are from the fifth pass (run record *Fifth pass*): the slice rebuilt
-and signed off at commit c77d98f, the top rebuilt on its views with the hold
-stage of c17f642, its sign-off, and the project's own checks on the final views
-of both levels. The RTL is frozen at c9fca1b. Timing through the SRAMs rests on
-their typical-only models and is an estimate.
+Figures are from the sixth pass (run record *Sixth pass*): the slice signed off
+at commit c77d98f and again at 3a033d7 with no layout change, the top rerun
+from its ECO with the flow of b189648 and signed off there, and the project's
+own checks on the final views of both levels. The RTL is frozen at c9fca1b.
+Timing through the SRAMs rests on their typical-only models and is an estimate.
 
 | Target | Limit | Slice | Top or flat | Run record |
 |---|---|---|---|---|
-| Setup, func and shift, SS | met at 1.0 GHz | +23.2 ps | top +19.0 ps, flat +19.5 ps | *Fifth pass* |
-| Hold, SS, TT and FF | met | +6.1 ps at FF | top -0.06 ps at FF (open), flat +3.6 ps at FF | same |
-| Insertion, `clk` pin to any flop or SRAM | 590 ps | | 369.7 ps at SS, 245.2 ps at FF, flat | same |
-| Skew across slices and spine | 100 ps | | 68.0 ps at SS, 59.2 ps at FF, flat | same |
-| Hold buffers | under 10% of cell area | 5.88% | 5.43% | same |
-| Idle standard-cell power | 15% of full load | | 5.28% at TT, 7.86% at SS, routed with parasitics (estimate) | same |
+| Setup, func and shift, SS | met at 1.0 GHz | +23.2 ps | top +38.7 ps, flat +37.2 ps | *Sixth pass* |
+| Hold, SS, TT and FF | met | +6.1 ps at FF | top +0.45 ps at FF, flat +0.5 ps at FF | same |
+| Insertion, `clk` pin to any flop or SRAM | 590 ps | | 347.2 ps at SS, 230.3 ps at FF, flat | same |
+| Skew across slices and spine | 100 ps | | 48.9 ps at SS, 44.3 ps at FF, flat | same |
+| Hold buffers | under 10% of cell area | 5.88% | 5.57% | same |
+| Idle standard-cell power | 15% of full load | | 5.34% at TT, 7.91% at SS, routed with parasitics (estimate) | same |
 | SLVT | 35% of cells | 12.75% | 0% | same |
-| Static IR drop | 0.5% slice, 2.5% top | 0.16% (31.08 mW) | 1.29% (127.7 mW) | same |
-| Clock slew at TT | 60 ps (sign-off) | 51.2 ps | 56.7 ps | same |
+| Static IR drop | 0.5% slice, 2.5% top | 0.16% (31.08 mW) | 1.26% / 1.29% (127.7 mW) | same |
+| Clock slew at TT | 60 ps (sign-off) | 51.2 ps | 58.0 ps | same |
 | DRC, LVS, router markers | clean | clean | clean | same |
-| Sign-off | SIGNOFF PASS | PASS, 28 checks | SIGNOFF OPEN, 28 checks passed | same |
-| Slice port budgets | both sides meet | slice side meets | spine side misses (open) | same |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | SIGNOFF PASS, 30 checks | same |
+| Slice port budgets | both sides meet | +9.8 ps (hold, FF) | spine +5.1 ps (hold, FF) | same |
+| Hand-off SDC | reads alone, times as committed | 0.00 ps apart | 0.00 ps apart | same |
 | Throughput | 4 lookups a cycle | | 4.0 | *Testbench, coverage and mutants* |
 | Latency | 15 cycles at the pins, 11 in a slice | 11 | 15 (checked on every result) | same |
 | Outline | 1:1 to 1.5:1, channels at most 10 um | 177.07 x 127.71 um | 400.14 x 267.57 um, 1.495, 9.956 um | *Top placement on the placed slice abstract* |
@@ -73,73 +74,61 @@ each placed database. Its last line counts the steps that passed and failed.
 
 Other targets: `make views` builds both levels to GDS and writes the hand-off
 views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) under
-`build/LEVEL/views`; `make signoff` builds the slice and runs `signoff` on it, then does
+`build/LEVEL/views` (the SDCs written as plain SDC by the timer); `make signoff` builds the slice and runs `signoff` on it, then does
 the same for the top, and then runs every check of the project's own (flat timing, the tap-by-tap
 clock report, slice budgets, hold buffers, SLVT share, scan shift, four-state
-run, slice clock gating and its planted faults, idle power). Stages of the flow (`make slice-place`, `make top-route`
+run, slice clock gating and its planted faults, idle power, and the check of
+the plain hand-off SDCs with its planted faults). Each own check also has a
+planted fault in its level's sign-off configuration, which
+`signoff run --release` runs. Stages of the flow (`make slice-place`, `make top-route`
 and so on) are redone only when their inputs' content changes. Build results go to `build/`, which may be a link to
 a cache folder.
 
 ## Status
 
-Fifth pass (run record *Fifth pass*): the slice was rebuilt from synthesis on
-new port budgets and the top from synthesis on the new slice views. Figures
-are from the working build of commit c17f642 (slice c77d98f).
+Sixth pass (run record *Sixth pass*): the slice is that of the fifth pass
+(commit c77d98f, signed off again at 3a033d7), and the top was rerun from its
+ECO with the flow of b189648. Figures are from that working build.
 
-- The slice is signed off: SIGNOFF PASS, 28 checks (commit c77d98f).
-- The top is not signed off: SIGNOFF OPEN, 28 checks passed. Its hold at FF misses by 0.06 ps on
-  one path from `req1_data[57]` into stage A, which the final stage's own
-  timing reads at +2.8 ps (see Open).
-- Flat timing meets in both modes at SS and FF.
+- The slice is signed off: SIGNOFF PASS, 29 checks.
+- The top: SIGNOFF PASS, 30 checks.
+- Every check of the project's own passes: flat timing, clock report, slice
+  budgets, hold buffers, SLVT share, scan shift, four-state run, clock gating
+  and its faults, idle power, and the hand-off SDC check and its faults.
 
 Closed in this pass:
 
-- The slice port budgets are written from the real paths. The slice scan ports
-  in `func` now have budgets from their path to the top pins. The result ports
-  have a hold split that the slice guarantees (37 ps at SS, 20 ps at TT, 7 ps at
-  FF after its mean clock), and the slice is signed off against it. The spine
-  side of the result ports' hold now meets (+23.5 ps at FF, was -27.0 ps at SS).
-  The plan derives the budgets, and the integration notes give them per port
-  group.
-- The slice clock gating is specified edge by edge in the interface.
-  `make clock-gating` counts the edges at the four slice clock pins, and
-  `make clock-gating-faults` shows it failing on the two surviving mutants'
-  faults and on the inverted gate test enable.
-- Both ECOs route through one retry procedure. It reads the router's messages
-  from the session and starts each retry from the stage's saved database in a
-  new session.
-- The slice's mend stage separates two nets that share the first M5 track
-  beside a macro edge. This was the new slice's one router marker.
-- Idle power is measured on the routed netlists with each level's SPEF and
-  propagated clocks, at TT and SS.
-- The locked limits at RTL freeze are copied (die area goals, planned cells
-  12,000 and 15,000); `lock`, `size` and `goals` pass.
+- Top hold at FF in sign-off (-0.06 ps in the fifth pass). The flow's late
+  sessions chose the request pins' reference register before reading the
+  wires, and the hold stage had made its own reference later. The ECO and the
+  hold stage now read the SDC again after the SPEF, so their reference is
+  within 0.7 ps of sign-off's, and the hold stage leaves the clock cells above
+  the reference registers alone.
+- Slice port budgets, spine side. The ECO balances the slice branches on the
+  slices' and the spine's mean flop arrivals as flat timing counts them (the
+  slice's views stage now writes its flop mean), and the spine's wires from the
+  slice scan outputs to the pins are LVT.
+- The hand-off SDCs are plain SDC with the port references resolved, checked
+  by `make sdc-check` in a fresh session on the views alone.
+- Each own check has a planted fault in its level's sign-off configuration.
+- The clock report lists the spine by clock gate, with skew within and across
+  taps, and its latest copy is kept in `scripts/clock_report.txt`.
 
-Open, with the cause as far as it is known:
+Open:
 
-- Top hold at FF, -0.06 ps on `req1_data[57]` to `u_port1.a_data[57]`
-  (`lpm_top:slack:hold/*/FF` in the pending list). The SDC picks the register
-  at the mean clock arrival as the request pins' reference. The final stage's
-  session picks a register clocked 2.8 ps later than the one sign-off picks,
-  so its hold mending sees +2.8 ps and leaves the path. A 6 ps margin in that
-  stage took the reference register's own clock gate to LVT, which made the
-  miss worse (-1.6 ps in sign-off timing). The fix is to make the flow's
-  sessions pick sign-off's reference, as the flat timing script already does
-  in `shift`, and then rebuild the top from its tree.
-- Slice port budgets (`slice_budgets` in the pending list). After the rebuild
-  the spine side misses on three scan outputs in `func` at SS (-12.4 ps at
-  `u_slice0/scan_out[2]`) and on hold at three request and write inputs at FF
-  (-1.1 ps). The budgets were derived on the fourth pass. In the fifth pass
-  the slices' flops are clocked 11 to 17 ps later and the spine's 10 ps earlier.
-  The slice side meets everywhere. The spine must meet its share in the top's
-  own closure, with the budgets as constraints at the slice pins, or with a
-  shorter path from the last scan flops to the top pins.
+- Thin margins, kept and reported: the top's hold at FF (+0.45 ps in sign-off,
+  +0.5 ps in flat timing), clock slew at TT (58.0 ps against 60 ps), and the
+  spine's hold share on the result ports at FF (+5.1 ps).
+- The locked `cells` limits follow each level's synthesized count, not the
+  requirements' 22,000 and 12,000 (`limit_cells` in the pending list).
 - The two surviving mutants stay as `tool:` rows. The sign-off bench may not
   reach inside the design, and only a slice clock pin shows them. The own
   check `make clock-gating` stands in.
+- Release 1.0 (`make signoff` from a clean checkout, then
+  `signoff run --release` on both levels) was not run. The faults that need a
+  built layout therefore have not been run by the sign-off command, only by hand.
 - The retry path in which the new session's router names pins again was not
   exercised.
-- `make signoff` from a clean checkout was not run in this pass.
 
 The slice is about 8,700 placed cells, not the 22,000 of the first estimate:
 the trial synthesis of every key count is in `runs/keys_trial.rst`, and
