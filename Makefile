@@ -41,20 +41,58 @@ clean:
 views: slice-views top-views
 
 # FULL SIGN-OFF
-# Builds the slice to GDS with its views and runs the sign-off command on it, then does the same for the
-# top, whose levels check reads the slice's run, and then runs every check of the project's own. The
-# slice's sign-off does not wait for the top's build. Every step runs, and the last line counts the
-# steps that failed.
-SIGNOFF_STEPS = slice-views slice-signoff top-views top-signoff flat-timing clock-report slice-budgets \
-    hold-buffers vt-share scan-shift four-state clock-gating clock-gating-faults idle-power sdc-check sdc-check-fault
+# Builds both levels to GDS with their views, runs the sign-off command on each, every check of the
+# project's own, and then the release runs of the sign-off command. Steps that share no input run side by
+# side in two lanes, each step in its own make at a pinned thread count; a phase starts when both lanes of
+# the one before have ended. Every step runs, its output goes to build/signoff_steps/STEP.log, and the
+# last line counts the steps that failed.
+#   phase 1: the slice to its views        | the simulations that need no layout
+#   phase 2: the top to its views           | the slice's sign-off and release runs
+#   phase 3: the top's sign-off run         | the own checks on the final views of both levels
+#   phase 4: the top's release run
+# The thread counts suit 15 cores: 12 for a flow with 3 beside it, 10 for the top's sign-off with the own
+# checks beside it, 14 for the top's release run alone.
+SIGNOFF_FLOW_CORES ?= 12
+SIGNOFF_SIDE_CORES ?= 3
+SIGNOFF_TOP_CORES ?= 10
+SIGNOFF_RELEASE_CORES ?= 14
+SIGNOFF_LOGS = $(BUILD)/signoff_steps
+
+SIGNOFF_PHASE1_A = slice-views
+SIGNOFF_PHASE1_B = four-state clock-gating clock-gating-faults
+SIGNOFF_PHASE2_A = top-views
+SIGNOFF_PHASE2_B = slice-signoff slice-release
+SIGNOFF_PHASE3_A = top-signoff
+SIGNOFF_PHASE3_B = flat-timing clock-report slice-budgets hold-buffers vt-share scan-shift idle-power \
+    sdc-check sdc-check-fault
+SIGNOFF_PHASE4_A = top-release
+
+# $(1) steps, $(2) make arguments: the steps in order, each failure named in the list of failed steps
+define signoff_lane
+{ for step in $(1); do \
+    echo "=== $$(date -u +%H:%M:%S) $$step"; \
+    if $(MAKE) --no-print-directory $$step $(2) > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+      echo "=== $$(date -u +%H:%M:%S) $$step passed"; \
+    else echo "=== $$(date -u +%H:%M:%S) $$step FAILED (tail of $(SIGNOFF_LOGS)/$$step.log)"; \
+      tail -n 5 $(SIGNOFF_LOGS)/$$step.log; echo $$step >> $(SIGNOFF_LOGS)/failed; fi; \
+  done; }
+endef
 
 signoff:
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
-	done; \
-	echo "$$failed steps failed"; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed; \
+	echo "=== $$(date -u +%H:%M:%S) phase 1"; \
+	$(call signoff_lane,$(SIGNOFF_PHASE1_A),SLICE_CORES=$(SIGNOFF_FLOW_CORES)) & \
+	$(call signoff_lane,$(SIGNOFF_PHASE1_B),NUM_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 2"; \
+	$(call signoff_lane,$(SIGNOFF_PHASE2_A),NUM_CORES=$(SIGNOFF_FLOW_CORES)) & \
+	$(call signoff_lane,$(SIGNOFF_PHASE2_B),SLICE_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 3"; \
+	$(call signoff_lane,$(SIGNOFF_PHASE3_A),NUM_CORES=$(SIGNOFF_TOP_CORES)) & \
+	$(call signoff_lane,$(SIGNOFF_PHASE3_B),CHECK_THREADS=2 -j2); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 4"; \
+	$(call signoff_lane,$(SIGNOFF_PHASE4_A),NUM_CORES=$(SIGNOFF_RELEASE_CORES)); \
+	failed=$$(wc -l < $(SIGNOFF_LOGS)/failed); \
+	echo "=== $$(date -u +%H:%M:%S) $$failed steps failed"; \
 	test $$failed -eq 0
 
 # SLICE ABSTRACT FOR THE TOP

@@ -31,7 +31,7 @@ SLICE_ABSTRACT := $(SLICE_BUILD)/abstract
 SLICE_CORNERS := slow typical fast
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract slice-views \
-    slice-signoff slice-check slice-image lpm-slice-always
+    slice-signoff slice-release slice-check slice-image lpm-slice-always
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
@@ -48,8 +48,8 @@ slice-cts: $(SLICE_BUILD)/4_cts.odb
 # not on a new timestamp.
 define slice_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 $(SLICE_BUILD)/synth.stamp: lpm-slice-always
@@ -192,6 +192,10 @@ slice-views: $(SLICE_BUILD)/6_final.gds
 # SIGN-OFF
 slice-signoff: $(SLICE_BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/lpm_slice.toml -j $(SLICE_CORES) --out $(BUILD)/signoff/lpm_slice
+
+# The release run: every check, the faults that need a layout too, and nothing may be open.
+slice-release: $(SLICE_BUILD)/6_final.gds
+	$(SIGNOFF) run signoff/lpm_slice.toml -j $(SLICE_CORES) --release --out $(BUILD)/signoff/lpm_slice.release
 
 # PICTURES
 slice-image: $(SLICE_BUILD)/6_final.odb

@@ -36,8 +36,8 @@ TOP_SLICE_GDS ?= $(abspath $(BUILD))/lpm_slice/6_final.gds
 # content and not on a new date. Paths are left out of the digest, so the abstract may be read from a copy.
 define top_stamp
 	@mkdir -p $(dir $@)
-	@{ for file in $(1); do sha256sum < $$file || exit 1; done; echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@new=$@.new.$$$$; { for file in $(1); do sha256sum < $$file || exit 1; done; echo '$(2)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 TOP_RTL := $(filter-out $(shell jq -r '.files[]' $(TOP_ROOT)/designs/lpm_slice.json), \
@@ -236,6 +236,11 @@ top-image: $(TOP_BUILD)/6_final.odb
 	openroad -no_init -no_splash -exit -python $(TOP_SCRIPTS)/top_image.py $< runs/lpm_top_routed.png
 
 # SIGN-OFF
-.PHONY: top-signoff
+.PHONY: top-signoff top-release
 top-signoff: $(TOP_BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/lpm_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/lpm_top
+
+# The release run: every check, the faults that need a layout too, and nothing may be open. Its levels check
+# reads the slice's sign-off run.
+top-release: $(TOP_BUILD)/6_final.gds
+	$(SIGNOFF) run signoff/lpm_top.toml -j $(NUM_CORES) --release --out $(BUILD)/signoff/lpm_top.release
