@@ -161,11 +161,13 @@ needs = ["build/lpm_top/views/lpm_top.v", "build/lpm_slice/views/lpm_slice.v",
 
 # The placed database is taken as built, so that make starts no flow stage in the copy. The top's
 # stage folder is named relative to the copy, where the flow's own name for it is absolute.
+# top-check also runs the check on a broken copy of its own and prints that copy's FAIL lines, so only
+# the check's last line on the planted database tells the fault.
 [[fault]]
 name = "floorplan_bad_top"
 build = "env PLACED_ODB=build/lpm_top/3_place.odb BAD_ODB=build/lpm_top/3_place.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad_top.tcl"
 command = "make top-check TOP_BUILD=build/lpm_top --assume-old=build/lpm_top/3_place.odb"
-says = "FAIL slice mirror"
+says = "floorplan check: FAIL"
 release = true
 needs = ["build/lpm_top/2_floorplan.odb", "build/lpm_top/3_place.odb"]
 
