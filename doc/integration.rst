@@ -202,8 +202,11 @@ Hand-off views
 
 From a checkout, ``make views`` builds both levels into ``build/lpm_slice``
 and ``build/lpm_top`` and collects each level's views in its ``views`` folder.
-``make signoff`` does the same and then runs the sign-off of both levels and
-every check of the project's own. No view is kept in the repository. Each
+``make signoff`` does the same and then runs the sign-off of both levels,
+every check of the project's own, and the release runs of both levels
+(``signoff run --release``). Release 1.0 is commit 516d89f, built and signed
+off that way from a clean checkout (run record *Release 1.0*). No view is kept
+in the repository. Each
 corner's Liberty view is written in a session of its own, from the functional
 SDC without a port driver.
 

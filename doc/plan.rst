@@ -631,7 +631,8 @@ Targets
 The figures below come from the fifth pass (run record *Fifth pass*): the
 slice of commit c77d98f and the top with the hold stage of commit c17f642. The
 sixth pass (run record *Sixth pass*) reran the top from its ECO and closed its
-hold and the slice budgets, and its figures are in the README's table. Timing through
+hold and the slice budgets. Release 1.0 (commit 516d89f, run record *Release 1.0*), built from a
+clean checkout, gave the sixth pass's figures, and they are in the README's table. Timing through
 the SRAMs rests on their typical-only models and is an estimate.
 
 .. list-table::

@@ -84,3 +84,7 @@ top_hold6d,lpm_top,final,0.0422,0,0.0005,,,2310.4,14631,b189648,hold stage walks
 slice_pass6,lpm_slice,signoff,0.0232,0,0.0061,,0,1206.4,8385,3a033d7,layout of pass 5 (c77d98f) signed off again with the new configuration; PASS 29
 top_pass6,lpm_top,signoff,0.0387,0,0.00045,,0,2310.4,14631,b189648,rerun from the ECO: slices balanced on flop means; scan-output wires LVT; full global route; hold stage walks the launching clock path; PASS 30; clock slew 58.0 ps at TT
 own6,both,checks,0.0372,0,0.0005,,,,,b189648,flat met; insertion 347.2 ps; skew 48.9 ps at SS; slice budgets pass (spine +18.8/+5.1, slice +9.8); idle 5.34% TT 7.91% SS; hand-off SDC check and faults pass
+release_slice,lpm_slice,signoff,0.0232,0,0.0061,,0,1206.4,8385,516d89f,release 1.0 clean checkout at 12 threads; databases as pass 6; sign-off PASS 28 and release PASS 29 (lock n/a outside the project folder)
+release_top,lpm_top,signoff,0.0387,0,0.00045,,0,2310.4,14631,516d89f,release 1.0 clean checkout at 12 threads; databases as pass 6 from the tree on; sign-off PASS 30; release PASS 30 with 11 of 11 faults caught
+release_own,both,checks,0.0372,0,0.0005,,,,,516d89f,release 1.0: every own check passes; figures as pass 6; CI 13 passed on a fresh clone
+relwork_top,lpm_top,signoff,0.0387,0,0.00045,,0,2310.4,14631,e368521,release run on the working build: FAIL on one fault (floorplan_bad_top text printed by the clean copy too); fixed in 516d89f

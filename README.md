@@ -13,32 +13,63 @@ ring node, the write crossing and the root clock gates.
 
 ![Routed top with the four slices](runs/lpm_top_routed.png)
 
+## Release 1.0
+
+Release 1.0 is commit 516d89f. From a clean clone with an empty build folder,
+`make signoff` built both levels to GDS and their hand-off views, signed off
+the slice and the top, ran every check of the project's own, and ran
+`signoff run --release` on both levels. Every step passed: SIGNOFF PASS on
+both levels (slice 28 checks passed, top 30), every own check, and both
+release runs (slice 29 checks passed, top 30, with every planted fault caught). The run took
+4 h 33 min (02:55 to 07:28 UTC on 2026-12-22) on 15 cores. Its record, with each step's time, thread count and
+figure, is *Release 1.0* in `runs/release_1_0.rst`. Every database and view of
+both levels from the clock tree on has the same content as the working build
+of the sixth pass (only the dates inside SPEF and GDS differ).
+
+The clone was made at e368521 and fast-forwarded to 516d89f during the top's
+build. 516d89f changes only the text that one planted fault of the top's
+configuration must print; no build step reads that file, and the top's
+sign-off and release runs that read it started after the fast-forward.
+
 ## Targets and results
 
-Figures are from the sixth pass (run record *Sixth pass*): the slice signed off
-at commit c77d98f and again at 3a033d7 with no layout change, the top rerun
-from its ECO with the flow of b189648 and signed off there, and the project's
-own checks on the final views of both levels. The RTL is frozen at c9fca1b.
-Timing through the SRAMs rests on their typical-only models and is an estimate.
+Figures are from the release 1.0 run (run record *Release 1.0*). The RTL is
+frozen at c9fca1b. Timing through the SRAMs rests on their typical-only models
+and is an estimate.
 
-| Target | Limit | Slice | Top or flat | Run record |
-|---|---|---|---|---|
-| Setup, func and shift, SS | met at 1.0 GHz | +23.2 ps | top +38.7 ps, flat +37.2 ps | *Sixth pass* |
-| Hold, SS, TT and FF | met | +6.1 ps at FF | top +0.45 ps at FF, flat +0.5 ps at FF | same |
-| Insertion, `clk` pin to any flop or SRAM | 590 ps | | 347.2 ps at SS, 230.3 ps at FF, flat | same |
-| Skew across slices and spine | 100 ps | | 48.9 ps at SS, 44.3 ps at FF, flat | same |
-| Hold buffers | under 10% of cell area | 5.88% | 5.57% | same |
-| Idle standard-cell power | 15% of full load | | 5.34% at TT, 7.91% at SS, routed with parasitics (estimate) | same |
-| SLVT | 35% of cells | 12.75% | 0% | same |
-| Static IR drop | 0.5% slice, 2.5% top | 0.16% (31.08 mW) | 1.26% / 1.29% (127.7 mW) | same |
-| Clock slew at TT | 60 ps (sign-off) | 51.2 ps | 58.0 ps | same |
-| DRC, LVS, router markers | clean | clean | clean | same |
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | SIGNOFF PASS, 30 checks | same |
-| Slice port budgets | both sides meet | +9.8 ps (hold, FF) | spine +5.1 ps (hold, FF) | same |
-| Hand-off SDC | reads alone, times as committed | 0.00 ps apart | 0.00 ps apart | same |
-| Throughput | 4 lookups a cycle | | 4.0 | *Testbench, coverage and mutants* |
-| Latency | 15 cycles at the pins, 11 in a slice | 11 | 15 (checked on every result) | same |
-| Outline | 1:1 to 1.5:1, channels at most 10 um | 177.07 x 127.71 um | 400.14 x 267.57 um, 1.495, 9.956 um | *Top placement on the placed slice abstract* |
+| Target | Limit | Slice | Top or flat |
+|---|---|---|---|
+| Setup, func and shift, SS | met at 1.0 GHz | +23.2 ps | top +38.7 ps, flat +37.2 ps |
+| Hold, SS, TT and FF | met | +6.1 ps at FF | top +0.45 ps at FF, flat +0.5 ps at FF |
+| Insertion, `clk` pin to any flop or SRAM | 590 ps | | 347.2 ps at SS, 230.3 ps at FF, flat |
+| Skew across slices and spine | 100 ps | | 48.9 ps at SS, 44.3 ps at FF, flat |
+| Hold buffers | under 10% of cell area | 5.88% | 5.57% |
+| Idle standard-cell power | 15% of full load | | 5.34% at TT, 7.91% at SS, routed with parasitics (estimate) |
+| SLVT | 35% of cells | 12.75% | 0% |
+| Static IR drop | 0.5% slice, 2.5% top | 0.16% (31.08 mW) | 1.26% / 1.29% (127.7 mW) |
+| Clock slew at TT | 60 ps (sign-off) | 51.2 ps | 58.0 ps |
+| DRC, LVS, router markers | clean | clean | clean |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
+| Release run | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks |
+| Slice port budgets | both sides meet | +9.8 ps (hold, FF) | spine +5.1 ps (hold, FF) |
+| Hand-off SDC | reads alone, times as committed | 0.00 ps apart | 0.00 ps apart |
+| Throughput | 4 lookups a cycle | | 4 (sign-off bench) |
+| Latency | 15 cycles at the pins, 11 in a slice | 11 | 15 (checked on every result) |
+| Outline | 1:1 to 1.5:1, channels at most 10 um | 177.07 x 127.71 um | 400.14 x 267.57 um, 1.495, 9.956 um |
+
+The standard-cell power leaves the SRAMs out, as the idle-power target states.
+The `lock` check reads not applicable in the clone, which has no copy of the
+locked limits beside it; in the working tree it passes.
+
+Estimates, resting on the typical-only SRAM models (10% derate at every
+corner): timing of every path that starts or ends at an SRAM, at both levels
+and flat, with the slice's Liberty views that carry those paths; the IR drop,
+which counts each macro at its specified power; idle and full-load power.
+
+Beside the release run, CI (`make ci` through `.ci/run`, with an empty HOME)
+passed on a fresh clone of 516d89f: 13 passed, 0 failed, in 12 min 23 s. Not
+exercised by any run: the router retry path in which the new session names
+pins again.
 
 ## Documents
 
@@ -74,59 +105,68 @@ each placed database. Its last line counts the steps that passed and failed.
 
 Other targets: `make views` builds both levels to GDS and writes the hand-off
 views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) under
-`build/LEVEL/views` (the SDCs written as plain SDC by the timer); `make signoff` builds the slice and runs `signoff` on it, then does
-the same for the top, and then runs every check of the project's own (flat timing, the tap-by-tap
-clock report, slice budgets, hold buffers, SLVT share, scan shift, four-state
-run, slice clock gating and its planted faults, idle power, and the check of
-the plain hand-off SDCs with its planted faults). Each own check also has a
-planted fault in its level's sign-off configuration, which
-`signoff run --release` runs. Stages of the flow (`make slice-place`, `make top-route`
-and so on) are redone only when their inputs' content changes. Build results go to `build/`, which may be a link to
-a cache folder.
+`build/LEVEL/views` (the SDCs written as plain SDC by the timer).
+
+`make signoff` is the release build. It runs in four phases, each of two lanes
+side by side at pinned thread counts (set for 15 cores in the Makefile), and
+logs each step to `build/signoff_steps/STEP.log`:
+
+1. the slice to its views (12 threads), beside the four-state run and the
+   slice clock gating check with its planted faults;
+2. the top to its views (12 threads), beside the slice's sign-off and its
+   release run (`signoff run --release`, 3 threads);
+3. the top's sign-off (10 threads), beside every own check on the final views
+   (flat timing, the tap-by-tap clock report, slice budgets, hold buffers, SLVT
+   share, scan shift, idle power, and the check of the plain hand-off SDCs with
+   its planted faults);
+4. the top's release run (14 threads).
+
+Every step runs, and the last line counts the steps that failed. Each own check
+also has a planted fault in its level's sign-off configuration, which the
+release runs plant and run. Stages of the flow (`make slice-place`,
+`make top-route` and so on) are redone only when their inputs' content
+changes. Build results go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Sixth pass (run record *Sixth pass*): the slice is that of the fifth pass
-(commit c77d98f, signed off again at 3a033d7), and the top was rerun from its
-ECO with the flow of b189648. Figures are from that working build.
+Release 1.0 (commit 516d89f, run record *Release 1.0*) is built and signed off
+from a clean checkout: SIGNOFF PASS and `signoff run --release` PASS on both
+levels, and every own check passes. Its figures equal those of the sixth pass
+(run record *Sixth pass*), since every database from the clock tree on came out
+the same.
 
-- The slice is signed off: SIGNOFF PASS, 29 checks.
-- The top: SIGNOFF PASS, 30 checks.
-- Every check of the project's own passes: flat timing, clock report, slice
-  budgets, hold buffers, SLVT share, scan shift, four-state run, clock gating
-  and its faults, idle power, and the hand-off SDC check and its faults.
+Closed for release 1.0:
 
-Closed in this pass:
-
-- Top hold at FF in sign-off (-0.06 ps in the fifth pass). The flow's late
-  sessions chose the request pins' reference register before reading the
-  wires, and the hold stage had made its own reference later. The ECO and the
-  hold stage now read the SDC again after the SPEF, so their reference is
-  within 0.7 ps of sign-off's, and the hold stage leaves the clock cells above
-  the reference registers alone.
-- Slice port budgets, spine side. The ECO balances the slice branches on the
-  slices' and the spine's mean flop arrivals as flat timing counts them (the
-  slice's views stage now writes its flop mean), and the spine's wires from the
-  slice scan outputs to the pins are LVT.
-- The hand-off SDCs are plain SDC with the port references resolved, checked
-  by `make sdc-check` in a fresh session on the views alone.
-- Each own check has a planted fault in its level's sign-off configuration.
-- The clock report lists the spine by clock gate, with skew within and across
-  taps, and its latest copy is kept in `scripts/clock_report.txt`.
+- Hand-off views of both levels from `make views`, with plain SDC per mode
+  checked alone by `make sdc-check`, the top's LEF and Liberty at SS, TT and
+  FF, and each slice's clock file.
+- The tap-by-tap clock report (`make clock-report`), with its generated copy in
+  `scripts/clock_report.txt`, which the release run rebuilt without a change.
+- Idle power on the routed netlists with each level's SPEF.
+- A planted fault for each own check in its level's sign-off configuration,
+  each caught in the release runs. The release run on the working build first
+  found one fault whose text the check also prints without it (the top's
+  floorplan fault); its expected text is now the check's last line.
+- `make signoff` runs in two lanes, and stamps are written through a
+  temporary name of their own so that two makes can weigh one stage.
 
 Open:
 
 - Thin margins, kept and reported: the top's hold at FF (+0.45 ps in sign-off,
   +0.5 ps in flat timing), clock slew at TT (58.0 ps against 60 ps), and the
   spine's hold share on the result ports at FF (+5.1 ps).
+- The plain hand-off SDC carries one reference register for both corners, and
+  the slice's result ports carry the smallest hold split (7 ps, that of FF) at
+  every corner.
 - The locked `cells` limits follow each level's synthesized count, not the
   requirements' 22,000 and 12,000 (`limit_cells` in the pending list).
-- The two surviving mutants stay as `tool:` rows. The sign-off bench may not
-  reach inside the design, and only a slice clock pin shows them. The own
-  check `make clock-gating` stands in.
-- Release 1.0 (`make signoff` from a clean checkout, then
-  `signoff run --release` on both levels) was not run. The faults that need a
-  built layout therefore have not been run by the sign-off command, only by hand.
+- The two surviving mutants stay as `tool:` rows. The function topic of
+  signoff 1.6d's help, read again, still says that the bench may not reach
+  inside the design, and only a slice clock pin shows them. Mutant 6 of the
+  top's draw (the tap reset term) survived in the release run on the working
+  build; in the clean run's sign-off the command set it aside by rule and drew
+  another. The `mutants` check passed in both. The own check
+  `make clock-gating` stands in.
 - The retry path in which the new session's router names pins again was not
   exercised.
 
