@@ -24,7 +24,8 @@ release runs (slice 29 checks passed, top 30, with every planted fault caught). 
 4 h 33 min (02:55 to 07:28 UTC on 2026-12-22) on 15 cores. Its record, with each step's time, thread count and
 figure, is *Release 1.0* in `runs/release_1_0.rst`. Every database and view of
 both levels from the clock tree on has the same content as the working build
-of the sixth pass (only the dates inside SPEF and GDS differ).
+of the sixth pass (the dates inside SPEF and GDS differ, and the slice's plain
+SDCs write their two SRAM derates in the other order).
 
 The clone was made at e368521 and fast-forwarded to 516d89f during the top's
 build. 516d89f changes only the text that one planted fault of the top's
