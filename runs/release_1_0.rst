@@ -120,7 +120,8 @@ MD5 of each database and view, clean run against the working build of the sixth 
 - Top ``3_place``: differs in the orientation of 24 of its 14,675 instances, each at the same location
   (compared instance by instance in odb). The clock-tree databases built on either are the same.
 - SPEF and GDS of both levels: differ only in the dates they carry (the SPEF's ``*DATE`` line, the
-  one line that ``diff`` shows; the GDS structures' time stamps, not read line by line).
+  one line that ``diff`` shows; in the GDS, KLayout's layout comparison finds both levels' layouts
+  the same, so the bytes that differ are the file's time stamps).
 - The slice's plain SDCs (``func`` and ``shift``): the same 1,539 commands, with the derates of the two
   SRAM types written in the other order. The top's plain SDCs are the same.
 
