@@ -164,13 +164,15 @@ Open:
 - The two surviving mutants stay as `tool:` rows. The function topic of
   signoff 1.6d's help, read again, still says that the bench may not reach
   inside the design, and only a slice clock pin shows them. Mutant 6 of the
-  top's draw (the tap reset term) survived in the release run on the working
-  build; in the clean run's sign-off the command set it aside by rule and drew
-  another. The `mutants` check passed in both. The own check
+  top's draw (the tap reset term) survived in the clean run's release run and
+  in the release run on the working build; in the clean run's sign-off run the
+  command set it aside by rule and drew another. The `mutants` check passed in
+  each. The own check
   `make clock-gating` stands in.
 - The retry path in which the new session's router names pins again was not
   exercised.
 
-The slice is about 8,700 placed cells, not the 22,000 of the first estimate:
+The slice is 8,385 cells in its routed netlist (run record *Release 1.0*),
+not the 22,000 of the first estimate:
 the trial synthesis of every key count is in `runs/keys_trial.rst`, and
 `doc/plan.rst` explains why KEYS stays 8.
