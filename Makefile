@@ -13,6 +13,7 @@ all: views
 -include flow/lpm_top.mk
 -include flow/checks.mk
 -include flow/sims.mk
+-include flow/hash_select_sources.mk
 
 # REFERENCE MODEL
 model-test:
