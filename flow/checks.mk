@@ -64,8 +64,10 @@ clock-report-record: clock-report
 	  cat $(CHECK_BUILD)/clock_report.txt; } > scripts/clock_report.txt
 
 # SLICE PORT BUDGETS
+CHECK_SLICE_CONFIG ?= signoff/lpm_slice.toml
+
 slice-budgets: $(addsuffix /summary.txt,$(FLAT_DIRS))
-	$(PYTHON) scripts/slice_budgets.py --report $(CHECK_BUILD)/slice_budgets.txt signoff/lpm_slice.toml $(FLAT_DIRS)
+	$(PYTHON) scripts/slice_budgets.py --report $(CHECK_BUILD)/slice_budgets.txt $(CHECK_SLICE_CONFIG) $(FLAT_DIRS)
 
 # HOLD BUFFERS
 hold-buffers:

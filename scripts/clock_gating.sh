@@ -19,8 +19,11 @@ done
 # FAULTS
 # Each fault is planted in its own copy of the RTL, and the bench must report misses on every copy. A
 # failed build or a run without a verdict is not taken for a caught fault. A line is NAME FILE
-# SED-EXPRESSION # REASON.
+# SED-EXPRESSION # REASON. CLOCK_GATING_RTL_DIR and CLOCK_GATING_DESIGN may name a changed RTL folder
+# and its design file, whose files the copy takes in place of rtl/.
 if [ -n "$faults" ]; then
+  rtl_dir="${CLOCK_GATING_RTL_DIR:-rtl}"
+  design="${CLOCK_GATING_DESIGN:-designs/lpm_top.json}"
   planted=0
   failed=0
   while read -r name file expression; do
@@ -31,14 +34,14 @@ if [ -n "$faults" ]; then
     copy="$work/$name"
     rm -rf "$copy"
     mkdir -p "$copy"
-    cp -r rtl "$copy/rtl"
+    cp -r "$rtl_dir" "$copy/rtl"
     sed -i -e "$expression" "$copy/$file"
-    if cmp -s "$file" "$copy/$file"; then
+    if cmp -s "$rtl_dir/${file#rtl/}" "$copy/$file"; then
       echo "fault $name: $file unchanged by $expression"
       failed=$((failed + 1))
       continue
     fi
-    rtl="$(jq -r '.files[]' designs/lpm_top.json | sed "s|^|$copy/|")"
+    rtl="$(jq -r '.files[]' "$design" | sed "s|^$rtl_dir/|$copy/rtl/|")"
     if CLOCK_GATING_RTL="$rtl" scripts/clock_gating.sh "$copy/run" < /dev/null > "$copy/run.log" 2>&1; then
       echo "fault $name ($reason): CHECK PASSED, the fault is not seen"
       failed=$((failed + 1))

@@ -52,9 +52,10 @@ endmodule
 
 
 # SIMULATION
-def build_bench(netlists, work):
-    design = json.loads((ROOT / "designs/lpm_top.json").read_text())
+def build_bench(netlists, work, design_file):
+    design = json.loads(Path(design_file).read_text())
     bench = [ROOT / path for path in design["bench"]["files"]]
+    includes = [f"-I{ROOT / path}" for path in design["bench"].get("inc", [])]
     dump = work / "idle_power_dump.sv"
     dump.write_text(DUMP_MODULE)
     models = complete_models(netlists, work)
@@ -62,8 +63,8 @@ def build_bench(netlists, work):
     sources = [str(path) for path in [*models, *netlists, *bench, dump]]
     command = ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-j", THREADS,
                "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", f"-I{ROOT}", "--top-module", "idle_power_dump", "-Mdir", str(build), "-o", "workload",
-               *sources]
+               "-Wno-style", *includes, f"-I{ROOT}", "--top-module", "idle_power_dump", "-Mdir", str(build),
+               "-o", "workload", *sources]
 
     # A bench built from the same command and sources is used again, since a build takes several minutes.
     digest = hashlib.sha256("\0".join(command).encode())
@@ -268,6 +269,8 @@ def main():
                         help="top and slice SPEF in place of the slow-corner files beside the netlists")
     parser.add_argument("--idle-window", nargs=2, type=float, metavar=("START_NS", "END_NS"),
                         help="idle window in place of the bench's figures")
+    parser.add_argument("--design", default=str(ROOT / "designs/lpm_top.json"),
+                        help="design file whose bench runs the workload")
     args = parser.parse_args()
 
     database = stage_database(args)
@@ -287,12 +290,12 @@ def main():
         elif args.stage == "final" or args.views:
             inputs["top_spef"] = beside(sources["top"], f"_{SPEF_CORNER}.spef")
             inputs["slice_spef"] = beside(sources["slice"], f"_{SPEF_CORNER}.spef")
-        require([*inputs.values(), FUNCTIONAL_SDC, POWER_SCRIPT])
+        require([*inputs.values(), FUNCTIONAL_SDC, POWER_SCRIPT, args.design])
 
         inputs["slice"] = netlist_from(sources["slice"], "lpm_slice", work)
         inputs["top"] = netlist_from(sources["top"], "lpm_top", work)
         netlists = [inputs["top"], inputs["slice"]]
-        binary = build_bench(netlists, work)
+        binary = build_bench(netlists, work, args.design)
 
         # Whole run on the netlist, which must pass, and gives the windows.
         text = run_workload(binary, work, "whole", [])
