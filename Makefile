@@ -14,6 +14,7 @@ all: views
 -include flow/checks.mk
 -include flow/sims.mk
 -include flow/hash_select_sources.mk
+-include flow/hash_select.mk
 -include flow/hash_select_checks.mk
 
 # REFERENCE MODEL

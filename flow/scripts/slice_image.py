@@ -20,6 +20,7 @@ styles = {
     "flop": (0x2e86c1, 0),
     "cell": (0x909497, 0),
     "pin": (0xc0392b, 0),
+    "new": (0x27ae60, 0),
 }
 layers = {name: layout.layer(number, 0) for number, name in enumerate(styles, start=1)}
 
@@ -41,9 +42,18 @@ for net in block.getNets():
         while paths.getNextShape(path_shape):
             if not path_shape.shape.isVia():
                 add("wire", path_shape.shape)
+# With a start database named, every cell that it lacks is drawn as new: the cells of an ECO.
+start_names = None
+if len(sys.argv) > 3:
+    start = odb.dbDatabase.create()
+    odb.read_db(start, sys.argv[3])
+    start_names = {inst.getName() for inst in start.getChip().getBlock().getInsts()}
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock():
+    if start_names is not None and inst.getName() not in start_names and master.getType() == "CORE" \
+            and not master.getName().startswith("FILLER"):
+        add("new", inst.getBBox())
+    elif master.isBlock():
         add("macro", inst.getBBox())
     elif master.getName().startswith("SDFH"):
         add("flop", inst.getBBox())

@@ -1,0 +1,230 @@
+source [file join [file dirname [info script]] slice_setup.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
+set ::clock_tree_built 1
+load_slice $::env(HASH_SELECT_START) slow
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $slice_work/reports
+file mkdir $report_dir
+
+# NETLIST EDITS
+# The edits come from hash_select_patch.py. New cells are recorded with their nets, so that placement,
+# scan stitching and routing below touch only what the patch made or met.
+set start_insts [dict create]
+foreach inst [$block getInsts] { dict set start_insts [$inst getName] 1 }
+set new_insts {}
+set new_registers {}
+set touched [dict create]
+
+# The database escapes the brackets of a name that is not a port's bus bit, which the netlist does not.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { set inst [$::block findInst [db_name $name]] }
+    if {$inst eq "NULL"} { error "patch names no instance $name" }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [$::block findNet [db_name $name]] }
+    if {$net eq "NULL"} { error "patch names no net $name" }
+    return $net
+}
+
+proc touch {net} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set ::touched [$net getName] $net }
+}
+
+proc eco_net {name} {
+    odb::dbNet_create $::block $name
+}
+
+proc eco_cell {name master} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] [db_name $name]]
+    lappend ::new_insts $inst
+}
+
+proc eco_connect {name args} {
+    set inst [find_inst $name]
+    foreach {pin net_name} $args {
+        set net [find_net $net_name]
+        [$inst findITerm $pin] connect $net
+        touch $net
+    }
+}
+
+# A new flop becomes the SDFH twin of its mapped flop, as every flop did at the floorplan.
+proc eco_register {name master data outputs siblings} {
+    if {![regexp {^DFFHQNx([0-9])_(ASAP7_75t_.+)$} $master -> drive suffix]} { error "$name: $master has no scan twin" }
+    eco_cell $name SDFHx${drive}_$suffix
+    eco_connect $name D $data {*}$outputs
+    lappend ::new_registers [list [find_inst $name] $siblings]
+}
+
+proc eco_rewire {name pin net_name} {
+    set iterm [[find_inst $name] findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    eco_connect $name $pin $net_name
+}
+
+# Cells without a load before the patch, such as the tree's dummy loads, are not the patch's.
+proc unloaded_cells {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+set unloaded_before [dict create]
+foreach inst [unloaded_cells] { dict set unloaded_before [$inst getName] 1 }
+
+global_route -start_incremental
+source $::env(HASH_SELECT_PATCH)
+puts "Patch: [llength $new_insts] cells, [llength $new_registers] of them flops"
+
+# PLACEMENT
+# Each new cell starts at the mean of the pins that it connects to, taken over a few rounds so that
+# cells between new cells settle too, and is then legalized into a free site with every start cell
+# locked.
+proc pin_point {iterm} {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "NONE"} { return {} }
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach round {1 2 3 4 5 6} {
+    foreach inst $new_insts {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                set point [pin_point $other]
+                if {![llength $point]} continue
+                incr sum_x [lindex $point 0]
+                incr sum_y [lindex $point 1]
+                incr count
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                if {!$found} continue
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+foreach inst $new_insts {
+    if {[$inst getPlacementStatus] eq "NONE"} { error "[$inst getName] connects to nothing placed" }
+}
+
+# CLOCK, SCAN ENABLE AND SCAN CHAIN
+# A new flop takes the clock net and scan enable net of the nearest flop that shares its clock gate in
+# the new synthesis, and follows that flop in its chain, so that its shift path stays inside one branch
+# of the tree as the release's chains do. The chains keep their number and their ports.
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set stitched 0
+foreach record [lsort -index 0 -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $new_registers] {
+    lassign $record flop siblings
+    set nearest ""
+    foreach name $siblings {
+        set sibling [find_inst $name]
+        set successor ""
+        foreach iterm [[[$sibling findITerm QN] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { set successor $iterm }
+        }
+        if {$successor eq ""} continue
+        if {$nearest eq "" || [distance $flop $sibling] < [distance $flop $nearest]} {
+            set nearest $sibling
+            set next $successor
+        }
+    }
+    if {$nearest eq ""} { error "[$flop getName] finds no flop on its clock gate inside a chain" }
+    foreach pin {CLK SE} {
+        eco_connect [$flop getName] $pin [[[$nearest findITerm $pin] getNet] getName]
+    }
+    set link [[$nearest findITerm QN] getNet]
+    touch $link
+    $next disconnect
+    $next connect [[$flop findITerm QN] getNet]
+    [$flop findITerm SI] connect $link
+    incr stitched
+}
+puts "Scan: $stitched new flops stitched after a flop on their clock gate"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Start cells that the patch left without a load stay in place, so the frozen placement holds.
+set unloaded [lmap inst [unloaded_cells] { if {[dict exists $unloaded_before [$inst getName]]} continue; set inst }]
+puts "Start cells that lost their last load: [llength $unloaded] [lmap inst $unloaded { $inst getName }]"
+
+# ROUTING
+# Every net of a new cell and every net whose pins changed loses its wires and is routed again on its
+# new guide. So are the signal nets of the cells within 2 um of a new cell, since the router finds
+# access points again for every pin and a pin next to a new cell can lose the one its old wire ends on.
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+}
+set reach [expr {2 * $dbu}]
+set boxes {}
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach near $boxes {
+        lassign $near x0 y0 x1 y1
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { touch $net }
+        }
+        break
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "Routing: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route_with_retries $slice_work/5_1_hash_select.odb [list write_db $slice_work/5_2_route.odb] \
+    -droute_end_iter 64 -output_drc $report_dir/route_drc.rpt -verbose 1
