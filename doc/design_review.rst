@@ -181,3 +181,54 @@ Later changes
        longer, which the placed timing showed to have margin.
      - Run record *Slice routing* (global route with no overflow); floorplan
        check in CI
+
+Hash select change
+------------------
+
+The change of release 1.1 was read against release 1.0's interface, plan and
+RTL before its layout ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - A configuration write lands at edge w in a request-free cycle and a
+       request is sampled at edge w+1. The offset register takes the new O at
+       edge w+1, so the request's bucket index uses the new O. An S registered
+       with the request at edge w+1 would still be the old one, so the request
+       would take the wrong slot and member on every configuration write under
+       traffic.
+     - S is held in the configuration register beside O, read in stage 1 in
+       the same cycle as O and carried with the request to the slot register.
+       A configuration write therefore takes effect at its point like a table
+       write.
+     - Bench run ``config_timing``, a request in the cycle right after a write
+       that changes both fields, checked against the model
+   * - H2
+     - Release 1.0 has no input flop on the 28 request bits that reach no bit
+       of ``H[2:0]``. They were unread inputs, allowed in the slice
+       configuration, and each reaches one of the new hash bits.
+     - The ECO adds their input flops beside the other request input flops on
+       the same clock gate, the ECO configurations drop the unread-input
+       allowance, and the spine's paths to those pins are timed.
+     - Sign-off of the ECO slice (design, equiv, slack) and the slice budget
+       check on the ECO build, both sides
+   * - H3
+     - The released final databases are filled, so no site is free for the
+       ECO's cells, and removing fill counts as removed start cells.
+     - Each ECO starts from its level's routed database before fill, which is
+       also the start of its frozen check, and fills afterwards.
+     - Frozen check of both ECO configurations
+   * - H4
+     - The release's vector generator and bench put random data into bits 8:7
+       of the configuration register, so most results of three pipelines take
+       another slot under the change.
+     - The ECO's patch regenerates the vectors and expected results with the
+       patched model, and the interface tells software written for release 1.0
+       to clear bits 8:7.
+     - The ECO's bench runs and model test in CI

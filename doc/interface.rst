@@ -84,7 +84,7 @@ Bits        Width  Field
 34:19       16     Member
 18:11       8      Locator index
 10:3        8      ECMP group
-2:0         3      Member slot (hash bits 2:0)
+2:0         3      Member slot, ``H[8S+2:8S]`` (see `Lookup`_)
 ==========  =====  ==================================================
 
 ========  ==========================  ===============================================
@@ -134,15 +134,22 @@ the flow label and ``algo`` the algorithm slot.
    zero, and an FL above 8 counts as 8.
 6. Behavior. Row ``(B + F) mod 256`` of the behavior table gives the behavior
    code and the ECMP group G.
-7. Member. The hash H is the CRC-32 below. Slot ``H[2:0]`` of member row G
-   gives the member.
+7. Member. The hash H is the CRC-32 below, and S is the hash select from the
+   slice configuration register. Slot ``H[8S+2:8S]`` of member row G gives the
+   member, so S = 0 to 3 takes ``H[2:0]``, ``H[10:8]``, ``H[18:16]`` or
+   ``H[26:24]``.
 
 The hash is a CRC with the IEEE 802.3 polynomial 0x04C11DB7 over the 276-bit
 message ``{dst, src, flow}``, fed most significant bit first into a register
 that starts at 0xFFFFFFFF, with no reflection and no final inversion. For each
 message bit m, the register R becomes ``(R << 1) ^ (0x04C11DB7 if (R[31] ^ m)
-else 0)``, kept to 32 bits. Only bits 2:0 are used. For the message of all
-zeros the hash is 0x931DC106 (member slot 6).
+else 0)``, kept to 32 bits. Only the twelve bits that S can select are used.
+For the message of all zeros the hash is 0x931DC106, which gives member slots
+6, 1, 5 and 3 for S = 0, 1, 2 and 3.
+
+Each block of a network can take its slot from other hash bits than its
+neighbours, so that flows that one router spreads over its members are spread
+again at the next hop instead of following each other (hash polarization).
 
 Tables
 ------
@@ -162,7 +169,8 @@ Select      Table       Row format
                         [15:12] unused, [23:16] behavior base, [63:24] unused
 9           Behavior    [15:0] behavior code, [23:16] ECMP group, [63:24] unused
 11          Member      Slot i in [16*i+15 : 16*i]
-12          Config      [6:0] offset O, the rest unused; the address is ignored
+12          Config      [6:0] offset O, [8:7] hash select S, [31:9] unused; the
+                        address is ignored
 ==========  ==========  ===========================================================
 
 A row narrower than 128 bits is written from the low bits of the write data
@@ -177,7 +185,12 @@ other write, so they complete and are acknowledged.
 
 The configuration register is not a table, but it is kept like one: neither
 reset changes it. Its value after power-up is undefined, so software must write
-it in every slice before the first request.
+it in every slice before the first request. O and S are always written together
+by one configuration write, which takes effect at its point like a table write
+(below): every request sampled before the point uses the old O and the old S,
+and every request sampled after it uses the new O and the new S. No lookup uses
+one field's old value with the other's new one. A configuration write in test
+mode writes the register as in functional operation.
 
 Software view of the tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,3 +416,23 @@ Chip integration may rely on the following:
   of the block is that of all its registers and trees at the shift clock.
 - ``clk`` keeps running through every window above: stopping it at chip level
   with a window open leaves a lookup, a write or a slice reset unfinished.
+
+Releases
+--------
+
+This note describes release 1.1. Release 1.0 differs only in the hash select.
+
+============================  ==============================  ==============================
+Item                          Release 1.0                     Release 1.1
+============================  ==============================  ==============================
+Configuration register        [6:0] offset O, [31:7] unused   [6:0] offset O, [8:7] hash
+                                                              select S, [31:9] unused
+Member slot                   ``H[2:0]``                      ``H[8S+2:8S]``
+Result bits 2:0               ``H[2:0]``                      The slot used
+All-zero message              Slot 6                          Slots 6, 1, 5, 3 for S = 0 to 3
+============================  ==============================  ==============================
+
+Software that writes bits [31:7] of the configuration register as zero sees
+release 1.0's behaviour on release 1.1. Release 1.0 gave bits 8:7 no meaning,
+so software written for it must now clear them. Ports, latency, throughput,
+resets and test behaviour are the same in both releases.
