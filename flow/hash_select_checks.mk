@@ -33,11 +33,13 @@ top-hash-select-release: $(BUILD)/lpm_top_hash_select/6_final.gds
 	    --out $(BUILD)/signoff/lpm_top_hash_select.release
 
 # FUNCTION GROUP
-function-slice-hash-select: hash-select-sources
+# These and the simulations below read the patched sources, which hash-select-sources writes beforehand.
+# They do not make it themselves, so that no two steps that run side by side rebuild the same copy.
+function-slice-hash-select:
 	$(SIGNOFF) run signoff/lpm_slice_hash_select.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/lpm_slice_hash_select.function
 
-function-top-hash-select: hash-select-sources
+function-top-hash-select:
 	$(SIGNOFF) run signoff/lpm_top_hash_select.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/lpm_top_hash_select.function
 
