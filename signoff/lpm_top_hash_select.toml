@@ -20,17 +20,18 @@ lib = { slow = "build/lpm_slice_hash_select/abstract/lpm_slice_slow.lib", typica
 report = "build/signoff/lpm_slice_hash_select/report.json"
 
 # LAYOUT
+# The spine's RTL does not change, so the release's synthesis of the top stands for the ECO.
 [files]
-synth = "build/lpm_top_hash_select/1_synth.v"
+synth = "build/lpm_top/1_synth.v"
 odb = "build/lpm_top_hash_select/6_final.odb"
 gds = "build/lpm_top_hash_select/6_final.gds"
 
 # FROZEN RELEASE LAYOUT
-# The start is release 1.0's routed top as its final stage reads it. The top fills its rows ahead of
-# detailed routing, so no routed top database is without fill. The frozen placement counts logic cells,
-# not fill.
+# The ECO starts from release 1.0's final top. The top fills its rows ahead of detailed routing, so no
+# routed top database is without fill, and the ECO takes fill out where it needs a site. The frozen
+# placement counts logic cells, not fill.
 [frozen]
-start = "build/lpm_top/5_3_eco.odb"
+start = "build/lpm_top/6_final.odb"
 keep = ["pins", "outline", "placement", "logic"]
 reason = """pins and outline: the block's ports, pin shapes and die stay as release 1.0 gives them to the \
 chip. placement: the spine's cells and the four slice instances stay where they are, and the slices keep \
