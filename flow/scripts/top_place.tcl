@@ -149,8 +149,10 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
+# Cells are not mirrored for wire length. optimize_mirroring takes nets of equal length in the order of
+# their heap addresses, so two runs of this stage flipped different cells (5980 to 5987 of them) and the
+# clock tree built on the placement then differed.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # TIMING AT SS
