@@ -64,10 +64,12 @@
       "+test=ring_reset",
       "+test=misses",
       "+test=edge_cases",
-      "+test=vectors",
+      "+test=vectors +vectors=build/hash_select/src/tests/cases/vectors",
       "+test=update +seed=2",
       "+test=edge_cases +seed=3 +ring_ns=3.97",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=hash_select",
+      "+test=config_timing"
     ]
   },
   "spec": "doc/interface.rst",
