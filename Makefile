@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 export BUILD NUM_CORES
 
-.PHONY: all ci model-test vectors lock function function-top function-slice early slice-early top-early flow-ci views signoff clean
+.PHONY: all ci model-test vectors lock function function-top function-slice early slice-early top-early flow-ci views signoff signoff-1.0 clean
 
 all: views
 
@@ -43,7 +43,7 @@ clean:
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level, under build/LEVEL/views.
 views: slice-views top-views
 
-# FULL SIGN-OFF
+# FULL SIGN-OFF OF RELEASE 1.0
 # Builds both levels to GDS with their views, runs the sign-off command on each, every check of the
 # project's own, and then the release runs of the sign-off command. Steps that share no input run side by
 # side in two lanes, each step in its own make at a pinned thread count; a phase starts when both lanes of
@@ -81,7 +81,7 @@ define signoff_lane
   done; }
 endef
 
-signoff:
+signoff-1.0:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed; \
 	echo "=== $$(date -u +%H:%M:%S) phase 1"; \
 	$(call signoff_lane,$(SIGNOFF_PHASE1_A),SLICE_CORES=$(SIGNOFF_FLOW_CORES)) & \
@@ -94,6 +94,45 @@ signoff:
 	$(call signoff_lane,$(SIGNOFF_PHASE3_B),CHECK_THREADS=2 -j2); wait; \
 	echo "=== $$(date -u +%H:%M:%S) phase 4"; \
 	$(call signoff_lane,$(SIGNOFF_PHASE4_A),NUM_CORES=$(SIGNOFF_RELEASE_CORES)); \
+	failed=$$(wc -l < $(SIGNOFF_LOGS)/failed); \
+	echo "=== $$(date -u +%H:%M:%S) $$failed steps failed"; \
+	test $$failed -eq 0
+
+# FULL SIGN-OFF OF RELEASE 1.1
+# Release 1.0's databases are built as the start of the hash select ECO, both ECOs run, and the ECO's
+# configurations are signed off and release-run, with every own check on the ECO build. Lanes and logs
+# as for release 1.0.
+#   phase 1: the released slice to its views    | the patched sources and their RTL simulations
+#   phase 2: the released top to its views      | the slice ECO to its views
+#   phase 3: the top ECO to its views           | the ECO slice's sign-off and release runs
+#   phase 4: the ECO top's sign-off run         | the own checks on the ECO build
+#   phase 5: the ECO top's release run
+HS_PHASE1_A = slice-views
+HS_PHASE1_B = hash-select-sources hash-select-four-state hash-select-clock-gating hash-select-clock-gating-faults
+HS_PHASE2_A = top-views
+HS_PHASE2_B = slice-hash-select-views
+HS_PHASE3_A = top-hash-select-views
+HS_PHASE3_B = slice-hash-select-signoff slice-hash-select-release
+HS_PHASE4_A = top-hash-select-signoff
+HS_PHASE4_B = hash-select-checks
+HS_PHASE5_A = top-hash-select-release
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed; \
+	echo "=== $$(date -u +%H:%M:%S) phase 1"; \
+	$(call signoff_lane,$(HS_PHASE1_A),SLICE_CORES=$(SIGNOFF_FLOW_CORES)) & \
+	$(call signoff_lane,$(HS_PHASE1_B),NUM_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 2"; \
+	$(call signoff_lane,$(HS_PHASE2_A),NUM_CORES=$(SIGNOFF_FLOW_CORES)) & \
+	$(call signoff_lane,$(HS_PHASE2_B),SLICE_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 3"; \
+	$(call signoff_lane,$(HS_PHASE3_A),NUM_CORES=$(SIGNOFF_FLOW_CORES)) & \
+	$(call signoff_lane,$(HS_PHASE3_B),SLICE_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 4"; \
+	$(call signoff_lane,$(HS_PHASE4_A),NUM_CORES=$(SIGNOFF_TOP_CORES)) & \
+	$(call signoff_lane,$(HS_PHASE4_B),CHECK_THREADS=2 SIM_THREADS=2); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 5"; \
+	$(call signoff_lane,$(HS_PHASE5_A),NUM_CORES=$(SIGNOFF_RELEASE_CORES)); \
 	failed=$$(wc -l < $(SIGNOFF_LOGS)/failed); \
 	echo "=== $$(date -u +%H:%M:%S) $$failed steps failed"; \
 	test $$failed -eq 0

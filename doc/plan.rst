@@ -701,3 +701,77 @@ RTL freeze
 The RTL is frozen at commit c9fca1b. The first full pass of both levels to GDS
 called for no RTL change, and every miss it left is physical or a budget. A
 later RTL change needs a reason from a report, a review or a failing test.
+
+Change after release 1.0: hash select
+-------------------------------------
+
+Release 1.1 lets software choose the hash bits of the member slot (S, bits
+8:7 of the configuration register), so that neighbouring routers of one network
+do not all send a flow to the same member. It is made as a functional ECO on
+the released layout of both levels, named ``hash_select``. Release 1.0's RTL,
+scripts and databases stay as they are and keep building.
+
+RTL
+~~~
+
+- The configuration register gains ``hash_select`` (2 flops), written with the
+  offset by the same configuration write, without reset.
+- Stage 1 reads S in the cycle in which it reads O and carries it to e2 in
+  ``select_stage2`` (2 flops). A configuration write therefore takes effect at
+  its point for both fields together.
+- The flow hash builds the nine bits ``H[10:8]``, ``H[18:16]`` and ``H[26:24]``
+  as the release builds ``H[2:0]``: four partial parities a bit over the same
+  message quarters, registered at e2 in ``partial_high`` (36 flops), and
+  combined with the seed residue between e2 and e3. S picks one of the four
+  groups in front of the slot register, whose name and enable stay.
+- The 28 request bits that reach no bit of ``H[2:0]`` had no input flop in the
+  release. Each reaches one of the new bits, so they get their flops in
+  ``s1_request`` (28 flops) on the request clock gate.
+
+The RTL, model, vectors and testbench change only as patches on a copy, which
+``make hash-select-sources`` builds.
+
+Layout ECO of the slice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from the release's routed slice before fill, since the final
+database has no free site. The changed RTL is synthesized with the release's
+script. ``hash_select_patch.py`` compares every register, output and macro
+input of the start netlist with the new synthesis over random start states.
+New registers, and registers whose next state differs (the three slot
+registers), get the new synthesis's fan-in cone gate for gate, down to nets
+whose values the start netlist already carries, so the patch reuses the
+release's parity trees where they match and the old slot logic becomes group 0
+of the new selection. The patch holds 68 flops and about 760 gates, against the
+plan's 1,000 to 1,500 cells.
+
+New cells start at the mean of the pins they connect to and are legalized into
+free sites with every release cell locked. A new flop is the SDFH twin of its
+mapped flop, takes the clock net and scan enable of the nearest flop on its
+clock gate in the new synthesis, and follows that flop in its scan chain, so
+the chains keep their number and their ports and each shift path stays in one
+branch of the tree. Every net of a new or rewired pin, and the signal nets of
+cells within 2 um of a new cell, are routed again incrementally. The release's
+extraction, timing ECO (hold margin 6 ps), mending, fill and views then run on
+the ECO's folder unchanged.
+
+Timing
+~~~~~~
+
+The new partial parities have the depth of the release's (e1 to e2, about
+70 message bits in four quarters, reg to reg, 830 ps of logic budget), and the
+new select adds one 4:1 selection between e2 and e3 behind the parity
+combination, well inside the reg to reg budget. S has a whole cycle from the
+configuration register to ``select_stage2``. The 28 new input flops take the
+request ports' budget of 40% of the cycle on the spine's side, as their
+neighbours do.
+
+Layout ECO of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's placement, pins and outline stay. Its paths into the 28 request
+pins of each slice are timed for the first time on the ECO slice's views. The
+top's ECO stage times the released final database on those views and, where
+setup misses or hold falls under 2 ps, repairs it by sizes and buffers only,
+with the release's cells locked. The release's final stage, hold swaps, GDS
+and views then run on the ECO's folder.
