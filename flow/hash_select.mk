@@ -61,7 +61,7 @@ $(HS_SLICE)/patch.tcl: $(HS_SLICE)/patch.stamp
 # ECO STAGE
 $(HS_SLICE)/5_2_route.odb: $(HS_SLICE)/route.stamp
 	rm -f $@
-	env HASH_SELECT_START=../lpm_slice/5_4_mend.odb HASH_SELECT_PATCH=$(abspath $(HS_SLICE))/patch.tcl \
+	env HASH_SELECT_START=$(shell realpath -m --relative-to=$(HS_SLICE_WORK) $(HS_SLICE_START)) HASH_SELECT_PATCH=$(abspath $(HS_SLICE))/patch.tcl \
 	    $(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_1_hash_select.log $(SLICE_SCRIPTS)/slice_hash_select.tcl
 	test -f $@
 
@@ -159,7 +159,7 @@ $(HS_TOP)/eco.stamp: $(HS_TOP_START) $(HS_SLICE_ABSTRACT)/STAGE lpm-hash-select-
 $(HS_TOP)/5_3_eco.odb: $(HS_TOP)/eco.stamp
 	rm -f $@
 	env TOP_BUILD=$(HS_TOP) SLICE_ABSTRACT=$(HS_SLICE_WORK)/abstract TOP_SDC=$(TOP_SDC) \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HASH_SELECT_START=../lpm_top/6_final \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HASH_SELECT_START=$(basename $(shell realpath -m --relative-to=$(HS_TOP) $(HS_TOP_START))) \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit -log $(HS_TOP)/5_3_hash_select.log $(TOP_SCRIPTS)/top_hash_select.tcl
 	test -f $@
 

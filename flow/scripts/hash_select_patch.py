@@ -358,7 +358,9 @@ def main():
         if master.startswith(("ICG", "TIE")) or net == "clk":
             continue
         value = old.value(net)
-        if value in (0, MASK):
+        # A net that is nearly constant over the random starts can match an unrelated one, so only nets
+        # with at least 32 of 256 values on each side are reused.
+        if not 32 <= bin(value).count("1") <= WORDS - 32:
             continue
         rank = (1 if master.startswith(("BUF", "HB")) else 0, len(net), net)
         if value not in reusable or rank < reusable[value][0]:

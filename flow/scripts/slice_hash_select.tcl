@@ -96,6 +96,35 @@ global_route -start_incremental
 source $::env(HASH_SELECT_PATCH)
 puts "Patch: [llength $new_insts] cells, [llength $new_registers] of them flops"
 
+# INPUT BUFFERS
+# A request bit that only new flops read gets an input buffer of the master that every other request
+# bit has from buffer_ports, so its pin sees the same load as its neighbours'.
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set old_loads 0
+    foreach iterm $loads {
+        if {[dict exists $start_insts [[$iterm getInst] getName]]} { incr old_loads }
+    }
+    if {$old_loads} continue
+    set name hash_select_input_[incr input_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+    set buffered [odb::dbNet_create $block $name]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    lappend new_insts $buffer
+    touch $net
+    touch $buffered
+}
+puts "Input buffers: $input_buffers"
+
 # PLACEMENT
 # Each new cell starts at the mean of the pins that it connects to, taken over a few rounds so that
 # cells between new cells settle too, and is then legalized into a free site with every start cell
@@ -179,6 +208,21 @@ foreach record [lsort -index 0 -command {apply {{a b} { string compare [$a getNa
     incr stitched
 }
 puts "Scan: $stitched new flops stitched after a flop on their clock gate"
+
+# DESIGN RULES
+# Release cells become dont_touch, so that this repair and the release's timing ECO after it can only
+# add buffers and size new cells, and no release cell changes or goes. New loads on release nets are
+# repaired for slew, capacitance and fanout on placement estimates.
+foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+set before_repair [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design
+foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]] && [lsearch -exact $new_insts $inst] < 0} { lappend new_insts $inst }
+}
+puts "Design repair: [expr {[llength [$block getInsts]] - $before_repair}] buffers"
 
 set locked {}
 foreach inst [$block getInsts] {
