@@ -153,7 +153,9 @@ early: slice-early top-early
 # CONTINUOUS INTEGRATION
 flow-ci: slice-place slice-check slice-early top-place top-check top-early
 
-CI_STEPS = lock model-test four-state clock-gating clock-gating-faults function-slice function-top slice-place slice-check slice-early top-place top-check top-early
+CI_STEPS = lock model-test four-state clock-gating clock-gating-faults function-slice function-top \
+    hash-select-sources hash-select-four-state hash-select-clock-gating hash-select-clock-gating-faults \
+    function-hash-select slice-place slice-check slice-early top-place top-check top-early
 
 # Every step runs, and the last line counts the steps that passed and failed. The top is placed on an
 # abstract of the placed slice, so CI never routes.
