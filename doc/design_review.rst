@@ -232,3 +232,77 @@ RTL before its layout ECO was written.
        patched model, and the interface tells software written for release 1.0
        to clear bits 8:7.
      - The ECO's bench runs and model test in CI
+
+A second reading covered the written change itself (interface, plan, RTL,
+model and testbench patches, ECO scripts and configurations) against release
+1.0 before the first ECO run on the patched synthesis. A trial of the slice ECO
+stage on a scratch synthesis of the same change had run before it, to test the
+scripts. What it showed, and what became of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 20
+
+   * - Id
+     - Finding
+     - Action
+     - Covered by
+   * - R1
+     - The ECO design files ran the release's vector files and neither new
+       bench test, so H1 and H4 rested on no sign-off bench run.
+     - The vector run reads the patched copy's vectors, and ``hash_select``
+       and ``config_timing`` join the runs (12, the most allowed).
+     - Function group of both ECO configurations
+   * - R2
+     - The release's timing ECO, run again on the ECO database, repairs setup
+       without limits, so it could resize or remove release cells, and it
+       locks resized cells while legalizing.
+     - The ECO stage marks every release cell dont_touch, so later repairs
+       only add cells or size new ones.
+     - Frozen check of the ECO slice
+   * - R3
+     - The top's frozen start is its filled final database. A top ECO that
+       takes the fill out would count it as removed.
+     - The top ECO removes fill only when it must add cells. See the top's
+       ECO record for whether it did.
+     - Frozen check of the ECO top
+   * - R4
+     - The 28 new request flops took D straight from their ports, where every
+       other request bit has an input buffer.
+     - Each such port gets an input buffer of the release's master before
+       placement, and hold repair then treats it as its neighbours.
+     - Sign-off of the ECO slice (electrical, slack); slice budgets
+   * - R5
+     - The patch puts new loads on release nets and no stage repaired design
+       rules.
+     - The ECO stage runs repair_design on placement estimates after the
+       patch (no buffer was needed).
+     - Sign-off of the ECO slice (electrical)
+   * - R6
+     - The patch tool compares registers, outputs and macro inputs but not
+       clock gate enables.
+     - New flops take the clock of a flop on the same gate in the new
+       synthesis. Clock gates are proved as enables by the equivalence check.
+     - ``equiv`` and ``rtl`` of the ECO slice
+   * - R7
+     - Nets matched on 256 random values can collide where a net is nearly
+       constant.
+     - Only nets with at least 32 of 256 values on either side are reused.
+       The equivalence check remains the proof.
+     - ``equiv`` of the ECO slice
+   * - R8
+     - No floorplan check runs on the ECO layout.
+     - Not changed. The ECO stage's placement check and the frozen check
+       stand in.
+     - Open
+   * - R9
+     - The test for identical regenerated vectors compares the copy's vectors
+       with themselves.
+     - Not changed.
+     - Open
+   * - R10
+     - With S never written, the RTL's select defaults to ``H[26:24]`` in
+       simulation instead of an unknown.
+     - Not changed. The interface requires a configuration write before the
+       first request, and four-state simulation covers reset and idle.
+     - Four-state check on the patched RTL

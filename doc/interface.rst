@@ -189,8 +189,9 @@ it in every slice before the first request. O and S are always written together
 by one configuration write, which takes effect at its point like a table write
 (below): every request sampled before the point uses the old O and the old S,
 and every request sampled after it uses the new O and the new S. No lookup uses
-one field's old value with the other's new one. A configuration write in test
-mode writes the register as in functional operation.
+one field's old value with the other's new one. The register's flops are in
+the scan chains like every other register, so after scan test software must
+write the configuration register of every slice again.
 
 Software view of the tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,4 +436,6 @@ All-zero message              Slot 6                          Slots 6, 1, 5, 3 f
 Software that writes bits [31:7] of the configuration register as zero sees
 release 1.0's behaviour on release 1.1. Release 1.0 gave bits 8:7 no meaning,
 so software written for it must now clear them. Ports, latency, throughput,
-resets and test behaviour are the same in both releases.
+resets and the test pins are the same in both releases. Each slice's four scan
+chains hold 68 more flops in release 1.1 (1,523 a slice), so scan patterns of
+release 1.0 do not apply to it.
