@@ -257,8 +257,11 @@ scripts. What it showed, and what became of it:
      - The release's timing ECO, run again on the ECO database, repairs setup
        without limits, so it could resize or remove release cells, and it
        locks resized cells while legalizing.
-     - The ECO stage marks every release cell dont_touch, so later repairs
-       only add cells or size new ones.
+     - The ECO stage puts a tap buffer between each reused release net and
+       its new loads, and gives any release cell that its design repair
+       resized its own master back. The release's timing ECO then runs only
+       hold repair unless setup misses (dont_touch on the release cells was
+       tried and stops both repairs, which must buffer release pins).
      - Frozen check of the ECO slice
    * - R3
      - The top's frozen start is its filled final database. A top ECO that
@@ -275,8 +278,10 @@ scripts. What it showed, and what became of it:
    * - R5
      - The patch puts new loads on release nets and no stage repaired design
        rules.
-     - The ECO stage runs repair_design on placement estimates after the
-       patch (no buffer was needed).
+     - Tap buffers keep the new wires off the release nets, and the ECO stage
+       runs repair_design on placement estimates with the release top's
+       margins after legalization. The first ECO run had no tap buffers and
+       left the bucket address 155 ps late and 86 pins over the slew limit.
      - Sign-off of the ECO slice (electrical)
    * - R6
      - The patch tool compares registers, outputs and macro inputs but not

@@ -745,8 +745,12 @@ release's parity trees where they match and the old slot logic becomes group 0
 of the new selection. The patch holds 68 flops and about 760 gates, against the
 plan's 1,000 to 1,500 cells.
 
-New cells start at the mean of the pins they connect to and are legalized into
-free sites with every release cell locked. A new flop is the SDFH twin of its
+A release net that the patch reuses feeds its new loads through a tap buffer
+placed beside its driver, so the release's paths see one small load more
+instead of wires to the new cells. The request bits that only new flops read
+get input buffers of the release's master. New cells start at the mean of the
+pins they connect to and are legalized into free sites with every release cell
+locked, and slew, capacitance and fanout are repaired on placement estimates. A new flop is the SDFH twin of its
 mapped flop, takes the clock net and scan enable of the nearest flop on its
 clock gate in the new synthesis, and follows that flop in its scan chain, so
 the chains keep their number and their ports and each shift path stays in one

@@ -13,6 +13,9 @@ file mkdir $report_dir
 # scan stitching and routing below touch only what the patch made or met.
 set start_insts [dict create]
 foreach inst [$block getInsts] { dict set start_insts [$inst getName] 1 }
+set start_nets [dict create]
+foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
+set tapped [dict create]
 set new_insts {}
 set new_registers {}
 set touched [dict create]
@@ -55,6 +58,9 @@ proc eco_connect {name args} {
         set net [find_net $net_name]
         [$inst findITerm $pin] connect $net
         touch $net
+        if {[dict exists $::start_nets [$net getName]] && [[$inst findITerm $pin] isInputSignal]} {
+            dict lappend ::tapped [$net getName] [$inst findITerm $pin]
+        }
     }
 }
 
@@ -125,6 +131,28 @@ foreach bterm [$block getBTerms] {
 }
 puts "Input buffers: $input_buffers"
 
+# TAP BUFFERS
+# A release net that the patch reuses feeds its new loads through a buffer of their own beside its
+# driver. The release's paths then see one small load more, instead of wires to the new cells, which
+# in a first trial left the bucket address 155 ps late and 86 pins over the slew limit.
+set taps {}
+dict for {name pins} $tapped {
+    set net [$block findNet $name]
+    if {[llength [$net getBTerms]]} continue
+    set tap [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] hash_select_tap_[expr {[llength $taps] + 1}]]
+    set fed [odb::dbNet_create $block [$tap getName]]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $fed
+    }
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $fed
+    lappend new_insts $tap
+    lappend taps [list $tap $net]
+    touch $fed
+}
+puts "Tap buffers: [llength $taps]"
+
 # PLACEMENT
 # Each new cell starts at the mean of the pins that it connects to, taken over a few rounds so that
 # cells between new cells settle too, and is then legalized into a free site with every start cell
@@ -163,6 +191,15 @@ foreach round {1 2 3 4 5 6} {
         if {$count} {
             $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
             $inst setPlacementStatus PLACED
+        }
+    }
+}
+foreach record $taps {
+    lassign $record tap net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $tap setLocation {*}[[$iterm getInst] getLocation]
+            $tap setPlacementStatus PLACED
         }
     }
 }
@@ -209,21 +246,6 @@ foreach record [lsort -index 0 -command {apply {{a b} { string compare [$a getNa
 }
 puts "Scan: $stitched new flops stitched after a flop on their clock gate"
 
-# DESIGN RULES
-# Release cells become dont_touch, so that this repair and the release's timing ECO after it can only
-# add buffers and size new cells, and no release cell changes or goes. New loads on release nets are
-# repaired for slew, capacitance and fanout on placement estimates.
-foreach inst [$block getInsts] {
-    if {[dict exists $start_insts [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-set before_repair [llength [$block getInsts]]
-estimate_parasitics -placement
-repair_design
-foreach inst [$block getInsts] {
-    if {![dict exists $start_insts [$inst getName]] && [lsearch -exact $new_insts $inst] < 0} { lappend new_insts $inst }
-}
-puts "Design repair: [expr {[llength [$block getInsts]] - $before_repair}] buffers"
-
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -231,6 +253,33 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# DESIGN RULES
+# Slew, capacitance and fanout are repaired on the legalized cells with placement estimates and the
+# release's top-level margins, since the router's wires came out longer than the estimates. A release
+# cell that the repair resized takes its own master back, since ASAP7's footprints differ in width and
+# the wider cell would overlap its locked neighbour.
+set before_repair [llength [$block getInsts]]
+set start_masters [dict create]
+foreach inst $locked { dict set start_masters [$inst getName] [$inst getMaster] }
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30 -match_cell_footprint
+set restored 0
+dict for {name master} $start_masters {
+    set inst [$block findInst $name]
+    if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+puts "Release cells given back their masters after design repair: $restored"
+foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]] && [lsearch -exact $new_insts $inst] < 0} { lappend new_insts $inst }
+}
+puts "Design repair: [expr {[llength [$block getInsts]] - $before_repair}] buffers"
+foreach inst $locked { $inst setPlacementStatus LOCKED }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
