@@ -126,3 +126,38 @@ MD5 of each database and view, clean run against the working build of the sixth 
   SRAM types written in the other order. The top's plain SDCs are the same.
 
 So every figure of the release equals that of the sixth pass.
+
+Rebuild on another machine
+--------------------------
+
+Release 1.0 was later rebuilt from a clean checkout of f0b9e10 on another machine at the same thread
+counts. The slice came out with the figures above. The top did not: 14,636 cells against 14,631, setup
++32.0 ps against +38.7, hold at FF +3.3 ps against +0.45, flat setup +31.0 and flat hold +3.3 ps
+against +37.2 and +0.5, insertion 349.1 / 231.9 ps against 347.2 / 230.3. Every check still passed.
+
+The first database that differs between two builds is the top's ``3_place``. Saving a database after
+each step of ``top_place.tcl`` in two runs on one machine gave the same databases after global
+placement, scan stitching, repair and detailed placement, and different ones after
+``optimize_mirroring``, which flipped 5,980, 5,981, 5,984 and 5,987 instances in four runs. It takes
+nets of equal wire length in the order of their memory addresses, so which cells it flips changes from
+run to run. The clock tree built on two such placements differed (two dummy loads more in one, and 329
+clock nets connected otherwise), and every later figure rests on the tree. The 24 instances of this
+record's comparison were flips of that kind that reached no clock pin.
+
+The top's placement no longer mirrors cells (1% more estimated wire length at placement). Two builds
+then gave the same ``3_place``, ``4_1_cts``, ``4_cts`` and ``5_1_grt`` at 2 and at 4 threads, the same
+``5_route`` at 4 threads, and the same extracted ``5_2_route`` database, netlist and DEF. The ECO, final,
+hold and GDS stages were not compared between two builds, and no build ran at 12 threads twice.
+
+Which figures are exact:
+
+- Slice: every figure, on both machines. Its placement still calls ``optimize_mirroring`` and carries
+  the same hazard, but three builds here and the other machine's gave the same ``3_place.odb``. It is
+  left as it is, since the slice's databases are release 1.0's and the start of the hash select ECO.
+- Top: with the fix, the databases are the same from build to build up to extraction, as listed above.
+  The fix changes release 1.0's top placement, so its figures in this record (from 516d89f) are those of
+  the mirrored placement, and a top rebuilt now gives other ones. The top built at the start of the hash
+  select ECO with the fix has 14,586 cells and, after its hold swaps, setup +57.1 ps and hold +3.2 ps at
+  FF by its final stage's report (its sign-off was not run; the ECO's sign-off is in the hash select
+  record).
+- SPEF and GDS carry dates and differ in those bytes only.
