@@ -207,6 +207,58 @@ foreach inst $new_insts {
     if {[$inst getPlacementStatus] eq "NONE"} { error "[$inst getName] connects to nothing placed" }
 }
 
+# SPREADING
+# The flow hash sits in the strip at the request pins, whose rows are up to 91% full, and the first
+# runs legalized every new cell there: the router then detoured the release's request nets through it
+# (one net from 44 to 362 um, the bucket address 435 ps late). Every new cell but the flops therefore
+# goes to the nearest 10 um bin, from its mean position, that stays under 70% full with it. At 50%
+# the wire length grew by 40% and global route stalled. The flops stay by the flops on their clock gate.
+set bin [expr {10 * $dbu}]
+set capacity [dict create]
+set used [dict create]
+proc add_span {name x0 x1 y} {
+    upvar 1 $name bins
+    for {set x $x0} {$x < $x1} {set x [expr {($x / $::bin + 1) * $::bin}]} {
+        set end [expr {min($x1, ($x / $::bin + 1) * $::bin)}]
+        dict incr bins [list [expr {$x / $::bin}] [expr {$y / $::bin}]] [expr {$end - $x}]
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    add_span capacity [$box xMin] [$box xMax] [$box yMin]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+    if {[lsearch -exact $new_insts $inst] >= 0 && ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    add_span used [$box xMin] [$box xMax] [$box yMin]
+}
+set spread 0
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $new_insts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set home [list [expr {$x / $bin}] [expr {$y / $bin}]]
+    set best ""
+    set nearest 0
+    dict for {key room} $capacity {
+        set load [expr {([dict exists $used $key] ? [dict get $used $key] : 0) + $width}]
+        if {$load > 0.7 * $room} continue
+        set reach [expr {abs([lindex $key 0] - [lindex $home 0]) + abs([lindex $key 1] - [lindex $home 1])}]
+        if {$best eq "" || $reach < $nearest || ($reach == $nearest && [string compare $key $best] < 0)} {
+            set best $key
+            set nearest $reach
+        }
+    }
+    if {$best eq ""} { error "no bin has room for [$inst getName]" }
+    dict incr used $best $width
+    if {$best ne $home} {
+        $inst setLocation [expr {[lindex $best 0] * $bin + $bin / 2}] [expr {[lindex $best 1] * $bin + $bin / 2}]
+        incr spread
+    }
+}
+puts "Spreading: $spread new cells moved out of full bins"
+
 # CLOCK, SCAN ENABLE AND SCAN CHAIN
 # A new flop takes the clock net and scan enable net of the nearest flop that shares its clock gate in
 # the new synthesis, and follows that flop in its chain, so that its shift path stays inside one branch
@@ -290,29 +342,11 @@ puts "Start cells that lost their last load: [llength $unloaded] [lmap inst $unl
 
 # ROUTING
 # Every net of a new cell and every net whose pins changed loses its wires and is routed again on its
-# new guide. So are the signal nets of the cells within 2 um of a new cell, since the router finds
-# access points again for every pin and a pin next to a new cell can lose the one its old wire ends on.
+# new guide, the rest keep theirs. The release's own ECO also rerouted the nets of cells within 2 um of a
+# new cell; here that took up 7,391 nets and global route ran for over 20 minutes, so a pin that loses
+# its access point is left to the router's retries, which take up the named pins' nets.
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-}
-set reach [expr {2 * $dbu}]
-set boxes {}
-foreach inst $new_insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach near $boxes {
-        lassign $near x0 y0 x1 y1
-        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { touch $net }
-        }
-        break
-    }
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
