@@ -200,13 +200,18 @@ VDD and 1.29% on VSS at the top (run record *Sixth pass*).
 Hand-off views
 --------------
 
-From a checkout, ``make views`` builds both levels into ``build/lpm_slice``
-and ``build/lpm_top`` and collects each level's views in its ``views`` folder.
-``make signoff`` does the same and then runs the sign-off of both levels,
-every check of the project's own, and the release runs of both levels
-(``signoff run --release``). Release 1.0 is commit 516d89f, built and signed
-off that way from a clean checkout (run record *Release 1.0*). No view is kept
-in the repository. Each
+From a checkout, ``make views`` builds release 1.0's levels into
+``build/lpm_slice`` and ``build/lpm_top`` and collects each level's views in its
+``views`` folder. Release 1.1 (the hash select ECO) takes those databases as
+its start and writes its views, with the same names, into
+``build/lpm_slice_hash_select/views`` and ``build/lpm_top_hash_select/views``
+(``make slice-hash-select-views top-hash-select-views``). The ports, pins,
+outline and placement of both levels are release 1.0's, so a chip floorplan
+made for release 1.0 takes release 1.1 unchanged. ``make signoff`` builds both
+releases' databases and signs off release 1.1 with every check of the
+project's own; ``make signoff-1.0`` signs off release 1.0 alone. Release 1.0 is
+commit 516d89f, built and signed off from a clean checkout (run record
+*Release 1.0*). No view is kept in the repository. Each
 corner's Liberty view is written in a session of its own, from the functional
 SDC without a port driver.
 
