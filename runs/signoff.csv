@@ -28,11 +28,11 @@ lpm_top,core_area_um2,105628
 lpm_top,die_area_um2,107065
 lpm_top,excepted_endpoints,2388
 lpm_top,exceptions,24
-lpm_top,hold_slack_ns,0.000454
+lpm_top,hold_slack_ns,0.002528
 lpm_top,max_delays_ns,1
 lpm_top,period_ns,1
 lpm_top,power_mw,127.743
-lpm_top,setup_slack_ns,0.038742
+lpm_top,setup_slack_ns,0.062486
 lpm_top,synth_cells,7423
 lpm_top,timed_endpoints,18400
 lpm_top,wire_length_um,271628
