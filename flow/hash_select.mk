@@ -66,13 +66,14 @@ $(HS_SLICE)/5_2_route.odb: $(HS_SLICE)/route.stamp
 	test -f $@
 
 # RELEASE STAGES ON THE ECO
-# Extraction, the timing ECO with its hold margin, the mending of router markers at macro pins, fill and
-# extraction run as the release's scripts, each reading the stage before it from the ECO's folder.
+# Extraction, the mending of router markers at macro pins, fill and extraction run as the release's
+# scripts, each reading the stage before it from the ECO's folder. The timing repair after the route is
+# the ECO's own, since the release's reroutes too many nets in the full strip at the request pins.
 $(HS_SLICE)/extract.stamp: $(HS_SLICE)/5_2_route.odb lpm-hash-select-always
 	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_extract.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(HS_SLICE)/eco.stamp: $(HS_SLICE)/5_2_route.spef lpm-hash-select-always
-	$(call slice_stamp,$(HS_SLICE)/5_2_route.odb $< $(HS_SLICE)/reports/route_drc.rpt $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_eco.tcl slice_report.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$(HS_SLICE)/5_2_route.odb $< $(HS_SLICE)/reports/route_drc.rpt $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select_repair.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(HS_SLICE)/mend.stamp: $(HS_SLICE)/5_3_eco.odb lpm-hash-select-always
 	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_mend.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
@@ -88,7 +89,7 @@ $(HS_SLICE)/5_2_route.spef: $(HS_SLICE)/extract.stamp
 	test -f $@
 
 $(HS_SLICE)/5_3_eco.odb: $(HS_SLICE)/eco.stamp
-	$(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_3_eco.log $(SLICE_SCRIPTS)/slice_eco.tcl
+	$(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_3_eco.log $(SLICE_SCRIPTS)/slice_hash_select_repair.tcl
 	test -f $@
 
 $(HS_SLICE)/5_4_mend.odb: $(HS_SLICE)/mend.stamp

@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] slice_setup.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
+set ::clock_tree_built 1
+load_slice 5_2_route.odb {slow typical fast}
+set block [ord::get_db_block]
+set report_dir $slice_work/reports
+
+# TIMING REPAIR AFTER THE ECO'S ROUTE
+# The release's own timing ECO reroutes the nets of every cell within 2 um of a changed one, which in the
+# strip at the request pins ended in global route congestion (GRT-0116). This round repairs setup and
+# hold under the release's 6 ps hold margin on the extracted wires, without removing buffers, and
+# reroutes only the nets whose pins changed and the nets under the router's markers.
+set hold_margin 6
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $slice_work/5_2_route.spef
+}
+puts [format "Routed slack: setup %.1f ps, hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+set touched [dict create]
+set report [open $report_dir/route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+}
+close $report
+puts "Nets under router markers: [dict keys $touched]"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+slice_hold_repair $hold_margin
+
+# Every cell that was there is locked while the new hold buffers are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] \
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "Repair: $changed cells new or resized; [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion
+detailed_route_with_retries $slice_work/5_3_eco_unrouted.odb [list write_db $slice_work/5_3_eco.odb] \
+    -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1
