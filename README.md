@@ -5,13 +5,38 @@ router ASIC. It serves four packet pipelines, each with one 288-bit request per
 cycle and one 64-bit result 15 cycles later, and resolves the destination's
 locator by a bucket select, a parallel compare of eight 64-bit interval start
 points, a precomputed best-match table, attribute and behavior decode, and a
-CRC-32 flow hash into a weighted ECMP group. Software writes the tables through
+CRC-32 flow hash into a weighted ECMP group, whose member slot software takes
+from one of four groups of hash bits (release 1.1). Software writes the tables through
 a register ring on its own clock. The block is built in ASAP7 at 1.0 GHz as two
 levels: four hardened slices (`lpm_slice`, eleven SRAM macros each) as mirrored
 pairs around a spine (`lpm_top`) that holds the request and result stages, the
 ring node, the write crossing and the root clock gates.
 
 ![Routed top with the four slices](runs/lpm_top_routed.png)
+
+## Release 1.1 (hash select): in progress
+
+Release 1.1 lets software choose which hash bits give the member slot (S,
+bits 8:7 of the configuration register; see *Embayment-LPM interface*,
+*Releases*). It is made as a functional ECO, `hash_select`, on release 1.0's
+routed databases, with release 1.0's RTL, scripts and databases left as they
+are. The RTL, model, vectors and testbench change only as patches in
+`eco/hash_select/`, which `make hash-select-sources` applies to a copy.
+
+State at this landing (figures from the commits named, run record
+*Hash select ECO* in `runs/hash_select_eco.rst`):
+
+- Function: both ECO configurations pass `lock`, `design`, `bench`,
+  `coverage` and `mutants` (`make function-hash-select`, at de4f757): 12 bench
+  runs with the two new ones (`hash_select`, `config_timing`), lines and
+  branches 100% at both levels, mutants 30 of 30 and 20 of 20 caught at both
+  levels, 4 lookups a cycle.
+- Slice ECO: SLICE_ECO_STATE
+- Top ECO: TOP_ECO_STATE
+- Not done in this session: the ECO configurations' sign-off and release
+  runs, the own checks on the ECO build, and `make signoff` from a clean
+  checkout, which now builds release 1.0 and both ECOs and signs off release
+  1.1. Release 1.1 is not signed off.
 
 ## Release 1.0
 
@@ -26,6 +51,18 @@ figure, is *Release 1.0* in `runs/release_1_0.rst`. Every database and view of
 both levels from the clock tree on has the same content as the working build
 of the sixth pass (the dates inside SPEF and GDS differ, and the slice's plain
 SDCs write their two SRAM derates in the other order).
+
+Rebuilt on another machine at the same thread counts, the slice came out with
+these figures and the top did not (14,636 cells against 14,631, setup +32.0 ps
+against +38.7), every check passing. The first database that differed was
+the top's placement: `optimize_mirroring` flips a different set of cells in
+each run, and the clock tree built on it then differs. The top's placement no
+longer mirrors cells (8f96e52), and two builds then give the same databases up
+to extraction (run record *Release 1.0*, *Rebuild on another machine*). So
+the slice's figures below are exact, and the top's are those of 516d89f: a
+top rebuilt now has 14,586 cells, and its sign-off (flow of 8f96e52) gave
+setup +62.5 ps and hold +2.5 ps at FF with every other check passing and the
+record renewed. That rebuilt top is the start of release 1.1.
 
 The clone was made at e368521 and fast-forwarded to 516d89f during the top's
 build. 516d89f changes only the text that one planted fault of the top's
@@ -97,7 +134,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock comparison, the reference model's tests, the function checks of
+It runs the lock comparison, the reference model's tests, the patched sources
+of release 1.1 with their four-state and clock gating runs and the function
+checks of both ECO configurations, the function checks of
 both levels (`signoff run --only lock,design,bench,coverage,mutants`), the flow
 of both levels through placement, the floorplan and scan check of each placed
 level (also seen failing on a broken copy of the top), the four-state run, the
@@ -108,9 +147,13 @@ Other targets: `make views` builds both levels to GDS and writes the hand-off
 views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) under
 `build/LEVEL/views` (the SDCs written as plain SDC by the timer).
 
-`make signoff` is the release build. It runs in four phases, each of two lanes
-side by side at pinned thread counts (set for 15 cores in the Makefile), and
-logs each step to `build/signoff_steps/STEP.log`:
+`make signoff` builds release 1.0's databases, runs both hash select ECOs on
+them, signs off and release-runs both ECO configurations and runs every own
+check on the ECO build, in five phases of two lanes (see the Makefile). It has
+not yet run through. `make signoff-1.0` is release 1.0's build, which runs in
+four phases, each of two lanes side by side at pinned thread counts (set for
+15 cores in the Makefile), and logs each step to
+`build/signoff_steps/STEP.log`:
 
 1. the slice to its views (12 threads), beside the four-state run and the
    slice clock gating check with its planted faults;
