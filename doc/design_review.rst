@@ -257,11 +257,12 @@ scripts. What it showed, and what became of it:
      - The release's timing ECO, run again on the ECO database, repairs setup
        without limits, so it could resize or remove release cells, and it
        locks resized cells while legalizing.
-     - The ECO stage puts a tap buffer between each reused release net and
-       its new loads, and gives any release cell that its design repair
-       resized its own master back. The release's timing ECO then runs only
-       hold repair unless setup misses (dont_touch on the release cells was
-       tried and stops both repairs, which must buffer release pins).
+     - The ECO stage gives any release cell that its design repair resized
+       its own master back. The timing repair after the ECO's route is the
+       ECO's own: no buffer removal, only changed nets rerouted, and a resized
+       cell left free while the hold buffers are legalized. dont_touch on the
+       release cells was tried and stops both repairs, which must buffer
+       release pins.
      - Frozen check of the ECO slice
    * - R3
      - The top's frozen start is its filled final database. A top ECO that

@@ -36,7 +36,7 @@ $(HS_SLICE)/patch.stamp: $(HS_SLICE)/1_synth.v $(HS_SLICE)/start.v lpm-hash-sele
 	$(call slice_stamp,$^ $(SLICE_SCRIPTS)/hash_select_patch.py,vt=$(SLICE_VT))
 
 $(HS_SLICE)/route.stamp: $(HS_SLICE)/patch.tcl lpm-hash-select-always
-	$(call slice_stamp,$< $(HS_SLICE_START) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$< $(HS_SLICE_START) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select.tcl hash_select_names.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 # SYNTHESIS OF THE CHANGED RTL
 $(HS_SLICE)/1_synth.v: $(HS_SLICE)/synth.stamp
@@ -63,6 +63,7 @@ $(HS_SLICE)/5_2_route.odb: $(HS_SLICE)/route.stamp
 	rm -f $@
 	env HASH_SELECT_START=$(shell realpath -m --relative-to=$(HS_SLICE_WORK) $(HS_SLICE_START)) HASH_SELECT_PATCH=$(abspath $(HS_SLICE))/patch.tcl \
 	    $(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_1_hash_select.log $(SLICE_SCRIPTS)/slice_hash_select.tcl
+	env HASH_SELECT_STAGE=5_2_route $(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_2_names.log $(SLICE_SCRIPTS)/hash_select_names.tcl
 	test -f $@
 
 # RELEASE STAGES ON THE ECO

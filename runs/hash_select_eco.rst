@@ -61,8 +61,18 @@ Run    Placement and routing                       Outcome
 3      As 2, new cells but flops spread to bins    Wire length +40% at placement, 7,391 nets rerouted;
        under 50% full, neighbours within 2 um      global route ran for 20 min on congestion and was
        rerouted                                    stopped.
-4      As 3 with bins under 70% full, only nets    See below.
-       with changed pins rerouted
+4      As 3 with bins under 70% full, only nets    1,487 nets rerouted, routed after one retry, 1 marker.
+       with changed pins rerouted                  Setup -15.3 ps, hold -24.1 ps on the extraction. The
+                                                   release's timing ECO then ended in GRT-0116 (global
+                                                   route congestion) on the 2,406 nets it reroutes.
+5      Run 4's route, with the ECO's own timing    123 nets rerouted, marker mended, filled. The final
+       repair (only changed nets rerouted)         stage's extraction showed setup -162.6 ps: the tap
+                                                   and input buffer nets had the names of their
+                                                   buffers, so SPEF gave no parasitics for them
+                                                   (STA-1652) and the repair had timed them without
+                                                   wires.
+6      Run 4's route with those nets renamed       See the results below.
+       (``_net``), extraction and repair again
 =====  ==========================================  ====================================================
 
 The cause in runs 1 to 3 is where the flow hash lives: the release placed it in the 17 um strip at

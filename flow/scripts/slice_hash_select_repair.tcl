@@ -37,10 +37,13 @@ global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 slice_hold_repair $hold_margin
 
-# Every cell that was there is locked while the new hold buffers are legalized.
+# Every cell that was there with its master is locked while the new hold buffers and resized cells
+# are legalized. A resized cell stays free, since a wider master overlaps its locked neighbour.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
