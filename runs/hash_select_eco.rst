@@ -79,3 +79,46 @@ The cause in runs 1 to 3 is where the flow hash lives: the release placed it in 
 the request pins, whose 10 um bins are 87% to 91% full (south of the macro band's top), while the
 rows north of the band stand nearly empty. Every new cell that starts at the mean of its pins lands
 in that strip.
+
+Results of run 6
+----------------
+
+Run 6's timing repair found setup -162.4 ps and hold -21.9 ps on the renamed extraction, resized 11 cells
+(10 threshold swaps, one size up) and added 61 hold buffers, after which it read setup +8.1 ps and hold
++6.2 ps. It rerouted 145 nets. The release's mending script then found one marker it could not mend
+(a short between ``hold_data[8]`` and ``hold_data[9]`` on M5 at the bucket table's write data pins: "the
+feeder of hold_data[8] runs on past its approach") and left it. Fill, extraction, GDS and views
+followed.
+
+Sign-off of the ECO slice (``make slice-hash-select-signoff``, configuration of 702c56a, 5 threads):
+SIGNOFF FAIL, 24 checks passed.
+
+============================  =======================  =======================
+Figure                        Release 1.0 (516d89f)    ECO slice (run 6)
+============================  =======================  =======================
+Cells, routed netlist         8,385                    9,597
+Cell area                     1,206.4 um2              1,380.0 um2
+Setup, worst, SS              +23.2 ps                 +7.8 ps
+Hold, worst                   +6.1 ps at FF            +3.5 ps
+Clock slew at TT              51.2 ps                  53.7 ps
+Power (sign-off workload)     31.08 mW                 31.24 mW
+IR drop                       0.16%                    0.16%
+Frozen: moved, removed        (start)                  0, 0 (1,212 added, 30 resized, 2,007 nets rerouted)
+============================  =======================  =======================
+
+Checks that failed:
+
+- ``electrical``: 112 pins over the 320 ps slew limit at SS (62 at TT, 19 at FF), worst at the inputs
+  of tap buffers (``hash_select_tap_49/A``, 733 ps), and 5 request flop outputs over 46 fF (worst
+  ``s1_request[173]`` QN, 54.6 fF). The release nets that feed the taps are the request nets that the
+  ECO route detoured in the full strip. Not repaired.
+- ``routing`` and ``lvs``: the one short between ``hold_data[8]`` and ``hold_data[9]`` on M5.
+- ``equiv``: 5 of 1,523 registers undecided (``u_flow_hash.partial`` bits 0, 6, 8, 10, 11), whose
+  parity cones the new synthesis shares with the new bits. ``rtl`` passed against the patched RTL.
+- ``gatesim``: ``config_timing`` fails from random start states on both the new synthesis and the
+  final netlist ("old configuration up to the request at edge 10733, new from edge 10736"), while it
+  passes in RTL simulation. It fails on the synthesized netlist too, so it is not a layout fault; its
+  cause was not found. It stays in the bench as a listed miss.
+- ``record``: the ECO configuration has no row in ``runs/signoff.csv`` yet.
+
+``frozen`` passed with its goals: no release cell moved or was removed, pins and outline unchanged.

@@ -48,7 +48,7 @@ set hold_slack [tcl::mathfunc::min {*}[lmap corner {slow typical fast} {worst_sl
 if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
   puts "No timing ECO needed"
   write_db $top_build/5_3_eco.odb
-  return
+  exit 0
 }
 remove_fillers
 set before [dict create]

@@ -14,7 +14,7 @@ ring node, the write crossing and the root clock gates.
 
 ![Routed top with the four slices](runs/lpm_top_routed.png)
 
-## Release 1.1 (hash select): in progress
+## Release 1.1 (hash select): not signed off
 
 Release 1.1 lets software choose which hash bits give the member slot (S,
 bits 8:7 of the configuration register; see *Embayment-LPM interface*,
@@ -31,12 +31,28 @@ State at this landing (figures from the commits named, run record
   runs with the two new ones (`hash_select`, `config_timing`), lines and
   branches 100% at both levels, mutants 30 of 30 and 20 of 20 caught at both
   levels, 4 lookups a cycle.
-- Slice ECO: SLICE_ECO_STATE
-- Top ECO: TOP_ECO_STATE
-- Not done in this session: the ECO configurations' sign-off and release
-  runs, the own checks on the ECO build, and `make signoff` from a clean
-  checkout, which now builds release 1.0 and both ECOs and signs off release
-  1.1. Release 1.1 is not signed off.
+- Slice ECO (run 6 of the record, flow and configuration of 702c56a):
+  built from release 1.0's routed slice before fill to GDS and views. 68
+  flops and 1,144 other cells added (patch, input and tap buffers, design
+  and hold repair), none moved or removed: `frozen` passes with its goals.
+  Sign-off reads SIGNOFF FAIL, 24 checks passed, with setup +7.8 ps and
+  hold +3.5 ps. Failed: `electrical` (112 pins over the slew limit at SS,
+  at tap buffer inputs on request nets that the ECO route detoured),
+  `routing` and `lvs` (one M5 short between `hold_data[8]` and
+  `hold_data[9]` at the bucket table), `equiv` (5 parity registers
+  undecided; `rtl` passes), `gatesim` (`config_timing` fails from random
+  start states on the new synthesis and the final netlist alike), and
+  `record` (no row yet).
+- Top ECO: the released top timed on the ECO slice's views needs no timing
+  ECO (setup +62.2 ps, hold +2.5 ps at FF; the 28 newly timed request pins
+  of each slice have hold +40.6 ps at FF and setup +605 ps at SS). Its
+  final stage, GDS and views ran on the ECO folder. TOP_SIGNOFF_STATE
+- Not done in this session: the release runs of both ECO configurations,
+  OWN_CHECKS_STATE and `make signoff` from a clean checkout, which now builds
+  release 1.0 and both ECOs and signs off release 1.1. Release 1.1 is not
+  signed off.
+
+![Routed ECO slice, new cells in green](runs/lpm_slice_hash_select_routed.png)
 
 ## Release 1.0
 
@@ -173,47 +189,56 @@ changes. Build results go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Release 1.0 (commit 516d89f, run record *Release 1.0*) is built and signed off
-from a clean checkout: SIGNOFF PASS and `signoff run --release` PASS on both
-levels, and every own check passes. Its figures equal those of the sixth pass
-(run record *Sixth pass*), since every database from the clock tree on came out
-the same.
+Figures in this section come from the commits named with them. Release 1.0
+(commit 516d89f, run record *Release 1.0*) is built and signed off from a
+clean checkout: SIGNOFF PASS and `signoff run --release` PASS on both
+levels, and every own check passes. Release 1.1 is not signed off.
 
-Closed for release 1.0:
+Closed in this landing:
 
-- Hand-off views of both levels from `make views`, with plain SDC per mode
-  checked alone by `make sdc-check`, the top's LEF and Liberty at SS, TT and
-  FF, and each slice's clock file.
-- The tap-by-tap clock report (`make clock-report`), with its generated copy in
-  `scripts/clock_report.txt`, which the release run rebuilt without a change.
-- Idle power on the routed netlists with each level's SPEF.
-- A planted fault for each own check in its level's sign-off configuration,
-  each caught in the release runs. The release run on the working build first
-  found one fault whose text the check also prints without it (the top's
-  floorplan fault); its expected text is now the check's last line.
-- `make signoff` runs in two lanes, and stamps are written through a
-  temporary name of their own so that two makes can weigh one stage.
+- The top's rebuild differed between machines. The cause was
+  `optimize_mirroring` in the top's placement, which is gone (8f96e52); two
+  builds give the same databases up to extraction. The rebuilt release 1.0
+  top passes its sign-off's 30 other checks, and its record was renewed
+  (13a299c).
+- `limit_cells` left the pending list. The requirements give the cell counts
+  as estimates; the corrected planned size is derived from the trial
+  synthesis in *Embayment-LPM plan*, *Sizing*, and the locked ceilings follow
+  it.
+- Release 1.1's specification (*Embayment-LPM interface*, release 1.1 parts
+  and *Releases*), plan (*Change after release 1.0: hash select*), review
+  (H1 to H4 and the reading of the written change, R1 to R10), RTL, model,
+  vector and testbench patches, with the function group passing on both ECO
+  configurations.
+- The slice ECO as a scripted stage from the patched synthesis, with
+  `frozen` passing: no release cell moved or removed.
 
 Open:
 
-- Thin margins, kept and reported: the top's hold at FF (+0.45 ps in sign-off,
-  +0.5 ps in flat timing), clock slew at TT (58.0 ps against 60 ps), and the
-  spine's hold share on the result ports at FF (+5.1 ps).
+- Release 1.1's slice sign-off misses listed above (slew at tap inputs, one
+  short, 5 undecided registers in `equiv`, `config_timing` in gatesim, no
+  record row), the top's sign-off as stated above, both release runs, the
+  own checks as stated above, and `make signoff` from a clean checkout.
+- The slice's placement still calls `optimize_mirroring`, the hazard that
+  made the top vary; three slice builds gave the same placement.
+- Reading of the written change: no floorplan check on the ECO layout (R8),
+  the vector identity test is empty in the patched copy (R9).
+- A lag of S behind O of exactly one cycle is not seen by any bench run.
+- Thin margins of release 1.0, kept and reported: the top's hold at FF
+  (+0.45 ps in its release sign-off, +2.5 ps after the placement fix), clock
+  slew at TT (58.0 ps against 60 ps), and the spine's hold share on the
+  result ports at FF (+5.1 ps).
 - The plain hand-off SDC carries one reference register for both corners, and
   the slice's result ports carry the smallest hold split (7 ps, that of FF) at
   every corner.
-- The locked `cells` limits follow each level's synthesized count, not the
-  requirements' 22,000 and 12,000 (`limit_cells` in the pending list).
 - The two surviving mutants stay as `tool:` rows. The function topic of
   signoff 1.6d's help, read again, still says that the bench may not reach
-  inside the design, and only a slice clock pin shows them. Mutant 6 of the
-  top's draw (the tap reset term) survived in the clean run's release run and
-  in the release run on the working build; in the clean run's sign-off run the
-  command set it aside by rule and drew another. The `mutants` check passed in
-  each. The own check
-  `make clock-gating` stands in.
-- The retry path in which the new session's router names pins again was not
-  exercised.
+  inside the design, and only a slice clock pin shows them. The own check
+  `make clock-gating` stands in. In the ECO configurations' function runs no
+  mutant survived.
+- The router's retry in a new session ran once (slice ECO run 4, try 2
+  succeeded); a third try, in which the new session names pins again, has
+  not run.
 
 The slice is 8,385 cells in its routed netlist (run record *Release 1.0*),
 not the 22,000 of the first estimate:
