@@ -122,3 +122,42 @@ Checks that failed:
 - ``record``: the ECO configuration has no row in ``runs/signoff.csv`` yet.
 
 ``frozen`` passed with its goals: no release cell moved or was removed, pins and outline unchanged.
+
+Top
+---
+
+The top's ECO stage timed release 1.0's final top (rebuilt with the placement fix) on the ECO slice's
+views: setup +62.2 ps at SS, hold +31.3 / +16.2 / +2.5 ps at SS / TT / FF, the same as before. The
+request pins that the ECO registers are timed for the first time:
+
+::
+
+   Request pins, max at slow: worst slack 605.4 ps at u_slice2/req_data[25]
+   Request pins, min at slow: worst slack 123.2 ps at u_slice3/req_data[89]
+   Request pins, min at typical: worst slack 74.0 ps at u_slice1/req_data[154]
+   Request pins, min at fast: worst slack 40.6 ps at u_slice0/req_data[90]
+
+No timing ECO was needed, so no cell was added and no fill was taken out. The release's final stage,
+hold swaps (none), GDS and views then ran on the ECO's folder.
+
+Sign-off of the ECO top (``make top-hash-select-signoff``, configuration of 702c56a, 14 threads):
+SIGNOFF FAIL, 26 checks passed, setup +64.0 ps, hold +3.2 ps, 128.3 mW, IR 1.30%, clock slew 55.5 ps,
+skew 97.8 ps. ``frozen`` and its goals passed (0 added, 0 moved, 0 removed, 1 resized, 0 nets
+rerouted). Failed:
+
+- ``levels``: the ECO slice's run fails.
+- ``macros``: the ECO slice's LEF has other obstructions on the threshold-voltage layers than release
+  1.0's, with which the top was laid out.
+- ``lvs``: a VDD to VSS short traced through the insides of ``u_slice0`` and ``u_slice1``. Not
+  investigated.
+- ``drc``: two M6 bends and four M6 spacing markers at the die's north and south edges, in a sampled
+  run (222 of 1,107 windows). Not compared with release 1.0's windows.
+- ``gatesim``: ``config_timing`` from random start states, as at the slice.
+- ``record``: no row yet.
+
+Not run
+-------
+
+Neither ECO configuration's release run, and ``make signoff`` from a clean checkout, which now builds
+both releases and signs off release 1.1 in five phases. The own checks on the ECO build ran once on the
+working build (below).

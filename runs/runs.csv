@@ -88,3 +88,10 @@ release_slice,lpm_slice,signoff,0.0232,0,0.0061,,0,1206.4,8385,516d89f,release 1
 release_top,lpm_top,signoff,0.0387,0,0.00045,,0,2310.4,14631,516d89f,release 1.0 clean checkout at 12 threads; databases as pass 6 from the tree on; sign-off PASS 30; release PASS 30 with 11 of 11 faults caught
 release_own,both,checks,0.0372,0,0.0005,,,,,516d89f,release 1.0: every own check passes; figures as pass 6; CI 13 passed on a fresh clone
 relwork_top,lpm_top,signoff,0.0387,0,0.00045,,0,2310.4,14631,e368521,release run on the working build: FAIL on one fault (floorplan_bad_top text printed by the clean copy too); fixed in 516d89f
+release10_top_fix,lpm_top,signoff,0.0625,0,0.0025,,0,2305.6,14586,8f96e52,release 1.0 top rebuilt without optimize_mirroring; sign-off 30 passed and record failed on setup (renewed in 13a299c)
+release10_slice_here,lpm_slice,signoff,0.0232,0,0.0061,,0,1206.4,8385,8f96e52,release 1.0 slice rebuilt on this machine; sign-off PASS 29 (lock passes in the working tree)
+hs_slice_run1,lpm_slice_hash_select,eco,-0.1553,,-0.0224,,1,,,faa3839,hash select ECO trial: no tap buffers; bucket address late; release timing ECO stopped on RSZ-3009 (dont_touch)
+hs_slice_run2,lpm_slice_hash_select,eco,-0.4355,,-0.0214,,1,,,a72a86e,tap buffers; router detoured request nets through the full strip; release timing ECO stopped on RSZ-0074
+hs_slice_run4,lpm_slice_hash_select,eco,-0.0153,,-0.0241,,1,,,fafb4ec,new cells spread to bins under 70%; release timing ECO ended in GRT-0116 congestion
+hs_slice_run6,lpm_slice_hash_select,signoff,0.0078,,0.0035,,1,1380.0,9597,702c56a,own repair after renaming buffer nets; SIGNOFF FAIL 24 passed: electrical routing lvs equiv gatesim record; frozen PASS
+hs_top,lpm_top_hash_select,signoff,0.0640,,0.0032,,,2305.6,14586,702c56a,no timing ECO needed; SIGNOFF FAIL 26 passed: levels macros lvs drc gatesim record; frozen PASS

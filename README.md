@@ -46,7 +46,16 @@ State at this landing (figures from the commits named, run record
 - Top ECO: the released top timed on the ECO slice's views needs no timing
   ECO (setup +62.2 ps, hold +2.5 ps at FF; the 28 newly timed request pins
   of each slice have hold +40.6 ps at FF and setup +605 ps at SS). Its
-  final stage, GDS and views ran on the ECO folder. TOP_SIGNOFF_STATE
+  final stage, GDS and views ran on the ECO folder. Sign-off
+  (configuration of 702c56a, 14 threads) reads SIGNOFF FAIL, 26 checks
+  passed, with setup +64.0 ps, hold +3.2 ps, no cell moved, removed or
+  added (`frozen` and its goals pass). Failed: `levels` (the ECO slice's
+  run fails), `macros` (the ECO slice's LEF differs from release 1.0's in
+  its threshold-voltage layer obstructions), `lvs` (a VDD to VSS short
+  traced through the insides of `u_slice0` and `u_slice1`), `drc` (two M6
+  bends and four M6 spacing markers at the die's north and south edges, in
+  a sampled run of 222 of 1,107 windows), `gatesim` (`config_timing`, as at
+  the slice) and `record`.
 - Not done in this session: the release runs of both ECO configurations,
   OWN_CHECKS_STATE and `make signoff` from a clean checkout, which now builds
   release 1.0 and both ECOs and signs off release 1.1. Release 1.1 is not
