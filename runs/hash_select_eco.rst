@@ -161,3 +161,20 @@ Not run
 Neither ECO configuration's release run, and ``make signoff`` from a clean checkout, which now builds
 both releases and signs off release 1.1 in five phases. The own checks on the ECO build ran once on the
 working build (below).
+
+Own checks on the ECO build
+---------------------------
+
+``make hash-select-checks`` on the working build (702c56a): 11 of 12 passed.
+
+- Flat timing met: setup +41.4 ps (func, SS), hold +3.2 ps (func, FF), shift +520.1 / +3.2 ps.
+- Clock report, hold buffers (slice 5.40% of cell area), SLVT share, plain SDC and its planted faults,
+  scan shift through every chain, four-state, clock gating and its three faults: passed.
+- Idle power: 2.31 mW of 49.30 mW at TT (4.69%) and 3.00 of 41.36 mW at SS (7.25%), routed netlists
+  with SPEF, an estimate on the typical-only SRAM models.
+- Slice budgets: failed on the slice side of four ``scan_out`` ports in func at SS, worst -6.8 ps at
+  ``u_slice3/scan_out[3]``. New flops were stitched after their nearest flop on the same clock gate,
+  and some of those sat at the ends of chains.
+
+The planted faults of the top's ECO configuration were run by its sign-off (``faults``: the two that
+run outside a release run passed); the others run only in a release run, which did not run.

@@ -56,8 +56,17 @@ State at this landing (figures from the commits named, run record
   bends and four M6 spacing markers at the die's north and south edges, in
   a sampled run of 222 of 1,107 windows), `gatesim` (`config_timing`, as at
   the slice) and `record`.
-- Not done in this session: the release runs of both ECO configurations,
-  OWN_CHECKS_STATE and `make signoff` from a clean checkout, which now builds
+- Own checks on the ECO build (`make hash-select-checks`, working build at
+  702c56a): 11 of 12 pass. Flat timing is met (setup +41.4 ps at SS, hold
+  +3.2 ps at FF), the tap-by-tap clock report, hold buffers (5.40% of the
+  slice's cell area), SLVT share, plain SDC and its faults, scan shift
+  through every chain of the ECO'd netlists, idle power (4.69% at TT and
+  7.25% at SS of full load, an estimate), four-state, clock gating and its
+  faults pass. The slice budgets fail: the slice side of four `scan_out`
+  ports misses by up to 6.8 ps at SS (`u_slice3/scan_out[3]`), where new
+  flops joined the ends of the chains.
+- Not done in this session: the release runs of both ECO configurations
+  and `make signoff` from a clean checkout, which now builds
   release 1.0 and both ECOs and signs off release 1.1. Release 1.1 is not
   signed off.
 
