@@ -83,6 +83,10 @@ in that strip.
 Results of run 6
 ----------------
 
+Run 6 reused run 4's routed database: the committed names script (``hash_select_names.tcl``) was run on
+it by hand, and the later stages ran with ``make -o`` on that database. The committed flow runs the
+script inside the ECO stage, so a clean build routes the ECO again; that build has not run.
+
 Run 6's timing repair found setup -162.4 ps and hold -21.9 ps on the renamed extraction, resized 11 cells
 (10 threshold swaps, one size up) and added 61 hold buffers, after which it read setup +8.1 ps and hold
 +6.2 ps. It rerouted 145 nets. The release's mending script then found one marker it could not mend

@@ -65,6 +65,9 @@ State at this landing (figures from the commits named, run record
   faults pass. The slice budgets fail: the slice side of four `scan_out`
   ports misses by up to 6.8 ps at SS (`u_slice3/scan_out[3]`), where new
   flops joined the ends of the chains.
+- CI (`.ci/run` with an empty HOME) on a fresh clone of 14635db: 18 passed,
+  0 failed, in about 9 minutes, with the hash select sources, their RTL
+  simulations and both ECO configurations' function group among the steps.
 - Not done in this session: the release runs of both ECO configurations
   and `make signoff` from a clean checkout, which now builds
   release 1.0 and both ECOs and signs off release 1.1. Release 1.1 is not
