@@ -121,8 +121,11 @@ Checks that failed:
   parity cones the new synthesis shares with the new bits. ``rtl`` passed against the patched RTL.
 - ``gatesim``: ``config_timing`` fails from random start states on both the new synthesis and the
   final netlist ("old configuration up to the request at edge 10733, new from edge 10736"), while it
-  passes in RTL simulation. It fails on the synthesized netlist too, so it is not a layout fault; its
-  cause was not found. It stays in the bench as a listed miss.
+  passes in RTL simulation. It fails on the synthesized netlist too, so it is not a layout fault. The
+  run's strict mode expects exactly one request-free cycle between the last request with the old
+  configuration and the first with the new; the failing run has two (edges 10734 and 10735). Gate
+  simulation also randomizes the bench's own uninitialised variables, which may change the traffic,
+  but the cause was not confirmed. The run stays in the bench as a listed miss.
 - ``record``: the ECO configuration has no row in ``runs/signoff.csv`` yet.
 
 ``frozen`` passed with its goals: no release cell moved or was removed, pins and outline unchanged.
