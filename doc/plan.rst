@@ -749,12 +749,16 @@ A release net that the patch reuses feeds its new loads through a tap buffer
 placed beside its driver, so the release's paths see one small load more
 instead of wires to the new cells. The request bits that only new flops read
 get input buffers of the release's master. New cells start at the mean of the
-pins they connect to. The flow hash sits in the strip at the request pins,
-whose 10 um bins are up to 91% full, so every new cell but the flops then goes
-to the nearest bin that stays under 70% full with it, and is legalized into a
-free site with every release cell locked; slew, capacitance and fanout are
-repaired on placement estimates, and a release cell that the repair resized
-gets its master back. A new flop is the SDFH twin of its mapped flop, takes the
+pins they connect to. The release placed the flow hash in the strip at the
+request pins, whose rows are up to 86% full south of the bucket table, while
+the rows north of the macro band stand empty. So only what must stay near the
+strip stays there: each tap buffer beside its driver, each input buffer at its
+pins, each new flop beside the flop that it follows in its chain. The new gates
+are placed by the global placer in a region over the rows north of the macro
+band, west of the bucket table, with every other cell fixed, and all new cells
+are then legalized into free sites with every release cell locked; slew,
+capacitance and fanout are repaired on placement estimates, and a release cell
+that the repair resized gets its master back. A new flop is the SDFH twin of its mapped flop, takes the
 clock net and scan enable of the nearest flop on its clock gate in the new
 synthesis, and follows that flop in its scan chain, so the chains keep their
 number and their ports and each shift path stays in one branch of the tree.
@@ -771,12 +775,11 @@ then run on the ECO's folder.
 
 The top was laid out with the release's slice abstract, whose obstructions are
 the slice database's bounding box, and its M6 straps run in the band between
-that box and the slice's south edge. The ECO records that box, and after its
-route and its repair it routes again, inside routing obstructions on the bands,
-every net that reaches beyond it; the final database is rebuilt from its DEF,
-since obstructions widen the box for good. As built, the detailed router does
-not keep to such obstructions and the ECO's wires still reach into the band
-(run record *Hash select ECO*, *Second pass*); this is open. The parity
+that box and the slice's south edge. The ECO therefore routes, and its repair
+routes again, with the die area cut to that box, so that no wire reaches the
+bands; the last stage gives the die area back and fails unless the final
+database's box is the release's. Routing obstructions on the bands did not
+keep the detailed router out (run record *Hash select ECO*, *Second pass*). The parity
 registers stay on the release's XOR trees, which leaves the sign-off's
 equivalence proof undecided on five of them; an own check compares every next
 state of the flow hash by BDDs.

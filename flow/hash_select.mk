@@ -74,15 +74,19 @@ $(HS_SLICE)/5_2_route.odb: $(HS_SLICE)/route.stamp
 # RELEASE STAGES ON THE ECO
 # Extraction, the mending of router markers at macro pins, fill and extraction run as the release's
 # scripts, each reading the stage before it from the ECO's folder. The timing repair after the route is
-# the ECO's own, since the release's reroutes too many nets in the full strip at the request pins.
+# the ECO's own, since the release's reroutes too many nets in the full strip at the request pins, and a
+# design repair on the repaired route's extracted wires follows it.
 $(HS_SLICE)/extract.stamp: $(HS_SLICE)/5_2_route.odb lpm-hash-select-always
 	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_extract.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(HS_SLICE)/eco.stamp: $(HS_SLICE)/5_2_route.spef lpm-hash-select-always
 	$(call slice_stamp,$(HS_SLICE)/5_2_route.odb $< $(HS_SLICE)/reports/route_drc.rpt $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select_repair.tcl hash_select_markers.tcl hash_select_fence.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
+$(HS_SLICE)/slew.stamp: $(HS_SLICE)/5_3_repair.odb lpm-hash-select-always
+	$(call slice_stamp,$< $(SLICE_SDC) $(HS_SLICE_START) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select_slew.tcl hash_select_fence.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+
 $(HS_SLICE)/mend.stamp: $(HS_SLICE)/5_3_eco.odb lpm-hash-select-always
-	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_mend.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_mend.tcl hash_select_mend.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(HS_SLICE)/final.stamp: $(HS_SLICE)/5_4_mend.odb lpm-hash-select-always
 	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_final.tcl slice_slew.tcl slice_clock_report.tcl slice_report.tcl hash_select_bounds.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
@@ -94,12 +98,23 @@ $(HS_SLICE)/5_2_route.spef: $(HS_SLICE)/extract.stamp
 	$(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_2_extract.log $(SLICE_SCRIPTS)/slice_extract.tcl
 	test -f $@
 
-$(HS_SLICE)/5_3_eco.odb: $(HS_SLICE)/eco.stamp
+$(HS_SLICE)/5_3_repair.odb: $(HS_SLICE)/eco.stamp
 	$(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_3_eco.log $(SLICE_SCRIPTS)/slice_hash_select_repair.tcl
 	test -f $@
 
+# Slew and capacitance on the repaired route's extracted wires, and the nets that changed routed again.
+$(HS_SLICE)/5_3_eco.odb: $(HS_SLICE)/slew.stamp
+	rm -f $@
+	env HASH_SELECT_SLEW_STEP=extract $(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_3_slew_extract.log $(SLICE_SCRIPTS)/slice_hash_select_slew.tcl
+	env HASH_SELECT_SLEW_STEP=repair HASH_SELECT_START=$(abspath $(HS_SLICE_START)) \
+	    $(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_3_slew.log $(SLICE_SCRIPTS)/slice_hash_select_slew.tcl
+	test -f $@
+
+# The release's mending, then the ECO's own rule for a shared access track whose feeder comes from the
+# pin's side, on the same database.
 $(HS_SLICE)/5_4_mend.odb: $(HS_SLICE)/mend.stamp
 	$(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_4_mend.log $(SLICE_SCRIPTS)/slice_mend.tcl
+	$(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_4_hash_select_mend.log $(SLICE_SCRIPTS)/hash_select_mend.tcl
 	test -f $@
 
 $(HS_SLICE)/6_final.odb $(HS_SLICE)/6_final.def $(HS_SLICE)/6_final.v \

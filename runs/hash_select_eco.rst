@@ -262,6 +262,104 @@ SDC and its faults, scan shift, four-state, clock gating and its faults, and the
 hash and its planted fault passed. Slice budgets failed: slice side of four ``scan_out`` ports in func
 at SS, worst -7.3 ps at ``u_slice3/scan_out[3]``.
 
+Third pass
+----------
+
+The third pass took on the two causes that the second pass left open: wires in the bands outside
+release 1.0's box, and the strip's congestion, which detoured the release's request nets.
+
+- Fence. A probe on run 9b's repaired database (scratch script, not committed) cut the die area to
+  the release box (``dbBlock::setDieArea``), ran the global router incrementally on the 54 nets that
+  reached beyond it, and started the detailed router: the global router built its grid from the cut
+  die (gcells from y = 1.687 um), and the first iteration ended at 454 markers; it was stopped, as that
+  placement was being replaced. Without the incremental global route the detailed router stopped on
+  DRT-0406 (guides of the full die's grid cut to a sliver). The flow now cuts the die area to the
+  release box before the ECO's incremental global route, keeps it through the timing and design
+  repairs, checks after each route that no net reaches beyond the box (``hash_select_fence.tcl``),
+  and gives the die area back in the last stage, which fails unless the rebuilt database's box is
+  the release's (``hash_select_bounds.tcl``).
+- Placement. Bins of 10 um over run 9b's final database: the strip at the request pins (x from 160
+  to 177 um) at 47% to 86% full south of the bucket table, 637 of the 1,212 added cells in its southern
+  40 um, and every row north of the macro band (y above 86 um) empty. The new gates (761) are now
+  placed by the global placer (``global_placement -skip_initial_place -density 0.4``) in an inclusive
+  region over the rows north of the macro band and west of the bucket table (0 to 160.4 um by 88.2 to
+  125.6 um), with every other cell fixed; tap buffers stay beside their drivers, input buffers at
+  their pins, and each new flop beside the flop that it follows in its chain. All are then legalized
+  with the release's cells locked.
+- Design repair on the extracted wires. The new nets cross the macros to the north, and run 11's
+  first sign-off found 59 pins over the slew limit at SS on them (the partial_high flops' outputs and
+  the new gates' inputs). A stage after the timing repair (``slice_hash_select_slew.tcl``) extracts
+  the repaired route, runs ``repair_design`` with 10% margins, gives resized release cells their
+  masters back, and routes again only the nets whose pins changed. The timing repair's database is
+  now ``5_3_repair.odb``; the design repair writes ``5_3_eco.odb``, which the release's mending reads.
+
+Run 11 (flow of this pass, 8 threads): the patch of run 4 (829 cells), 28 input buffers, 267 tap
+buffers, 68 flops stitched, 761 gates in the region (0 outside after global placement), design repair
+105 buffers and 17 release cells given back their masters, 1,565 nets routed. The first detailed route
+stopped on DRT-1231 at ``u_behavior_decode.base[5]$_DFFE_PP_/SE`` in its third iteration; the retry
+ran from 7,177 markers to 1 in 9 iterations and ended with one marker (``hold_data[7]`` to
+``hold_data[8]``, M5, at the bucket table's write data pins), 154.6 mm of wire, and no net beyond the
+box. Timing on the extraction: setup +7.9 ps, hold -24.4 ps (run 9b: -162.2 and -21.9). The timing
+repair added 213 hold buffers and routed 423 nets again (1,168 markers in the first iteration, about
+200 for five iterations, then 1); the two marker passes on ``hold_data[7]``/``[8]`` left 3 markers
+(run 9b: 1 to 4), and the release's mending mended one and left two. The design repair on that route's
+extraction (setup +4.3 ps, hold +3.7 ps, 71 pins over the slew limit over the three corners) resized 8
+cells and added 41 buffers in 46 nets, gave 6 release cells their masters back, and routed 86 nets
+again, ending with one marker (``hold_data[8]`` to ``hold_data[9]``, M5). The stage log of the ECO's
+route was overwritten by a ``make`` that was stopped (it also removed ``5_2_route.odb``); the figures
+above are from the retry's log and this record's notes of the first log.
+
+Run 11's sign-off (6 threads): SIGNOFF FAIL, 26 checks passed, ``equiv`` open on its row; setup +2.4
+ps, hold +3.7 ps, 1,397.7 um2 of cells; ``lvs``, ``frozen`` and the box now pass. Failed:
+``electrical`` (59 pins over the slew limit at SS, 7 at TT, 5 at FF: inputs of the new gates in the
+north and outputs of the ``partial_high`` flops), ``routing`` (one M5 corner spacing between
+``hash_select_tap_46_net`` and ``hold_data[7]``, where the mending had moved ``hold_data[7]``) and
+``record``. The top's ECO on this slice (its released database rebuilt with this slice's LEF, whose
+lines are release 1.0's in another order) passed 30 checks: ``routing``, ``lvs`` and ``drc`` pass now;
+``levels`` (the slice's run) and ``record`` failed.
+
+The design repair stage then went through three versions on run 11's repaired route, each followed
+by the release's mending, fill, extraction, GDS, views and the slice's sign-off:
+
+- 11b: ``repair_design`` alone (41 buffers in 46 nets). 13 pins still over the slew limit at SS,
+  worst 479 ps: the legalizer had put the repeaters back in the strip beside their drivers, since
+  they cannot stand over the macros that the nets cross (``wire3737`` at 170.2, 44.3 um driving 70 um
+  to the north). The route left ``hold_data[8]`` over ``hold_data[9]``'s pin via, a shape that the
+  release's mending does not take (the moved net's feeder comes from the pin's side), so ``routing``
+  and ``lvs`` failed on that short.
+- 11c: the driver of every net with a pin over 300 ps, if the ECO made it, given a master with three
+  times its drive (at most 6), before the design repair. Flops were upsized too: their clock pins
+  loaded the leaf nets, clock slew rose to 109 ps at TT (23 pins over 60 ps) and hold fell to
+  -13.0 ps at FF (``partial[6]`` to ``partial[2]/SI``); 11 slew pins remained and the mending's move of
+  ``hold_data[7]`` left a short, a minimum area and a cut spacing marker.
+- 11d (the committed stage): flops keep their masters; a new flop whose output net has a pin over
+  300 ps gets a ``BUFx4f`` output buffer beside it (20), which takes every load but the next flop's
+  scan input; 12 other drivers got stronger masters; design repair added 11 buffers in 35 nets and 6
+  release cells got their masters back; 86 nets were routed again (1,679 markers in the first
+  iteration, 1 at the end: ``hold_data[8]`` into the bucket table on M4), and the release's mending
+  mended that marker. The ECO's own mending rule for a feeder from the pin's side
+  (``hash_select_mend.tcl``, written after 11b) found nothing to do here; on 11b's database it found
+  no clear track (the M6 tracks between the two pins lie within 128 nm of the VDD and VSS straps, and
+  moving ``hold_data[9]`` out met ``hash_select_tap_48_net``).
+
+The design repair's STA reads the repaired route's SPEF, so after the output buffers the flops' old
+nets keep their old wires in the timer: 19 of them still read over 300 ps in the second round of
+stronger drivers, and design repair worked on those stale figures. The sign-off below shows no pin
+over the limit.
+
+Sign-off of run 11d (8 threads): SIGNOFF FAIL, 28 checks passed, ``equiv`` open on its pending row,
+``record`` failed (no row). Setup +2.5 ps at SS, hold +3.7 ps at FF, 1,401.9 um2 of cells, 154.6 mm of
+wire, 31.28 mW; worst slew 289 ps at SS; clock slew 45.2 ps at TT; port skew 30.8 ps; IR drop 0.14% (VDD)
+and 0.17% (VSS); ``frozen``: pins, outline and placement unchanged (0 moved, 0 removed). The final
+database's box is release 1.0's (0, 1.687, 177.066, 125.573 um) with the die area given back.
+
+Run 11d's database was built stage by stage by hand with the scripts of this pass, not by one
+``make``: a ``make`` started on the folder after it was renamed resynthesized (the stamps' dates had
+changed by an edit of their paths), removed ``5_2_route.odb`` and overwrote the ECO stage's log
+before it was stopped; the timing repair ran when its script still wrote ``5_3_eco.odb``, and its
+database was copied to ``5_3_repair.odb``, the name the committed script writes. A clean ``make`` of
+this flow has not run.
+
 Not run
 -------
 

@@ -83,7 +83,7 @@ top_eco6c,lpm_top,eco,,,,0,0,,,9ea654a,full global route in the ECO: 0 overflow;
 top_hold6d,lpm_top,final,0.0422,0,0.0005,,,2310.4,14631,b189648,hold stage walks the launching clock path: seven clock buffers to RVT and two gates to LVT; hold at FF from -8.0 to +0.5 ps in the flow session
 slice_pass6,lpm_slice,signoff,0.0232,0,0.0061,,0,1206.4,8385,3a033d7,layout of pass 5 (c77d98f) signed off again with the new configuration; PASS 29
 top_pass6,lpm_top,signoff,0.0387,0,0.00045,,0,2310.4,14631,b189648,rerun from the ECO: slices balanced on flop means; scan-output wires LVT; full global route; hold stage walks the launching clock path; PASS 30; clock slew 58.0 ps at TT
-own6,both,checks,0.0372,0,0.0005,,,,,b189648,flat met; insertion 347.2 ps; skew 48.9 ps at SS; slice budgets pass (spine +18.8/+5.1, slice +9.8); idle 5.34% TT 7.91% SS; hand-off SDC check and faults pass
+own6,both,checks,0.0372,0,0.0005,,,,,b189648,"flat met; insertion 347.2 ps; skew 48.9 ps at SS; slice budgets pass (spine +18.8/+5.1, slice +9.8); idle 5.34% TT 7.91% SS; hand-off SDC check and faults pass"
 release_slice,lpm_slice,signoff,0.0232,0,0.0061,,0,1206.4,8385,516d89f,release 1.0 clean checkout at 12 threads; databases as pass 6; sign-off PASS 28 and release PASS 29 (lock n/a outside the project folder)
 release_top,lpm_top,signoff,0.0387,0,0.00045,,0,2310.4,14631,516d89f,release 1.0 clean checkout at 12 threads; databases as pass 6 from the tree on; sign-off PASS 30; release PASS 30 with 11 of 11 faults caught
 release_own,both,checks,0.0372,0,0.0005,,,,,516d89f,release 1.0: every own check passes; figures as pass 6; CI 13 passed on a fresh clone
@@ -100,3 +100,7 @@ hs_slice_run8a,lpm_slice_hash_select,eco,,,,,,,,6c6aae1,as 7 with taps spread; s
 hs_slice_run8b,lpm_slice_hash_select,eco,,,,,,,,6c6aae1,as 8a with global route allowed to end congested; detailed route stalled near 1265 markers (534 M6 shorts); stopped
 hs_slice_run9a,lpm_slice_hash_select,eco,,,,,,,,6c6aae1,run 4 placement with 12 parity registers on new gates and obstructions only after the route; stopped after 15 min in global route
 hs_slice_run10a,lpm_slice_hash_select,eco,,,,,,,,6c6aae1,as 9a with global route allowed to end congested; 457 markers after 12 iterations; stopped
+hs_slice_run11,lpm_slice_hash_select,signoff,0.0024,,0.0037,,1,1397.7,,ca3af80 working tree,die area cut to release 1.0's box while routing; new gates globally placed north of the macro band; taps by their drivers; SIGNOFF FAIL 26 passed: electrical (59 pins at SS) routing (1 corner spacing) record; lvs frozen PASS; box equal to release 1.0's
+hs_slice_run11b,lpm_slice_hash_select,signoff,,,,,1,,,ca3af80 working tree,run 11 plus design repair on the repaired route's extraction (41 buffers): electrical 13 pins at SS; routing and lvs: hold_data[8]/[9] short
+hs_slice_run11c,lpm_slice_hash_select,signoff,-0.0006,,-0.0130,,1,,,ca3af80 working tree,stronger drivers (flops included) before design repair: electrical 11 pins; clock slew 109 ps (flops upsized); hold -13.0 ps FF; routing: hold_data[7] short after mending
+hs_slice_run11d,lpm_slice_hash_select,signoff,0.0025,,0.0037,,0,1401.9,,ca3af80 working tree,flow of this pass (committed next): output buffers on new flops and stronger drivers before design repair; release mending mended the one marker; SIGNOFF FAIL 28 passed: record; equiv open (tool row); electrical routing lvs slack clocks frozen PASS

@@ -1,8 +1,7 @@
 # FENCE AT THE RELEASE BOX
-# Run after the ECO's route, in the session whose route succeeded. Routing obstructions on M1 to M6 fill
-# the bands between the release's box (bounds.txt) and the die's edge; every net whose wires reach
-# beyond the box loses them and is routed again inside the fence. The fence stays in the database, so that the later
-# routes keep inside it too, until hash_select_bounds.tcl takes it out.
+# The ECO routes with the die area cut to release 1.0's box (slice_hash_select.tcl). After each route,
+# this check lists the nets whose wires still reach beyond the box; the last stage fails if the final
+# database's box is not the release's (hash_select_bounds.tcl).
 # The extent of a net's wires: each path point widened by half its layer's width, each via by its boxes.
 proc hash_select_fence_extent {net} {
     set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
@@ -36,32 +35,21 @@ proc hash_select_fence_extent {net} {
     return [list $x0 $y0 $x1 $y1]
 }
 
-proc hash_select_fence {bounds_file route_args} {
+proc hash_select_fence {bounds_file} {
     set block [ord::get_db_block]
     set handle [open $bounds_file]
     lassign [string trim [read $handle]] box_x0 box_y0 box_x1 box_y1
     close $handle
     set die [$block getDieArea]
-    set bands [list \
-        [list [$die xMin] [$die yMin] [$die xMax] $box_y0] [list [$die xMin] $box_y1 [$die xMax] [$die yMax]] \
-        [list [$die xMin] $box_y0 $box_x0 $box_y1] [list $box_x1 $box_y0 [$die xMax] $box_y1]]
-    foreach layer {M1 M2 M3 M4 M5 M6} {
-        foreach band $bands {
-            lassign $band x0 y0 x1 y1
-            if {$x1 > $x0 && $y1 > $y0} {
-                odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
-            }
-        }
+    if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne [list $box_x0 $box_y0 $box_x1 $box_y1]} {
+        error "the die area is not cut to the release box"
     }
     set outside {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
         lassign [hash_select_fence_extent $net] x0 y0 x1 y1
-        if {$x0 < $box_x0 || $y0 < $box_y0 || $x1 > $box_x1 || $y1 > $box_y1} { lappend outside $net }
+        if {$x0 < $box_x0 || $y0 < $box_y0 || $x1 > $box_x1 || $y1 > $box_y1} { lappend outside [$net getName] }
     }
-    puts "Fence at the release box: [llength [$block getObstructions]] obstructions, [llength $outside] nets routed again:\
-        [lmap net $outside { $net getName }]"
-    if {![llength $outside]} return
-    foreach net $outside { odb::dbWire_destroy [$net getWire] }
-    detailed_route {*}$route_args
+    puts "Nets beyond the release box: [llength $outside] $outside"
+    return [llength $outside]
 }

@@ -11,15 +11,27 @@ file mkdir $report_dir
 # RELEASE BOX
 # The top was laid out with release 1.0's abstract, whose obstructions are the slice's bounding box of
 # cells and wires, and the top's own M6 straps run through the bands between that box and the slice's
-# edge. Run 6's route used those bands: its M6 wires shorted VDD to VSS through the top's straps and the
-# abstract grew. The box is written down here; after the route, the nets that reach outside it are
-# routed again inside a fence of obstructions (hash_select_fence.tcl), which stays until the last stage
-# takes it out and rebuilds the database from its DEF (hash_select_bounds.tcl).
+# edge. ECO routes that used those bands (runs 6 to 9b) shorted VDD to VSS through the top's straps, and
+# routing obstructions over the bands did not keep the detailed router out. The ECO therefore routes
+# with the die area cut to the release's box: the global router builds its grid on it, and the
+# detailed router draws nothing beyond it. The box and the release's die area are written down here;
+# the repair round checks that the cut stands, and the last stage gives the die area back
+# (hash_select_bounds.tcl).
 if {[llength [$block getObstructions]]} { error "the start database has obstructions of its own" }
 set release_box [$block getBBox]
+set box [list [$release_box xMin] [$release_box yMin] [$release_box xMax] [$release_box yMax]]
+set release_die [$block getDieArea]
+set die [list [$release_die xMin] [$release_die yMin] [$release_die xMax] [$release_die yMax]]
 set handle [open $report_dir/bounds.txt w]
-puts $handle [list [$release_box xMin] [$release_box yMin] [$release_box xMax] [$release_box yMax]]
+puts $handle $box
 close $handle
+set handle [open $report_dir/die.txt w]
+puts $handle $die
+close $handle
+set routing_area [odb::Rect]
+$routing_area init {*}$box
+$block setDieArea $routing_area
+puts "Routing area: die area cut from $die to the release box $box"
 
 # NETLIST EDITS
 # The edits come from hash_select_patch.py. New cells are recorded with their nets, so that placement,
@@ -220,62 +232,6 @@ foreach inst $new_insts {
     if {[$inst getPlacementStatus] eq "NONE"} { error "[$inst getName] connects to nothing placed" }
 }
 
-# SPREADING
-# The flow hash sits in the strip at the request pins, whose rows are up to 91% full, and the first
-# runs legalized every new cell there: the router then detoured the release's request nets through it
-# (one net from 44 to 362 um, the bucket address 435 ps late). Every new cell but the flops therefore
-# goes to the nearest 10 um bin, from its mean position, that stays under 70% full with it. At 50%
-# the wire length grew by 40% and global route stalled. The flops stay by the flops on their clock gate.
-# The taps are spread too: they land 20 to 39 um from their drivers, and the release's request nets
-# that reach them, detoured by the route, broke the slew limit in run 6, which the repair after the
-# route now mends. Kept by their drivers, the taps filled the strip further and global route had not
-# ended after 30 minutes (run 7).
-set bin [expr {10 * $dbu}]
-set capacity [dict create]
-set used [dict create]
-proc add_span {name x0 x1 y} {
-    upvar 1 $name bins
-    for {set x $x0} {$x < $x1} {set x [expr {($x / $::bin + 1) * $::bin}]} {
-        set end [expr {min($x1, ($x / $::bin + 1) * $::bin)}]
-        dict incr bins [list [expr {$x / $::bin}] [expr {$y / $::bin}]] [expr {$end - $x}]
-    }
-}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    add_span capacity [$box xMin] [$box xMax] [$box yMin]
-}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
-    if {[lsearch -exact $new_insts $inst] >= 0 && ![string match SDFH* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    add_span used [$box xMin] [$box xMax] [$box yMin]
-}
-set spread 0
-foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $new_insts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set home [list [expr {$x / $bin}] [expr {$y / $bin}]]
-    set best ""
-    set nearest 0
-    dict for {key room} $capacity {
-        set load [expr {([dict exists $used $key] ? [dict get $used $key] : 0) + $width}]
-        if {$load > 0.7 * $room} continue
-        set reach [expr {abs([lindex $key 0] - [lindex $home 0]) + abs([lindex $key 1] - [lindex $home 1])}]
-        if {$best eq "" || $reach < $nearest || ($reach == $nearest && [string compare $key $best] < 0)} {
-            set best $key
-            set nearest $reach
-        }
-    }
-    if {$best eq ""} { error "no bin has room for [$inst getName]" }
-    dict incr used $best $width
-    if {$best ne $home} {
-        $inst setLocation [expr {[lindex $best 0] * $bin + $bin / 2}] [expr {[lindex $best 1] * $bin + $bin / 2}]
-        incr spread
-    }
-}
-puts "Spreading: $spread new cells moved out of full bins"
-
 # CLOCK, SCAN ENABLE AND SCAN CHAIN
 # A new flop takes the clock net and scan enable net of the nearest flop that shares its clock gate in
 # the new synthesis, and follows that flop in its chain, so that its shift path stays inside one branch
@@ -315,6 +271,74 @@ foreach record [lsort -index 0 -command {apply {{a b} { string compare [$a getNa
 }
 puts "Scan: $stitched new flops stitched after a flop on their clock gate"
 
+# PLACEMENT OF THE NEW LOGIC
+# The release placed the flow hash in the strip at the request pins, between the macro column and the
+# slice's east edge, whose rows are up to 86% full south of the bucket table, while the rows north of
+# the macro band stand empty. Runs 1 to 10a kept the new cells in or beside that strip: at 10 um bins
+# under 70% full (runs 4 to 10a) 637 of run 9b's 1,212 added cells stood in its southern 40 um, the router
+# detoured the release's request nets through it (112 pins over the slew limit, run 9b) and ran into
+# the bands outside the release box. Here only what must stay near the strip stays there: each tap
+# buffer beside its driver, each input buffer at its pins, and each new flop beside the flop that it
+# follows in its chain, on the same clock net. The new gates (the patch's logic) are placed by the
+# global placer inside a region over the rows north of the macro band, west of the bucket table, which
+# hold a few release cells, with every other cell fixed, and then legalized with the rest.
+set new_flops [lmap record $new_registers { lindex $record 0 }]
+foreach flop $new_flops {
+    foreach iterm [[[$flop findITerm SI] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "QN" && [$iterm getInst] ne $flop} {
+            $flop setLocation {*}[[$iterm getInst] getLocation]
+        }
+    }
+}
+set kept_near [concat $new_flops [lmap record $taps { lindex $record 0 }]]
+set logic {}
+foreach inst $new_insts {
+    if {[lsearch -exact $kept_near $inst] >= 0 || [string match hash_select_input_* [$inst getName]]} continue
+    lappend logic $inst
+}
+set east_macro ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {$east_macro eq "" || [[$inst getBBox] yMax] > [$east_macro yMax]} { set east_macro [$inst getBBox] }
+}
+set band_top 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getBBox] xMin] == [$east_macro xMin]} continue
+    set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
+}
+set region_x0 [[$block getDieArea] xMin]
+set region_x1 [expr {[$east_macro xMin] - 2 * $dbu}]
+set region_y0 [expr {$band_top + 2 * $dbu}]
+set region_y1 0
+foreach row [$block getRows] { set region_y1 [expr {max($region_y1, [[$row getBBox] yMax])}] }
+puts "New logic region: [llength $logic] cells in [expr {$region_x0 / double($dbu)}] [expr {$region_y0 / double($dbu)}]\
+    [expr {$region_x1 / double($dbu)}] [expr {$region_y1 / double($dbu)}] um"
+set region [odb::dbRegion_create $block hash_select_logic]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $region_x0 $region_y0 $region_x1 $region_y1
+set group [odb::dbGroup_create $region hash_select_logic]
+foreach inst $logic {
+    $group addInst $inst
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {min(max($x, $region_x0), $region_x1 - [[$inst getMaster] getWidth])}] \
+        [expr {min(max($y, $region_y0), $region_y1 - [[$inst getMaster] getHeight])}]
+}
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $logic $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+global_placement -skip_initial_place -density 0.4
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+set outside 0
+foreach inst $logic {
+    lassign [$inst getLocation] x y
+    if {$x < $region_x0 || $x > $region_x1 || $y < $region_y0 || $y > $region_y1} { incr outside }
+}
+puts "Global placement of the new logic: $outside cells outside the region"
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -324,6 +348,9 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+# The region has served: design repair's buffers may stand anywhere, and no later stage carries it.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # DESIGN RULES
 # Slew, capacitance and fanout are repaired on the legalized cells with placement estimates and the
@@ -372,6 +399,6 @@ puts "Routing: [dict size $touched] nets routed again"
 global_route -end_incremental
 set route_args [list -droute_end_iter 64 -output_drc $report_dir/route_drc.rpt -verbose 1]
 set fence_script [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
-set finish "source [list $fence_script]; hash_select_fence [list $report_dir/bounds.txt] [list $route_args];\
+set finish "source [list $fence_script]; hash_select_fence [list $report_dir/bounds.txt];\
     write_db [list $slice_work/5_2_route.odb]"
 detailed_route_with_retries $slice_work/5_1_hash_select.odb $finish {*}$route_args

@@ -12,15 +12,9 @@ set report_dir $slice_work/reports
 # reroutes only the nets whose pins changed and the nets under the router's markers.
 set hold_margin 6
 
-# The fence that the ECO's route left is taken out while this round routes: with it in place the router
-# stalled at about 195 shorts on M2 to M5 in two tries (run 9b). Afterwards the fence is put back and
-# the nets that reach outside the release's box are routed again inside it, as after the ECO's route.
-set fence 0
-foreach obstruction [$block getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-    incr fence
-}
-if {!$fence} { error "the routed database has no routing fence" }
+# The die area stays cut to the release box, as the ECO's route left it.
+source [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
+hash_select_fence $report_dir/bounds.txt
 foreach corner {slow typical fast} {
     read_spef -corner $corner $slice_work/5_2_route.spef
 }
@@ -79,7 +73,6 @@ set route_args [list -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -ve
 set markers_script [file join [file dirname [file normalize [info script]]] hash_select_markers.tcl]
 set fence_script [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
 set finish "source [list $markers_script]; source [list $fence_script];\
-    hash_select_fence [list $report_dir/bounds.txt] [list $route_args];\
     hash_select_clear_markers [list $report_dir/eco_drc.rpt] [list $route_args];\
-    write_db [list $slice_work/5_3_eco.odb]"
-detailed_route_with_retries $slice_work/5_3_eco_unrouted.odb $finish {*}$route_args
+    hash_select_fence [list $report_dir/bounds.txt]; write_db [list $slice_work/5_3_repair.odb]"
+detailed_route_with_retries $slice_work/5_3_repair_unrouted.odb $finish {*}$route_args

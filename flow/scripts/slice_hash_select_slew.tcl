@@ -1,0 +1,215 @@
+source [file join [file dirname [info script]] slice_setup.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
+set ::clock_tree_built 1
+set report_dir $slice_work/reports
+
+# DESIGN RULES ON THE REPAIRED WIRES
+# The ECO's new logic stands north of the macro band, and its nets from the tap buffers and the new
+# flops in the strip cross the macros. Design repair before the route judged them by placement
+# estimates, and run 11's sign-off found 59 pins over the slew limit at SS on those nets, with the
+# timing repair's route (5_3_repair.odb) in place. This stage repairs slew and capacitance on that
+# route's extracted wires, by stronger drivers first, and routes again only the nets whose pins
+# changed. Extraction drops the
+# router's patches from the database in memory, so it runs in a session of its own (step extract);
+# the repair and route follow in another (step repair).
+set step $::env(HASH_SELECT_SLEW_STEP)
+if {$step eq "extract"} {
+    load_slice 5_3_repair.odb slow
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $slice_work/5_3_repair.spef
+    exit
+} elseif {$step ne "repair"} {
+    error "HASH_SELECT_SLEW_STEP is extract or repair, not $step"
+}
+
+load_slice 5_3_repair.odb {slow typical fast}
+set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
+hash_select_fence $report_dir/bounds.txt
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $slice_work/5_3_repair.spef
+}
+# The mending stage reads the last route's markers from eco_drc.rpt; the timing repair's report is kept.
+if {[file exists $report_dir/eco_drc.rpt]} {
+    file copy -force $report_dir/eco_drc.rpt $report_dir/repair_drc.rpt
+}
+
+# The release's cells, by name, from the ECO's start database.
+set release_db [odb::dbDatabase_create]
+odb::read_db $release_db $::env(HASH_SELECT_START)
+set release [dict create]
+foreach inst [[[$release_db getChip] getBlock] getInsts] { dict set release [$inst getName] 1 }
+odb::dbDatabase_destroy $release_db
+
+puts [format "Repaired route: setup %.1f ps, hold %.1f ps, %d pins over the slew limit, %d over the capacitance limit" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental -allow_congestion
+
+# STRONGER DRIVERS
+# Buffers from design repair on these nets cannot stand over the macros that the nets cross, and the
+# legalizer put them back beside the driver (run 11: 41 buffers, 13 pins still over the limit at SS,
+# worst 479 ps, a repeater in the strip driving 70 um to the north). Here a new flop with such a net
+# gets an output buffer, and the driver of every net with a
+# pin over 300 ps at any corner, if the ECO made it, takes the weakest master of its family and
+# threshold with three times its drive (else the strongest), up to a drive of 6, in up to three rounds.
+# Stronger inputs load the release's nets, so setup and hold are repaired as in the timing repair if
+# either fell below zero (hold to the release's margin of 6 ps); design repair then takes what is left, with
+# margins for the final stage's extraction after mending and fill.
+proc drive_of {name} {
+    if {![regexp {^(.+?)x(p?)([0-9]+)[a-z]*_ASAP7_75t_([A-Z]+)$} $name -> base point number vt]} { return "" }
+    set drive [expr {$point eq "p" ? double("0.$number") : double($number)}]
+    return [list $base $drive $vt]
+}
+set family [dict create]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set parsed [drive_of [$master getName]]
+        if {$parsed eq ""} continue
+        lassign $parsed base drive vt
+        dict lappend family "$base $vt" [list $drive [$master getName]]
+    }
+}
+# Delay cells, clock gates, ties and flops keep their masters: a faster hold buffer would undo its hold
+# repair, and a stronger flop loads its clock net (run 11c: clock slew 109 ps at TT, hold -13 ps at FF).
+proc stronger {master} {
+    if {[regexp {^(HB|DLY|ICG|TIE|FILL|DECAP|SDF|DFF)} [$master getName]]} { return "" }
+    set parsed [drive_of [$master getName]]
+    if {$parsed eq ""} { return "" }
+    lassign $parsed base drive vt
+    set fit ""
+    set fit_drive 0
+    set top ""
+    set top_drive $drive
+    foreach candidate [dict get $::family "$base $vt"] {
+        lassign $candidate other name
+        if {$other <= $drive || $other > 6} continue
+        if {$other >= 3 * $drive && ($fit eq "" || $other < $fit_drive)} {
+            set fit $name
+            set fit_drive $other
+        }
+        if {$other > $top_drive} {
+            set top $name
+            set top_drive $other
+        }
+    }
+    return [expr {$fit ne "" ? $fit : $top}]
+}
+# A new flop whose output net has a pin over 300 ps gets an output buffer beside it, which takes every
+# load of that net but the scan input of the next flop in its chain.
+proc over_limit {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > 300.0} { return 1 }
+    }
+    return 0
+}
+set flop_buffers 0
+foreach inst [$block getInsts] {
+    if {[dict exists $release [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![over_limit $net]} continue
+    set name hash_select_flop_buffer_[incr flop_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output || [[$iterm getMTerm] getName] eq "SI"} continue
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+}
+puts "Output buffers of new flops: $flop_buffers"
+set upsized [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {$slew <= 300.0} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && ![dict exists $release [[$other getInst] getName]]} {
+                    dict set drivers [[$other getInst] getName] [$other getInst]
+                }
+            }
+        }
+    }
+    set count 0
+    dict for {name inst} $drivers {
+        set master [stronger [$inst getMaster]]
+        if {$master eq ""} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        dict set upsized $name $master
+        incr count
+    }
+    puts "Stronger drivers, round $round: [dict size $drivers] drivers of nets over 300 ps, $count given a stronger master"
+    if {!$count} break
+}
+puts [format "After the stronger drivers: %d pins over the slew limit, %d over the capacitance limit" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "After the stronger drivers: setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup < 0} { repair_timing -setup -setup_margin 0 -skip_buffer_removal }
+if {$hold < 0} { slice_hold_repair 6 }
+repair_design -slew_margin 10 -cap_margin 10
+# A release cell that the repair resized takes its own master back, since a wider master would overlap
+# its locked neighbour; its net keeps the repair's buffers.
+set restored 0
+dict for {name record} $before {
+    if {![dict exists $release $name]} continue
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne [lindex $record 0]} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $record 0]]
+        incr restored
+    }
+}
+puts "Release cells given back their masters after design repair: $restored"
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] \
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "Design repair: $changed cells new or resized; [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion
+set route_args [list -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1]
+set fence_script [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
+set finish "source [list $fence_script]; hash_select_fence [list $report_dir/bounds.txt];\
+    write_db [list $slice_work/5_3_eco.odb]"
+detailed_route_with_retries $slice_work/5_3_slew_unrouted.odb $finish {*}$route_args
