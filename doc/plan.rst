@@ -770,8 +770,16 @@ After extraction the ECO's own timing repair runs on the extracted wires
 (setup, then hold under the release's 6 ps margin, no buffer removed) and
 routes again only the nets whose pins changed; the release's timing ECO, which
 also reroutes the neighbours of every changed cell, ended in global route
-congestion in the full strip. The release's mending, fill, extraction and views
-then run on the ECO's folder.
+congestion in the full strip. The new nets from the strip to the gates in the
+north cross the macros, where no repeater can stand, so a design repair on the
+repaired route's extraction follows: a new flop whose output net has a pin over
+300 ps gets an output buffer beside it, the drivers that the ECO made of such
+nets get masters of three times their drive (flops, delay cells and clock
+gates excepted), and design repair takes the rest; only the nets whose pins
+changed are routed again. The release's mending then runs, followed by the
+ECO's own rule for two nets on one access track at a macro edge whose moved
+net's feeder comes from its pin's side, a shape that the release's rule leaves;
+fill, extraction and views follow as in the release.
 
 The top was laid out with the release's slice abstract, whose obstructions are
 the slice database's bounding box, and its M6 straps run in the band between

@@ -353,6 +353,26 @@ wire, 31.28 mW; worst slew 289 ps at SS; clock slew 45.2 ps at TT; port skew 30.
 and 0.17% (VSS); ``frozen``: pins, outline and placement unchanged (0 moved, 0 removed). The final
 database's box is release 1.0's (0, 1.687, 177.066, 125.573 um) with the die area given back.
 
+The same build's sign-off with ``--record`` (6 threads) wrote the slice's rows in
+``runs/signoff.csv`` and read SIGNOFF OPEN: 28 checks passed, ``equiv`` open on its ``tool:`` row,
+which was tried again here with the same 5 registers undecided.
+
+The top's ECO on run 11d's slice (``top_hash_select_abstract.tcl`` and ``top_hash_select.tcl``, then
+the release's final stage, GDS and views, 8 threads) added, moved and removed no cell. Its sign-off
+with ``--record`` (8 threads): SIGNOFF OPEN, 30 checks passed, ``levels`` open because the slice's run
+is open. Setup +63.4 ps at SS, hold +3.2 ps at FF, 128.5 mW, IR drop 1.26% (VDD) and 1.30% (VSS), clock
+slew 55.5 ps at TT, port skew 17.1 ps (clk) and 32.1 ps (ring_clk) at SS; ``routing`` (0 shorts, 0
+rule markers), ``lvs``, ``drc`` (full deck, 258 rules), ``frozen`` (pins, outline, placement and logic
+unchanged) and ``faults`` pass.
+
+Own checks on run 11d's slice and that top (``make hash-select-checks``, 2 threads a check): 14 of 14
+passed. Flat timing setup +44.4 ps (func, SS), hold +3.2 ps (func, FF); slice budgets pass, slice side
+of ``u_slice3/scan_out[3]`` at +0.7 ps at SS; hold buffers 5.94% of the slice's cell area (9,858 cells)
+and 5.44% of the top's; idle power 2.31 of 51.03 mW at TT (4.53%) and 2.99 of 42.71 mW at SS (7.01%),
+an estimate on the typical-only SRAM models; clock report, SLVT share, plain SDC and its faults, scan
+shift, four-state, clock gating and its faults, and the BDD check of the flow hash (53 of 53) and its
+planted fault passed.
+
 Run 11d's database was built stage by stage by hand with the scripts of this pass, not by one
 ``make``: a ``make`` started on the folder after it was renamed resynthesized (the stamps' dates had
 changed by an edit of their paths), removed ``5_2_route.odb`` and overwrote the ECO stage's log
@@ -363,9 +383,9 @@ this flow has not run.
 Not run
 -------
 
-Neither ECO configuration's release run, and ``make signoff`` from a clean checkout, which now builds
-both releases and signs off release 1.1 in five phases. The own checks on the ECO build ran once on the
-working build (below).
+Neither ECO configuration's release run, ``make signoff`` from a clean checkout, which builds both
+releases and signs off release 1.1 in five phases, and a single ``make`` of the third pass's slice flow.
+The own checks ran on the working builds (run 11d above; the first pass's below).
 
 Own checks on the ECO build
 ---------------------------

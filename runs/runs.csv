@@ -103,4 +103,6 @@ hs_slice_run10a,lpm_slice_hash_select,eco,,,,,,,,6c6aae1,as 9a with global route
 hs_slice_run11,lpm_slice_hash_select,signoff,0.0024,,0.0037,,1,1397.7,,ca3af80 working tree,die area cut to release 1.0's box while routing; new gates globally placed north of the macro band; taps by their drivers; SIGNOFF FAIL 26 passed: electrical (59 pins at SS) routing (1 corner spacing) record; lvs frozen PASS; box equal to release 1.0's
 hs_slice_run11b,lpm_slice_hash_select,signoff,,,,,1,,,ca3af80 working tree,run 11 plus design repair on the repaired route's extraction (41 buffers): electrical 13 pins at SS; routing and lvs: hold_data[8]/[9] short
 hs_slice_run11c,lpm_slice_hash_select,signoff,-0.0006,,-0.0130,,1,,,ca3af80 working tree,stronger drivers (flops included) before design repair: electrical 11 pins; clock slew 109 ps (flops upsized); hold -13.0 ps FF; routing: hold_data[7] short after mending
-hs_slice_run11d,lpm_slice_hash_select,signoff,0.0025,,0.0037,,0,1401.9,,ca3af80 working tree,flow of this pass (committed next): output buffers on new flops and stronger drivers before design repair; release mending mended the one marker; SIGNOFF FAIL 28 passed: record; equiv open (tool row); electrical routing lvs slack clocks frozen PASS
+hs_slice_run11d,lpm_slice_hash_select,signoff,0.0025,,0.0037,,0,1401.9,,c009309,flow of c009309 built stage by stage: output buffers on new flops and stronger drivers before design repair; release mending mended the one marker; SIGNOFF FAIL 28 passed: record; equiv open (tool row); electrical routing lvs slack clocks frozen PASS
+hs_top_run11d,lpm_top_hash_select,signoff,0.0634,,0.0032,,0,2305.6,14586,c009309,top ECO on run 11d's slice: no cell changed; SIGNOFF OPEN 30 passed: levels open (slice open); routing lvs drc frozen PASS; record written
+hs_own_run11d,both,checks,0.0444,,0.0032,,,,,c009309,own checks on run 11d and its top: 14 of 14 pass; slice budgets pass (scan_out[3] +0.7 ps); idle 4.53% TT 7.01% SS (estimate)

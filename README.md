@@ -24,65 +24,53 @@ are. The RTL, model, vectors and testbench change only as patches in
 `eco/hash_select/`, which `make hash-select-sources` applies to a copy.
 
 State at this landing (figures from the commits named, run record
-*Hash select ECO* in `runs/hash_select_eco.rst`, section *Second pass*
-for this landing's work):
+*Hash select ECO* in `runs/hash_select_eco.rst`, section *Third pass* for
+this landing's work):
 
 - Function: both ECO configurations pass `lock`, `design`, `bench`,
   `coverage` and `mutants` (`make function-hash-select`, at de4f757): 12 bench
   runs with the two new ones (`hash_select`, `config_timing`), lines and
   branches 100% at both levels, mutants 30 of 30 and 20 of 20 caught at both
-  levels, 4 lookups a cycle. `config_timing`'s strict watch now starts a
-  whole traffic period after the switch (6c6aae1): its premise, that every
-  free cycle stands alone, did not hold when the run limit freed the cycle
-  before the phase's first one, and the RTL bench too missed on 5 of 60
-  seeds. It passes from seeds 1 to 60, and in gate simulation from all four
-  start states on both netlists.
-- Slice ECO (run 9b, flow of cc88914): run 4's placement and patch (68
-  flops, 1,144 other cells with input, tap and hold buffers), none moved or
-  removed (`frozen` passes). Sign-off (6 threads) reads SIGNOFF FAIL, 25
-  checks passed, `equiv` open on its `tool:` row; setup +7.3 ps at SS, hold
-  +3.5 ps at FF, 9,597 cells; `gatesim` now passes. Failed: `electrical`
-  (112 pins over the slew limit at SS, at tap buffer inputs on request nets
-  that the ECO route detoured; 5 flop outputs over the capacitance limit),
-  `routing` and `lvs` (one M5 short `hold_data[8]` to `hold_data[9]` at the
-  bucket table's pins) and `record` (no row).
+  levels, 4 lookups a cycle. `config_timing` passes from seeds 1 to 60, and in
+  gate simulation from all four start states on both netlists (bench fix
+  6c6aae1).
+- Slice ECO (run 11d, flow of c009309, built stage by stage with those
+  scripts, not by one `make`): the ECO routes with the die area cut to
+  release 1.0's bounding box, so its wires stay out of the bands where the
+  top's straps run, and the final database's box is release 1.0's; the new
+  gates are placed north of the macro band, the taps by their drivers; a
+  design repair on the repaired route's extraction gives long new nets
+  output buffers and stronger drivers. Sign-off (8 threads, with
+  `--record`): SIGNOFF OPEN, 28 checks passed, `equiv` open on its `tool:`
+  row; setup +2.5 ps at SS, hold +3.7 ps at FF, 1,401.9 um2 of cells,
+  31.28 mW, IR 0.17%, clock slew 45.2 ps at TT; `electrical`, `routing`,
+  `lvs`, `frozen` (0 moved, 0 removed) pass.
 - `equiv` leaves 5 parity registers of the flow hash undecided: the layout
   keeps release 1.0's XOR trees, the new synthesis decomposes them otherwise,
   and the engine's fixed conflict limit does not decide such a miter
-  (`patience` leaves it unchanged). That is a `tool:` row in
-  `signoff/pending`; the own check `make hash-select-cone-equiv` stands in
-  (BDDs of all 53 `u_flow_hash` next states, final netlist against the new
-  synthesis: equal; its planted fault fails). Taking the new synthesis's
-  gates for those registers stalled global route in every try.
-- The ECO route puts M6 wires into the slice's south band, outside release
-  1.0's bounding box, where the top's M6 straps run. Routing obstructions
-  there did not keep the detailed router out (run 9b), so the slice's
-  abstract grows to 0.245 um from its south edge. The top now takes the ECO
-  slice's abstract (its released database rebuilt from DEF with that LEF):
-  `macros` passes, and `routing` fails on 6 shorts of the top's VDD and VSS
-  straps to the slices' obstructions (see the top's figures below).
-- Top ECO (flow of cc88914, on run 9b's slice): no timing ECO needed, no
-  cell added, moved or removed (`frozen` passes). Sign-off (12 threads)
-  reads SIGNOFF FAIL, 27 checks passed, setup +64.0 ps, hold +3.2 ps at FF,
-  128.3 mW, IR 1.30%, clock slew 55.5 ps at TT; `macros` and `gatesim` now
-  pass. Failed: `routing` (6 shorts of the top's M6 VDD and VSS straps to the
-  obstructions of `u_slice0` and `u_slice1`), `lvs` (VDD to VSS through the
-  insides of `u_slice0` and `u_slice1`), `drc` (two M6 bends and four M6
-  spacing markers at the die's south and north edges, where those slice
-  wires meet the straps; sampled run), `levels` (the slice's run fails) and
-  `record`.
-- Own checks on the ECO build (`make hash-select-checks`, run 9b's slice and
-  this landing's top, flow of cc88914): 13 of 14 pass. Flat timing is met
-  (setup +38.1 ps at SS, hold +3.2 ps at FF; shift +520.1 / +3.2 ps), the
-  clock report, hold buffers (5.40% of the slice's cell area, 5.44% of the
-  top's), SLVT share, plain SDC and its faults, scan shift through every
-  chain, idle power (4.69% at TT and 7.25% at SS of full load, an
-  estimate), four-state, clock gating and its faults, and the BDD check of
-  the flow hash and its fault pass. The slice budgets fail: the slice side
-  of four `scan_out` ports misses by up to 7.3 ps at SS
-  (`u_slice3/scan_out[3]`).
-- CI (`.ci/run` with an empty HOME) on a fresh clone of f72c2d6: 18 passed,
-  0 failed, in about 10 minutes.
+  (`patience` leaves it unchanged; tried again on run 11d's database). That
+  is a `tool:` row in `signoff/pending`; the own check
+  `make hash-select-cone-equiv` stands in (BDDs of all 53 `u_flow_hash` next
+  states, final netlist against the new synthesis; its planted fault fails).
+  A build that gives those registers the new synthesis's gates now routes
+  (a probe this landing, see the record); its later stages had not ended at
+  this landing.
+- Top ECO (flow of c009309, on run 11d's slice, its released database
+  rebuilt with that slice's LEF): no timing ECO needed, no cell added, moved
+  or removed (`frozen` passes). Sign-off (8 threads, with `--record`):
+  SIGNOFF OPEN, 30 checks passed, `levels` open because the slice's run is
+  open; setup +63.4 ps at SS, hold +3.2 ps at FF, 128.5 mW, IR 1.30%, clock
+  slew 55.5 ps at TT. `routing`, `lvs` and `drc` (full deck) pass.
+- Own checks on the ECO build (`make hash-select-checks`, run 11d's slice and
+  this landing's top, flow of c009309): all 14 pass. Flat timing setup
+  +44.4 ps at SS, hold +3.2 ps at FF; slice budgets pass (the slice side of
+  `u_slice3/scan_out[3]` at +0.7 ps, which missed by 7.3 ps before); hold
+  buffers 5.94% of the slice's cell area (9,858 cells) and 5.44% of the
+  top's; idle power 4.53% at TT and 7.01% at SS of full load (an estimate on
+  the typical-only SRAM models); clock report, SLVT share, plain SDC and its
+  faults, scan shift, four-state, clock gating and its faults, and the BDD
+  check of the flow hash (53 of 53 next states equal) and its fault.
+- CI: run on a fresh clone of this commit after it was made; the result is in the commit that follows.
 - Not done: the release runs of both ECO configurations and `make signoff`
   from a clean checkout. Release 1.1 is not signed off.
 
@@ -228,40 +216,48 @@ Figures in this section come from the commits named with them. Release 1.0
 clean checkout: SIGNOFF PASS and `signoff run --release` PASS on both
 levels, and every own check passes. Release 1.1 is not signed off.
 
-Closed in this landing:
+Closed in this landing (run record *Hash select ECO*, *Third pass*):
 
-- `config_timing` in gate simulation: a bench fault (its strict watch began
-  before the traffic phase settled), fixed in the bench patch (6c6aae1); the
-  ECO slice's `gatesim` passes.
-- The two `tool:` rows for surviving mutants left the pending list: signoff
-  1.6d's `mutants` check passes at the top without them (release 1.0's
-  sign-off: 30 of 30 and 20 of 20 caught), since its draw now sets those
-  faults aside as scan-mode-only. The own check `make clock-gating` still
-  fails on both faults.
-- The top's `macros` miss: the top now takes the ECO slice's abstract.
+- The slice's ECO wires in the bands outside release 1.0's box: the ECO
+  routes with the die area cut to that box and gives it back at the end;
+  the final database's box and the abstract's lines equal release 1.0's.
+  The top's `routing`, `lvs` and `drc` then pass (on run 11's slice and on
+  run 11d's).
+- The strip's congestion: the new gates stand north of the macro band, the
+  taps by their drivers. The ECO's route has setup +7.9 ps before repair
+  (run 9b: -162.2 ps).
+- Slice `electrical` (slew at the tap inputs and on the long new nets) and
+  slice `routing` and `lvs` (the short at the bucket table's pins): pass on
+  run 11d.
+- Slice `record`: rows written by run 11d's sign-off with `--record`.
 
-Closed in earlier landings of release 1.1: the top's rebuild between
-machines (`optimize_mirroring` removed from the top's placement, 8f96e52;
-record renewed in 13a299c), `limit_cells` out of the pending list (planned
-size in *Embayment-LPM plan*, *Sizing*), the specification, plan, review (H1
-to H4, R1 to R10) and patches, and the slice ECO as a scripted stage with
-`frozen` passing.
+Closed in earlier landings of release 1.1: `config_timing` in gate
+simulation (a bench fault), the two mutant `tool:` rows, the top's `macros`
+miss, the top's rebuild between machines (`optimize_mirroring` removed from
+the top's placement, 8f96e52; record renewed in 13a299c), `limit_cells` out
+of the pending list (planned size in *Embayment-LPM plan*, *Sizing*), the
+specification, plan, review (H1 to H4, R1 to R10) and patches, and the slice
+ECO as a scripted stage with `frozen` passing.
 
 Open:
 
-- Slice sign-off (run 9b): `electrical` (slew at tap inputs, capacitance at
-  5 request flops), `routing` and `lvs` (one short at the bucket table's
-  pins, which the repair's marker passes made worse before the mending
-  stage), `record`; `equiv` on its `tool:` row (5 undecided parity
-  registers; the BDD check stands in).
-- The slice's ECO wires in the south band outside release 1.0's box: the top
-  then shorts its M6 straps to the slices' abstract (`routing`) and, as in
-  the first pass, its LVS and DRC see the wires themselves. A fence that the
-  router keeps is the next step.
-- Top sign-off as stated above; both release runs; `make signoff` from a
-  clean checkout.
-- The working slice ECO folder lacks its route stage's database (a `make`
-  on the moved folder removed it), so a `make` routes the ECO again.
+- Slice `equiv` on its `tool:` row (5 undecided parity registers; the BDD
+  check stands in). The build with the new synthesis's gates for the parity
+  registers is the way to close it; it routed in a probe, and its timing
+  repair started at setup -75.9 ps.
+- The top's `levels`, open while the slice's run is open.
+- Record rows of both ECO configurations were written by this landing's
+  runs with `--record`; a later change that moves the figures needs new ones.
+- Both release runs; `make signoff` from a clean checkout; a clean `make`
+  of this landing's slice flow (run 11d was built stage by stage, and its
+  folder lacks the route stage's database, which a stopped `make` removed).
+- Thin margins of the ECO slice: setup +2.5 ps at SS, hold +3.7 ps at FF.
+- The repair's two marker passes made the bucket table's marker worse in
+  both runs where they ran (9b: 1 to 4, 11: 1 to 3); they stay in the flow,
+  and the mending stages cleared what the last route left in run 11d.
+- The design repair stage's timer keeps a buffered flop net's old wires, so
+  its second round of stronger drivers and the design repair judged those
+  nets on stale parasitics (record, *Third pass*).
 - Bench weaknesses: the bench's clocks have no start value, so random
   starts shift its random draws; the run limit can free the cycle before a
   traffic phase's first free cycle. A lag of S behind O of exactly one
@@ -277,7 +273,7 @@ Open:
 - The plain hand-off SDC carries one reference register for both corners, and
   the slice's result ports carry the smallest hold split (7 ps, that of FF) at
   every corner.
-- The router's retry in a new session ran in slice ECO runs 4 and 9b (try 2
+- The router's retry in a new session ran in slice ECO runs 4, 9b and 11 (try 2
   succeeded); a third try, in which the new session names pins again, has
   not run.
 
