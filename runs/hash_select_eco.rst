@@ -373,6 +373,23 @@ an estimate on the typical-only SRAM models; clock report, SLVT share, plain SDC
 shift, four-state, clock gating and its faults, and the BDD check of the flow hash (53 of 53) and its
 planted fault passed.
 
+Run 12, a probe of the committed flow with the new synthesis's gates in front of the parity registers
+(``HS_PATCH_ARGS=`` empty, folder ``lpm_slice_hash_select_full``, one ``make`` from the patch on, 6
+threads; ECO stage and later stages of c009309's scripts): 933 patch cells, 268 taps, 761 plus 104
+gates in the north region, design repair 116 buffers, 1,691 nets routed; global route ended, where
+it had not ended in runs 7, 8a and 9a with the release's placement. The route had setup -75.9 ps and
+hold -24.8 ps; the timing repair (80 cells) and the design repair stage (22 flop output buffers, 12
+stronger drivers, 55 cells in all) brought setup to +2.4 ps and hold to +3.2 ps. Its sign-off through
+a scratch configuration that points the ``lpm_slice_hash_select`` files at that folder (not
+committed; 12 threads): ``equiv`` passes, 6 of 6 items, with no register undecided. It failed
+``frozen`` and its goal (two release cells moved: ``output2114`` by 0.65 um and mirrored,
+``rebuffer2181`` by 0.16 um; the timing repair leaves resized release cells free during
+legalization), ``electrical`` (2 pins over the slew limit at SS, worst ``hash_select_cell_1574/A`` 393
+ps), ``routing`` (the release's mending moved ``hold_data[9]`` out one track and left a short and two
+minimum area markers) and ``record`` (the scratch name has no row); 25 checks passed, ``lvs`` and
+``drc`` among them. This is the way to close ``equiv``: the timing repair must lock or give back
+resized release cells, and the last slew pins and the mending's move need another round.
+
 Run 11d's database was built stage by stage by hand with the scripts of this pass, not by one
 ``make``: a ``make`` started on the folder after it was renamed resynthesized (the stamps' dates had
 changed by an edit of their paths), removed ``5_2_route.odb`` and overwrote the ECO stage's log

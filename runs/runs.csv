@@ -106,3 +106,4 @@ hs_slice_run11c,lpm_slice_hash_select,signoff,-0.0006,,-0.0130,,1,,,ca3af80 work
 hs_slice_run11d,lpm_slice_hash_select,signoff,0.0025,,0.0037,,0,1401.9,,c009309,flow of c009309 built stage by stage: output buffers on new flops and stronger drivers before design repair; release mending mended the one marker; SIGNOFF FAIL 28 passed: record; equiv open (tool row); electrical routing lvs slack clocks frozen PASS
 hs_top_run11d,lpm_top_hash_select,signoff,0.0634,,0.0032,,0,2305.6,14586,c009309,top ECO on run 11d's slice: no cell changed; SIGNOFF OPEN 30 passed: levels open (slice open); routing lvs drc frozen PASS; record written
 hs_own_run11d,both,checks,0.0444,,0.0032,,,,,c009309,own checks on run 11d and its top: 14 of 14 pass; slice budgets pass (scan_out[3] +0.7 ps); idle 4.53% TT 7.01% SS (estimate)
+hs_slice_run12,lpm_slice_hash_select,signoff,0.0024,,0.0032,,1,1413.4,,c009309,probe: parity registers on the new synthesis's gates (HS_PATCH_ARGS empty); global route ends with the north placement; scratch sign-off: equiv PASS; FAIL frozen (2 release cells moved by the timing repair's legalization) electrical (2 pins) routing (hold_data[9] after mending) record

@@ -53,8 +53,10 @@ this landing's work):
   `make hash-select-cone-equiv` stands in (BDDs of all 53 `u_flow_hash` next
   states, final netlist against the new synthesis; its planted fault fails).
   A build that gives those registers the new synthesis's gates now routes
-  (a probe this landing, see the record); its later stages had not ended at
-  this landing.
+  (probe run 12, flow of c009309 with `HS_PATCH_ARGS` empty): its sign-off
+  through a scratch configuration passed `equiv`, and failed `frozen` (two
+  release cells moved by the timing repair's legalization), `electrical` (2
+  pins) and `routing` (a short left by the mending at the bucket table).
 - Top ECO (flow of c009309, on run 11d's slice, its released database
   rebuilt with that slice's LEF): no timing ECO needed, no cell added, moved
   or removed (`frozen` passes). Sign-off (8 threads, with `--record`):
@@ -70,7 +72,8 @@ this landing's work):
   the typical-only SRAM models); clock report, SLVT share, plain SDC and its
   faults, scan shift, four-state, clock gating and its faults, and the BDD
   check of the flow hash (53 of 53 next states equal) and its fault.
-- CI: run on a fresh clone of this commit after it was made; the result is in the commit that follows.
+- CI (`.ci/run` with an empty HOME) on a fresh clone of 61a0f64: 18 passed,
+  0 failed, in about 9 minutes.
 - Not done: the release runs of both ECO configurations and `make signoff`
   from a clean checkout. Release 1.1 is not signed off.
 
@@ -243,8 +246,10 @@ Open:
 
 - Slice `equiv` on its `tool:` row (5 undecided parity registers; the BDD
   check stands in). The build with the new synthesis's gates for the parity
-  registers is the way to close it; it routed in a probe, and its timing
-  repair started at setup -75.9 ps.
+  registers closes it (probe run 12 passed `equiv`); before it can be the
+  committed configuration, the timing repair must lock or give back the
+  release cells it resizes, and that build's last slew pins and the
+  mending's move at the bucket table need another round.
 - The top's `levels`, open while the slice's run is open.
 - Record rows of both ECO configurations were written by this landing's
   runs with `--record`; a later change that moves the figures needs new ones.
