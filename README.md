@@ -72,7 +72,7 @@ this landing's work):
   the typical-only SRAM models); clock report, SLVT share, plain SDC and its
   faults, scan shift, four-state, clock gating and its faults, and the BDD
   check of the flow hash (53 of 53 next states equal) and its fault.
-- CI (`.ci/run` with an empty HOME) on a fresh clone of 61a0f64: 18 passed,
+- CI (`.ci/run` with an empty HOME) on fresh clones of 61a0f64 and f4778c9: 18 passed,
   0 failed, in about 9 minutes.
 - Not done: the release runs of both ECO configurations and `make signoff`
   from a clean checkout. Release 1.1 is not signed off.
