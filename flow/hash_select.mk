@@ -5,7 +5,7 @@
 # on it unchanged.
 HS_SLICE ?= $(BUILD)/lpm_slice_hash_select
 HS_SLICE_WORK = $(abspath $(HS_SLICE))
-HS_PATCH_ARGS ?= --keep-start-cones
+HS_PATCH_ARGS ?=
 HS_SLICE_START := $(SLICE_BUILD)/5_4_mend.odb
 HS_SLICE_RTL = $(shell jq -r '.files[]' designs/lpm_slice_hash_select.json)
 
@@ -41,7 +41,7 @@ $(HS_SLICE)/patch.stamp: $(HS_SLICE)/1_synth.v $(HS_SLICE)/start.v lpm-hash-sele
 	$(call slice_stamp,$^ $(SLICE_SCRIPTS)/hash_select_patch.py,vt=$(SLICE_VT) args=$(HS_PATCH_ARGS))
 
 $(HS_SLICE)/route.stamp: $(HS_SLICE)/patch.tcl lpm-hash-select-always
-	$(call slice_stamp,$< $(HS_SLICE_START) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select.tcl hash_select_fence.tcl hash_select_names.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$< $(HS_SLICE_START) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select.tcl hash_select_fence.tcl hash_select_names.tcl hash_select_wires.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 # SYNTHESIS OF THE CHANGED RTL
 $(HS_SLICE)/1_synth.v: $(HS_SLICE)/synth.stamp
@@ -80,10 +80,15 @@ $(HS_SLICE)/extract.stamp: $(HS_SLICE)/5_2_route.odb lpm-hash-select-always
 	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_extract.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(HS_SLICE)/eco.stamp: $(HS_SLICE)/5_2_route.spef lpm-hash-select-always
-	$(call slice_stamp,$(HS_SLICE)/5_2_route.odb $< $(HS_SLICE)/reports/route_drc.rpt $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select_repair.tcl hash_select_markers.tcl hash_select_fence.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$(HS_SLICE)/5_2_route.odb $< $(HS_SLICE)/reports/route_drc.rpt $(SLICE_SDC) $(HS_SLICE_START) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select_repair.tcl hash_select_markers.tcl hash_select_fence.tcl hash_select_place.tcl hash_select_wires.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
+HS_SLEW_SCRIPTS = $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select_slew.tcl hash_select_fence.tcl hash_select_place.tcl \
+    hash_select_wires.tcl hash_select_markers.tcl route_retry.tcl route_retry_session.tcl)
 $(HS_SLICE)/slew.stamp: $(HS_SLICE)/5_3_repair.odb lpm-hash-select-always
-	$(call slice_stamp,$< $(SLICE_SDC) $(HS_SLICE_START) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_hash_select_slew.tcl hash_select_fence.tcl route_retry.tcl route_retry_session.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$< $(SLICE_SDC) $(HS_SLICE_START) $(HS_SLEW_SCRIPTS),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+
+$(HS_SLICE)/slew2.stamp: $(HS_SLICE)/5_3_slew.odb lpm-hash-select-always
+	$(call slice_stamp,$< $(SLICE_SDC) $(HS_SLICE_START) $(HS_SLEW_SCRIPTS),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(HS_SLICE)/mend.stamp: $(HS_SLICE)/5_3_eco.odb lpm-hash-select-always
 	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_mend.tcl hash_select_mend.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
@@ -99,16 +104,22 @@ $(HS_SLICE)/5_2_route.spef: $(HS_SLICE)/extract.stamp
 	test -f $@
 
 $(HS_SLICE)/5_3_repair.odb: $(HS_SLICE)/eco.stamp
-	$(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_3_eco.log $(SLICE_SCRIPTS)/slice_hash_select_repair.tcl
+	env HASH_SELECT_START=$(abspath $(HS_SLICE_START)) \
+	    $(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_3_eco.log $(SLICE_SCRIPTS)/slice_hash_select_repair.tcl
 	test -f $@
 
-# Slew and capacitance on the repaired route's extracted wires, and the nets that changed routed again.
-$(HS_SLICE)/5_3_eco.odb: $(HS_SLICE)/slew.stamp
+# Slew and capacitance on the repaired route's extracted wires, and the nets that changed routed again;
+# then once more on that route's extracted wires.
+HS_SLEW = $(foreach step,extract repair,env HASH_SELECT_SLEW_STEP=$(step) HASH_SELECT_SLEW_IN=$(1) HASH_SELECT_SLEW_OUT=$(2) \
+    HASH_SELECT_START=$(abspath $(HS_SLICE_START)) $(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/$(2)_$(step).log \
+    $(SLICE_SCRIPTS)/slice_hash_select_slew.tcl &&) test -f $(HS_SLICE)/$(2).odb
+$(HS_SLICE)/5_3_slew.odb: $(HS_SLICE)/slew.stamp
 	rm -f $@
-	env HASH_SELECT_SLEW_STEP=extract $(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_3_slew_extract.log $(SLICE_SCRIPTS)/slice_hash_select_slew.tcl
-	env HASH_SELECT_SLEW_STEP=repair HASH_SELECT_START=$(abspath $(HS_SLICE_START)) \
-	    $(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_3_slew.log $(SLICE_SCRIPTS)/slice_hash_select_slew.tcl
-	test -f $@
+	$(call HS_SLEW,5_3_repair,5_3_slew)
+
+$(HS_SLICE)/5_3_eco.odb: $(HS_SLICE)/slew2.stamp
+	rm -f $@
+	$(call HS_SLEW,5_3_slew,5_3_eco)
 
 # The release's mending, then the ECO's own rule for a shared access track whose feeder comes from the
 # pin's side, on the same database.

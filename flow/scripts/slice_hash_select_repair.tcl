@@ -36,17 +36,10 @@ global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 slice_hold_repair $hold_margin
 
-# Every cell that was there with its master is locked while the new hold buffers and resized cells
-# are legalized. A resized cell stays free, since a wider master overlaps its locked neighbour.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# Every cell that was there is locked while the new hold buffers are legalized, a resized one with its
+# new master where that fits (hash_select_place.tcl).
+source [file join [file dirname [file normalize [info script]]] hash_select_place.tcl]
+set locked [hash_select_lock_placed $before [hash_select_release_names $::env(HASH_SELECT_START)]]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -69,10 +62,15 @@ puts "Repair: $changed cells new or resized; [dict size $touched] nets routed ag
 global_route -end_incremental -allow_congestion
 # A marker that the router leaves after its last iteration is taken up with its nets' wires, which are
 # routed again, twice at most, before the database is written (hash_select_markers.tcl).
+# The nets that keep their wires hold them as FIXED through the route and its marker passes
+# (hash_select_wires.tcl).
 set route_args [list -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1]
 set markers_script [file join [file dirname [file normalize [info script]]] hash_select_markers.tcl]
 set fence_script [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
-set finish "source [list $markers_script]; source [list $fence_script];\
-    hash_select_clear_markers [list $report_dir/eco_drc.rpt] [list $route_args];\
+set wires_script [file join [file dirname [file normalize [info script]]] hash_select_wires.tcl]
+source $wires_script
+hash_select_hold_wires
+set finish "source [list $markers_script]; source [list $fence_script]; source [list $wires_script];\
+    hash_select_clear_markers [list $report_dir/eco_drc.rpt] [list $route_args]; hash_select_free_wires;\
     hash_select_fence [list $report_dir/bounds.txt]; write_db [list $slice_work/5_3_repair.odb]"
 detailed_route_with_retries $slice_work/5_3_repair_unrouted.odb $finish {*}$route_args

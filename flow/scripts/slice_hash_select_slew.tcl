@@ -2,48 +2,49 @@ source [file join [file dirname [info script]] slice_setup.tcl]
 source [file join [file dirname [info script]] route_retry.tcl]
 set ::clock_tree_built 1
 set report_dir $slice_work/reports
+set script_dir [file dirname [file normalize [info script]]]
 
 # DESIGN RULES ON THE REPAIRED WIRES
 # The ECO's new logic stands north of the macro band, and its nets from the tap buffers and the new
 # flops in the strip cross the macros. Design repair before the route judged them by placement
 # estimates, and run 11's sign-off found 59 pins over the slew limit at SS on those nets, with the
-# timing repair's route (5_3_repair.odb) in place. This stage repairs slew and capacitance on that
-# route's extracted wires, by stronger drivers first, and routes again only the nets whose pins
-# changed. Extraction drops the
-# router's patches from the database in memory, so it runs in a session of its own (step extract);
-# the repair and route follow in another (step repair).
+# timing repair's route (5_3_repair.odb) in place. This stage repairs slew and capacitance on the
+# extracted wires of the route before it, and routes again only the nets whose pins changed. It runs
+# twice: on the timing repair's route (5_3_repair to 5_3_slew), and on its own first route (5_3_slew to
+# 5_3_eco), since the nets that the first pass made or split are judged only once they are routed
+# (probe run 12, one pass: 2 pins still over the limit, the worst 393 ps). Extraction drops the router's
+# patches from the database in memory, so it runs in a session of its own (step extract); the repair
+# and route follow in another (step repair).
 set step $::env(HASH_SELECT_SLEW_STEP)
+set stage_in $::env(HASH_SELECT_SLEW_IN)
+set stage_out $::env(HASH_SELECT_SLEW_OUT)
 if {$step eq "extract"} {
-    load_slice 5_3_repair.odb slow
+    load_slice $stage_in.odb slow
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $slice_work/5_3_repair.spef
+    write_spef $slice_work/$stage_in.spef
     exit
 } elseif {$step ne "repair"} {
     error "HASH_SELECT_SLEW_STEP is extract or repair, not $step"
 }
 
-load_slice 5_3_repair.odb {slow typical fast}
+load_slice $stage_in.odb {slow typical fast}
 set block [ord::get_db_block]
-source [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
+source [file join $script_dir hash_select_fence.tcl]
+source [file join $script_dir hash_select_place.tcl]
 hash_select_fence $report_dir/bounds.txt
 foreach corner {slow typical fast} {
-    read_spef -corner $corner $slice_work/5_3_repair.spef
+    read_spef -corner $corner $slice_work/$stage_in.spef
 }
-# The mending stage reads the last route's markers from eco_drc.rpt; the timing repair's report is kept.
+# The mending stage reads the last route's markers from eco_drc.rpt; the report of the route before
+# this pass is kept under that route's stage name.
 if {[file exists $report_dir/eco_drc.rpt]} {
-    file copy -force $report_dir/eco_drc.rpt $report_dir/repair_drc.rpt
+    file copy -force $report_dir/eco_drc.rpt $report_dir/${stage_in}_drc.rpt
 }
+set release [hash_select_release_names $::env(HASH_SELECT_START)]
 
-# The release's cells, by name, from the ECO's start database.
-set release_db [odb::dbDatabase_create]
-odb::read_db $release_db $::env(HASH_SELECT_START)
-set release [dict create]
-foreach inst [[[$release_db getChip] getBlock] getInsts] { dict set release [$inst getName] 1 }
-odb::dbDatabase_destroy $release_db
-
-puts [format "Repaired route: setup %.1f ps, hold %.1f ps, %d pins over the slew limit, %d over the capacitance limit" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+puts [format "Route of %s: setup %.1f ps, hold %.1f ps, %d pins over the slew limit, %d over the capacitance limit" \
+    $stage_in [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 set before [dict create]
@@ -110,26 +111,102 @@ proc over_limit {net} {
     }
     return 0
 }
+# A name of the form prefix_N that no cell has yet, so that the second pass adds to the first.
+proc free_name {prefix} {
+    set index 1
+    while {[$::block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    return ${prefix}_$index
+}
+proc buffer_loads {net loads master prefix location} {
+    set name [free_name $prefix]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set buffered [odb::dbNet_create $::block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
 set flop_buffers 0
 foreach inst [$block getInsts] {
     if {[dict exists $release [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm QN]
     set net [$output getNet]
     if {$net eq "NULL" || ![over_limit $net]} continue
-    set name hash_select_flop_buffer_[incr flop_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
-    set buffered [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$net getITerms] {
+    set loads [lmap iterm [$net getITerms] {
         if {$iterm eq $output || [[$iterm getMTerm] getName] eq "SI"} continue
-        $iterm disconnect
-        $iterm connect $buffered
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+        set iterm
+    }]
+    buffer_loads $net $loads BUFx4f_ASAP7_75t_L hash_select_flop_buffer [$inst getLocation]
+    incr flop_buffers
 }
 puts "Output buffers of new flops: $flop_buffers"
+
+# REPEATERS
+# A net over the limit whose farthest load stands more than 40 um from its driver gets a repeater
+# halfway along, which takes the loads beyond that point: a stronger driver does not shorten the
+# wire, whose resistance sets the slew on these nets (probe run 12: a BUFx4f over 65 um, 41 fF and
+# 397 ps at SS). A point over a macro moves to the nearer side of it, outside its halo of 1 um. The
+# nets of release 1.0's clock tree and of the flops' clocks are left alone.
+set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getBBox
+}]
+proc outside_macros {x y} {
+    foreach box $::macros {
+        set halo 1000
+        if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+            set x [expr {$x - ([$box xMin] - $halo) < ([$box xMax] + $halo) - $x ? [$box xMin] - 2 * $halo : [$box xMax] + $halo}]
+        }
+    }
+    return [list $x $y]
+}
+set repeaters 0
+set over_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        if {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max] > 300.0} {
+            dict set over_nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+}
+dict for {name net} $over_nets {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "" || [llength [$net getBTerms]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$far <= 40000} continue
+    set loads {}
+    set far_x 0
+    set far_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far / 2} {
+            lappend loads $iterm
+            set far_x [expr {$far_x + $x}]
+            set far_y [expr {$far_y + $y}]
+        }
+    }
+    set far_x [expr {$far_x / [llength $loads]}]
+    set far_y [expr {$far_y / [llength $loads]}]
+    set location [outside_macros [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
+    buffer_loads $net $loads BUFx4f_ASAP7_75t_L hash_select_repeater $location
+    incr repeaters
+}
+puts "Repeaters on nets over the limit with loads more than 40 um away: $repeaters"
 set upsized [dict create]
 for {set round 1} {$round <= 3} {incr round} {
     set drivers [dict create]
@@ -165,28 +242,9 @@ puts [format "After the stronger drivers: setup %.1f ps, hold %.1f ps" $setup $h
 if {$setup < 0} { repair_timing -setup -setup_margin 0 -skip_buffer_removal }
 if {$hold < 0} { slice_hold_repair 6 }
 repair_design -slew_margin 10 -cap_margin 10
-# A release cell that the repair resized takes its own master back, since a wider master would overlap
-# its locked neighbour; its net keeps the repair's buffers.
-set restored 0
-dict for {name record} $before {
-    if {![dict exists $release $name]} continue
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] ne [lindex $record 0]} {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $record 0]]
-        incr restored
-    }
-}
-puts "Release cells given back their masters after design repair: $restored"
-
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# Every cell that was there is locked while the new cells are legalized; a release cell that the repair
+# resized keeps its new master where that fits, and takes its own back otherwise (hash_select_place.tcl).
+set locked [hash_select_lock_placed $before $release]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -208,8 +266,15 @@ dict for {name net} $touched {
 }
 puts "Design repair: $changed cells new or resized; [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
+# The nets that keep their wires hold them as FIXED through the route and its marker passes
+# (hash_select_wires.tcl).
 set route_args [list -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1]
-set fence_script [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
-set finish "source [list $fence_script]; hash_select_fence [list $report_dir/bounds.txt];\
-    write_db [list $slice_work/5_3_eco.odb]"
-detailed_route_with_retries $slice_work/5_3_slew_unrouted.odb $finish {*}$route_args
+set markers_script [file join $script_dir hash_select_markers.tcl]
+set fence_script [file join $script_dir hash_select_fence.tcl]
+set wires_script [file join $script_dir hash_select_wires.tcl]
+source $wires_script
+hash_select_hold_wires
+set finish "source [list $markers_script]; source [list $fence_script]; source [list $wires_script];\
+    hash_select_clear_markers [list $report_dir/eco_drc.rpt] [list $route_args]; hash_select_free_wires;\
+    hash_select_fence [list $report_dir/bounds.txt]; write_db [list $slice_work/$stage_out.odb]"
+detailed_route_with_retries $slice_work/${stage_out}_unrouted.odb $finish {*}$route_args

@@ -1,0 +1,144 @@
+# RELEASE WIRES HELD IN PLACE
+# The detailed router reroutes any net in a window with a marker, so an incremental route of the ECO
+# also tore up release nets that it had no reason to change: probe run 12 rerouted 2,254 nets where the
+# ECO touched 1,691; one of them (the scan_out[3] net of rebuffer2181) came back at 42.8 fF against
+# release 1.0's 10.4, and the bucket table's write data nets ended each route with a marker at the
+# macro's pins, which the release had mended by hand. The router takes a net whose wire is of type
+# FIXED as given and never rips it up. Before each of the ECO's routes, every net that keeps its wire
+# has it rewritten as FIXED, with the same paths, points, vias and rectangles; after the route, each
+# such wire is written back as ROUTED. Both steps compare the wire, read back, with what it held.
+
+# The wire's paths as a list of operations, each with its arguments.
+# The decoder returns a rectangle's offsets only through reference arguments, which the Tcl binding does
+# not take, so they are read from the wire's raw stream, where a rectangle is one operation (code 14)
+# and three operands (code 11), in the order in which the decoder meets them.
+proc hash_select_raw_rects {wire} {
+    set rects {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$wire getOpcode $i] & 0x1f) != 14} continue
+        set rect [list [$wire getData $i]]
+        for {set j 1} {$j <= 3} {incr j} {
+            if {$i + $j >= $length || ([$wire getOpcode [expr {$i + $j}]] & 0x1f) != 11} {
+                error "hash_select_raw_rects: rectangle at $i of [[$wire getNet] getName] lacks its operands"
+            }
+            lappend rect [$wire getData [expr {$i + $j}]]
+        }
+        lappend rects $rect
+    }
+    return $rects
+}
+
+proc hash_select_wire_ops {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    set rects [hash_select_raw_rects $wire]
+    set rect_index 0
+    while {1} {
+        set op [$decoder next]
+        switch -- $op {
+            0 {
+                set rule ""
+                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    set rule [$decoder getRule]
+                }
+                lappend ops [list path [$decoder getLayer] [$decoder getWireType] $rule]
+            }
+            4 { lappend ops [list point {*}[$decoder getPoint]] }
+            5 { lappend ops [list point_ext {*}[$decoder getPoint_ext]] }
+            6 { lappend ops [list via [$decoder getVia]] }
+            7 { lappend ops [list tech_via [$decoder getTechVia]] }
+            8 {
+                if {$rect_index >= [llength $rects]} { error "hash_select_wire_ops: [[$wire getNet] getName] has more rectangles than its raw stream" }
+                lappend ops [list rect {*}[lindex $rects $rect_index]]
+                incr rect_index
+            }
+            12 { break }
+            default { error "hash_select_wire_ops: wire of [[$wire getNet] getName] holds operation $op, which this script does not rewrite" }
+        }
+        # The kit's routing layers carry no colours; a coloured shape would be lost here.
+        if {$op in {4 5} && [$decoder getColor] ne "NULL"} {
+            error "hash_select_wire_ops: wire of [[$wire getNet] getName] holds a coloured shape"
+        }
+    }
+    if {$rect_index != [llength $rects]} { error "hash_select_wire_ops: [[$wire getNet] getName] has rectangles the decoder did not meet" }
+    return $ops
+}
+
+# The raw stream: operand values, and the codes of every operation that starts no path.
+proc hash_select_raw {wire} {
+    set raw {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        set code [$wire getOpcode $i]
+        lappend raw [expr {($code & 0x1f) <= 3 ? "path" : $code}] [$wire getData $i]
+    }
+    return $raw
+}
+
+proc hash_select_encode {wire ops type} {
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach op $ops {
+        set args [lassign $op kind]
+        switch -- $kind {
+            path {
+                lassign $args layer old_type rule
+                if {$rule eq ""} { $encoder newPath $layer $type } else { $encoder newPath $layer $type $rule }
+            }
+            point { $encoder addPoint {*}$args }
+            point_ext { $encoder addPoint {*}$args }
+            via { $encoder addVia {*}$args }
+            tech_via { $encoder addTechVia {*}$args }
+            rect { $encoder addRect {*}$args }
+        }
+    }
+    $encoder end
+}
+
+# Every path of the wire with the given type; the other operations as they were.
+proc hash_select_retype {ops type} {
+    lmap op $ops {
+        if {[lindex $op 0] eq "path"} { lset op 2 $type }
+        set op
+    }
+}
+
+proc hash_select_set_wire_type {net type} {
+    set wire [$net getWire]
+    set ops [hash_select_wire_ops $wire]
+    set raw [hash_select_raw $wire]
+    hash_select_encode $wire $ops $type
+    if {[hash_select_wire_ops $wire] ne [hash_select_retype $ops $type] || [hash_select_raw $wire] ne $raw} {
+        error "hash_select_set_wire_type: the wire of [$net getName] read back differs from what it held"
+    }
+}
+
+# Every signal and clock net that has a wire: FIXED before a route, ROUTED after it.
+proc hash_select_hold_wires {} {
+    set held 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+        hash_select_set_wire_type $net FIXED
+        incr held
+    }
+    puts "Wires held as FIXED for the route: $held nets"
+    return $held
+}
+
+proc hash_select_free_wires {} {
+    set freed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+        set fixed 0
+        foreach op [hash_select_wire_ops [$net getWire]] {
+            if {[lindex $op 0] eq "path" && [lindex $op 2] eq "FIXED"} { set fixed 1 }
+        }
+        if {!$fixed} continue
+        hash_select_set_wire_type $net ROUTED
+        incr freed
+    }
+    puts "Held wires written back as ROUTED: $freed nets"
+    return $freed
+}
