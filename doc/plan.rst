@@ -742,8 +742,11 @@ New registers, and registers whose next state differs (the three slot
 registers), get the new synthesis's fan-in cone gate for gate, down to nets
 whose values the start netlist already carries, so the patch reuses the
 release's parity trees where they match and the old slot logic becomes group 0
-of the new selection. The patch holds 68 flops and about 760 gates, against the
-plan's 1,000 to 1,500 cells.
+of the new selection. The 12 parity registers whose next state is unchanged but
+whose new cone shares XOR gates with a new bit's cone take the new synthesis's
+gates too: on the release's XOR trees the sign-off's equivalence proof left five
+of them undecided. The patch holds 68 flops and 865 gates (933 cells), against
+the plan's 1,000 to 1,500 cells.
 
 A release net that the patch reuses feeds its new loads through a tap buffer
 placed beside its driver, so the release's paths see one small load more
@@ -763,20 +766,31 @@ clock net and scan enable of the nearest flop on its clock gate in the new
 synthesis, and follows that flop in its scan chain, so the chains keep their
 number and their ports and each shift path stays in one branch of the tree.
 Every net of a new or rewired pin is routed again incrementally, the rest keep
-their wires. Nets that the buffers create are named apart from their buffers,
-so that the extraction's SPEF carries them.
+their wires: before each of the ECO's detailed routes their wires are rewritten
+with the type FIXED, which the router never rips up, and written back as ROUTED
+after it. Without that the router tore up release nets in windows with markers
+(2,254 nets rerouted where the ECO touched 1,691) and left markers at the
+bucket table's write data pins, which the release had mended by hand. Nets
+that the buffers create are named apart from their buffers, so that the
+extraction's SPEF carries them.
 
 After extraction the ECO's own timing repair runs on the extracted wires
 (setup, then hold under the release's 6 ps margin, no buffer removed) and
 routes again only the nets whose pins changed; the release's timing ECO, which
 also reroutes the neighbours of every changed cell, ended in global route
-congestion in the full strip. The new nets from the strip to the gates in the
-north cross the macros, where no repeater can stand, so a design repair on the
-repaired route's extraction follows: a new flop whose output net has a pin over
-300 ps gets an output buffer beside it, the drivers that the ECO made of such
-nets get masters of three times their drive (flops, delay cells and clock
-gates excepted), and design repair takes the rest; only the nets whose pins
-changed are routed again. The release's mending then runs, followed by the
+congestion in the full strip. A release cell that the repair resized is locked
+with its new master where that overlaps no other cell, and gets its master back
+otherwise, so that the legalization of the hold buffers moves no release cell.
+The new nets from the strip to the gates in the north cross the macros, so a
+design repair on the repaired route's extraction follows: a new flop whose
+output net has a pin over 300 ps gets an output buffer beside it, a net over
+300 ps whose loads stand more than 40 um from its driver gets a repeater
+halfway, beside the macro that it would stand on, the drivers that the ECO made
+of such nets get masters of three times their drive (flops, delay cells and
+clock gates excepted), and design repair takes the rest; only the nets whose
+pins changed are routed again. This repair runs twice, the second time on the
+first one's extracted route, since the nets that it makes are judged only once
+routed. The release's mending then runs, followed by the
 ECO's own rule for two nets on one access track at a macro edge whose moved
 net's feeder comes from its pin's side, a shape that the release's rule leaves;
 fill, extraction and views follow as in the release.
@@ -787,10 +801,8 @@ that box and the slice's south edge. The ECO therefore routes, and its repair
 routes again, with the die area cut to that box, so that no wire reaches the
 bands; the last stage gives the die area back and fails unless the final
 database's box is the release's. Routing obstructions on the bands did not
-keep the detailed router out (run record *Hash select ECO*, *Second pass*). The parity
-registers stay on the release's XOR trees, which leaves the sign-off's
-equivalence proof undecided on five of them; an own check compares every next
-state of the flow hash by BDDs.
+keep the detailed router out (run record *Hash select ECO*, *Second pass*). An own check
+compares every next state of the flow hash by BDDs with the new synthesis.
 
 Timing
 ~~~~~~

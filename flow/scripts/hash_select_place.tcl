@@ -1,10 +1,12 @@
 # RELEASE CELLS HELD IN PLACE AROUND A LEGALIZATION
 # A repair after the ECO's route may give a release cell another master. Left free in the legalizer,
 # such a cell can move: in probe run 12 the timing repair's legalization moved output2114 by 0.65 um
-# and rebuffer2181 by 0.16 um. Here every cell that was placed before the repair is locked, but for a
-# cell that the ECO made and the repair resized, which may move. A release cell with a new master keeps
-# it where it stands, if its new outline overlaps no other locked cell there, and takes its old master
-# back otherwise. The caller sets the cells PLACED again after the legalization.
+# and rebuffer2181 by 0.16 um (the resizer keeps a resized cell's centre, so a new width moves its
+# origin, and the legalizer then moved it on). Here every cell that was placed before the repair is
+# locked, but for a cell that the ECO made and the repair resized, which may move. A release cell
+# with a new master goes back to its origin and keeps the new master there, if its outline overlaps
+# no other locked cell, and takes its old master back otherwise. The caller sets the cells PLACED
+# again after the legalization.
 # before: a dict of instance name to {master location} from before the repair; release: a dict whose
 # keys are the names of release 1.0's cells.
 # Only cells that will be locked count: the legalizer moves the others out of the way.
@@ -32,6 +34,8 @@ proc hash_select_lock_placed {before release} {
         lassign [dict get $before $name] master location
         if {[[$inst getMaster] getName] ne $master} {
             if {![dict exists $release $name]} continue
+            # The resizer keeps a resized cell's centre, which moves its origin.
+            $inst setLocation {*}$location
             if {[hash_select_overlaps $inst $before]} {
                 $inst swapMaster [$db findMaster $master]
                 incr restored

@@ -142,3 +142,35 @@ proc hash_select_free_wires {} {
     puts "Held wires written back as ROUTED: $freed nets"
     return $freed
 }
+
+# WIRES KEPT THROUGH THE INCREMENTAL GLOBAL ROUTE
+# global_route -end_incremental takes up the wire of every net on a cell whose master was swapped in
+# the incremental session, even when it was swapped back (a test on release 1.0's slice: rebuffer2181
+# swapped and back, and net2177 had no wire afterwards). Run 13's first try lost the wires of 164
+# release nets whose pins had not changed that way. Each stage saves the wires that it keeps just
+# before the end of the incremental session and puts back any that the global router took up.
+proc hash_select_save_wires {} {
+    set saved [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+        dict set saved [$net getName] [hash_select_wire_ops [$net getWire]]
+    }
+    return $saved
+}
+
+proc hash_select_restore_wires {saved} {
+    set block [ord::get_db_block]
+    set restored 0
+    dict for {name ops} $saved {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] ne "NULL"} continue
+        set wire [odb::dbWire_create $net]
+        hash_select_encode $wire $ops ROUTED
+        if {[hash_select_wire_ops $wire] ne [hash_select_retype $ops ROUTED]} {
+            error "hash_select_restore_wires: the wire put back on $name differs from the one saved"
+        }
+        incr restored
+    }
+    puts "Wires that the incremental global route took up and that were put back: $restored"
+    return $restored
+}

@@ -354,14 +354,27 @@ odb::dbRegion_destroy $region
 
 # DESIGN RULES
 # Slew, capacitance and fanout are repaired on the legalized cells with placement estimates and the
-# release's top-level margins, since the router's wires came out longer than the estimates. A release
-# cell that the repair resized takes its own master back, since ASAP7's footprints differ in width and
-# the wider cell would overlap its locked neighbour.
+# release's top-level margins, since the router's wires came out longer than the estimates. The repair
+# works on the nets that the ECO made or changed: the release's other nets are set dont_touch for it
+# (its cells cannot be, since a new net that drives a release cell could then take no buffer). A
+# release cell that the repair resized takes its own master back, since ASAP7's footprints differ in
+# width and the wider cell would overlap its locked neighbour; the incremental global route then takes
+# up the wires of its nets, which are put back before the route (hash_select_wires.tcl). In run 13's
+# first try, without both, the scan_out[3] net of rebuffer2181 came back from the router at 42.8 fF
+# (the release's: 10.4) and setup at the route was -76 ps.
 set before_repair [llength [$block getInsts]]
 set start_masters [dict create]
 foreach inst $locked { dict set start_masters [$inst getName] [$inst getMaster] }
+set kept_apart {}
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend kept_apart $net
+    }
+}
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30 -match_cell_footprint
+foreach object $kept_apart { $object setDoNotTouch 0 }
 set restored 0
 dict for {name master} $start_masters {
     set inst [$block findInst $name]
@@ -396,12 +409,14 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "Routing: [dict size $touched] nets routed again"
+set wires_script [file join [file dirname [file normalize [info script]]] hash_select_wires.tcl]
+source $wires_script
+set kept_wires [hash_select_save_wires]
 global_route -end_incremental
+hash_select_restore_wires $kept_wires
 set route_args [list -droute_end_iter 64 -output_drc $report_dir/route_drc.rpt -verbose 1]
 # The nets that keep their wires hold them as FIXED through the route (hash_select_wires.tcl).
 set fence_script [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
-set wires_script [file join [file dirname [file normalize [info script]]] hash_select_wires.tcl]
-source $wires_script
 hash_select_hold_wires
 set finish "source [list $fence_script]; source [list $wires_script]; hash_select_free_wires;\
     hash_select_fence [list $report_dir/bounds.txt]; write_db [list $slice_work/5_2_route.odb]"

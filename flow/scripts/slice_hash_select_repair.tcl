@@ -9,7 +9,10 @@ set report_dir $slice_work/reports
 # The release's own timing ECO reroutes the nets of every cell within 2 um of a changed one, which in the
 # strip at the request pins ended in global route congestion (GRT-0116). This round repairs setup and
 # hold under the release's 6 ps hold margin on the extracted wires, without removing buffers, and
-# reroutes only the nets whose pins changed and the nets under the router's markers.
+# reroutes only the nets whose pins changed. The ECO route's last markers are left as they are: with
+# the other wires held, its one marker in run 13 was the release's own at the bucket table's write
+# data pins (hold_data[8] against the macro's M4 obstruction), which the release's mending takes, and
+# routing that net again made other shapes there (runs 11 and 12).
 set hold_margin 6
 
 # The die area stays cut to the release box, as the ECO's route left it.
@@ -21,9 +24,7 @@ foreach corner {slow typical fast} {
 puts [format "Routed slack: setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-source [file join [file dirname [file normalize [info script]]] hash_select_markers.tcl]
-set touched [hash_select_marker_nets $report_dir/route_drc.rpt]
-puts "Nets under router markers: [dict keys $touched]"
+set touched [dict create]
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -59,7 +60,11 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "Repair: $changed cells new or resized; [dict size $touched] nets routed again"
+set wires_script [file join [file dirname [file normalize [info script]]] hash_select_wires.tcl]
+source $wires_script
+set kept_wires [hash_select_save_wires]
 global_route -end_incremental -allow_congestion
+hash_select_restore_wires $kept_wires
 # A marker that the router leaves after its last iteration is taken up with its nets' wires, which are
 # routed again, twice at most, before the database is written (hash_select_markers.tcl).
 # The nets that keep their wires hold them as FIXED through the route and its marker passes
@@ -67,8 +72,6 @@ global_route -end_incremental -allow_congestion
 set route_args [list -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1]
 set markers_script [file join [file dirname [file normalize [info script]]] hash_select_markers.tcl]
 set fence_script [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
-set wires_script [file join [file dirname [file normalize [info script]]] hash_select_wires.tcl]
-source $wires_script
 hash_select_hold_wires
 set finish "source [list $markers_script]; source [list $fence_script]; source [list $wires_script];\
     hash_select_clear_markers [list $report_dir/eco_drc.rpt] [list $route_args]; hash_select_free_wires;\
