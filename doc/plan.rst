@@ -766,13 +766,12 @@ clock net and scan enable of the nearest flop on its clock gate in the new
 synthesis, and follows that flop in its scan chain, so the chains keep their
 number and their ports and each shift path stays in one branch of the tree.
 Every net of a new or rewired pin is routed again incrementally, the rest keep
-their wires: before each of the ECO's detailed routes their wires are rewritten
-with the type FIXED, which the router never rips up, and written back as ROUTED
-after it. Without that the router tore up release nets in windows with markers
-(2,254 nets rerouted where the ECO touched 1,691) and left markers at the
-bucket table's write data pins, which the release had mended by hand. Nets
-that the buffers create are named apart from their buffers, so that the
-extraction's SPEF carries them.
+their wires. The end of the incremental global route takes up the wires of
+every net on a cell whose master was swapped, even when it was swapped back;
+each ECO stage saves the wires that it keeps and puts back those that the
+global router took up. Design repair before the route works only on the nets
+that the ECO made or changed. Nets that the buffers create are named apart from
+their buffers, so that the extraction's SPEF carries them.
 
 After extraction the ECO's own timing repair runs on the extracted wires
 (setup, then hold under the release's 6 ps margin, no buffer removed) and

@@ -2,10 +2,8 @@
 # The release's mending stage handles the router's markers at a macro's pins of one known shape; the
 # hash select ECO's first sign-off found another (hold_data[8] shorted to hold_data[9] at the bucket
 # table's write data pins), which that stage left. After the ECO's route, each net under a marker in
-# the router's report loses its wires and is routed again on its guide, twice at most, if that route
-# made its wire: a net whose wire was held as FIXED through the route (hash_select_wires.tcl) keeps
-# it. A marker that stays is left to the mending stage, and the sign-off's routing check judges what
-# remains.
+# the router's report loses its wires and is routed again on its guide, twice at most. A marker that
+# stays is left to the mending stage, and the sign-off's routing check judges what remains.
 proc hash_select_marker_nets {report} {
     set block [ord::get_db_block]
     set nets [dict create]
@@ -17,10 +15,6 @@ proc hash_select_marker_nets {report} {
         foreach source [regexp -all -inline {net:\S+} $sources] {
             set net [$block findNet [string range $source 4 end]]
             if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-            if {[$net getWire] ne "NULL" && [hash_select_wire_held $net]} {
-                puts "Router marker on [$net getName], whose wire was held: left to the mending"
-                continue
-            }
             dict set nets [$net getName] $net
         }
     }

@@ -1,12 +1,12 @@
-# RELEASE WIRES HELD IN PLACE
-# The detailed router reroutes any net in a window with a marker, so an incremental route of the ECO
-# also tore up release nets that it had no reason to change: probe run 12 rerouted 2,254 nets where the
-# ECO touched 1,691; one of them (the scan_out[3] net of rebuffer2181) came back at 42.8 fF against
-# release 1.0's 10.4, and the bucket table's write data nets ended each route with a marker at the
-# macro's pins, which the release had mended by hand. The router takes a net whose wire is of type
-# FIXED as given and never rips it up. Before each of the ECO's routes, every net that keeps its wire
-# has it rewritten as FIXED, with the same paths, points, vias and rectangles; after the route, each
-# such wire is written back as ROUTED. Both steps compare the wire, read back, with what it held.
+# WIRES AS OPERATIONS
+# A wire read as its list of operations (paths, points, vias, rectangles) and written back from it, with
+# a check that the wire read back holds what was written. The incremental global route's end takes up
+# wires that the ECO keeps (below), and they are put back from such lists.
+#
+# Run 13 also held every kept wire as FIXED through each ECO route, which the detailed router never rips
+# up. That hid conflicts: the router ended with 0 markers, and the sign-off's routing check found 41
+# shorts and 96 rule markers, most between release wires held over free sites and the new flops placed
+# there, and between held wires and new wires beside them. It is no longer done.
 
 # The wire's paths as a list of operations, each with its arguments.
 # The decoder returns a rectangle's offsets only through reference arguments, which the Tcl binding does
@@ -103,44 +103,6 @@ proc hash_select_retype {ops type} {
         if {[lindex $op 0] eq "path"} { lset op 2 $type }
         set op
     }
-}
-
-proc hash_select_set_wire_type {net type} {
-    set wire [$net getWire]
-    set ops [hash_select_wire_ops $wire]
-    set raw [hash_select_raw $wire]
-    hash_select_encode $wire $ops $type
-    if {[hash_select_wire_ops $wire] ne [hash_select_retype $ops $type] || [hash_select_raw $wire] ne $raw} {
-        error "hash_select_set_wire_type: the wire of [$net getName] read back differs from what it held"
-    }
-}
-
-# Every signal and clock net that has a wire: FIXED before a route, ROUTED after it.
-proc hash_select_hold_wires {} {
-    set held 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-        hash_select_set_wire_type $net FIXED
-        incr held
-    }
-    puts "Wires held as FIXED for the route: $held nets"
-    return $held
-}
-
-proc hash_select_free_wires {} {
-    set freed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-        set fixed 0
-        foreach op [hash_select_wire_ops [$net getWire]] {
-            if {[lindex $op 0] eq "path" && [lindex $op 2] eq "FIXED"} { set fixed 1 }
-        }
-        if {!$fixed} continue
-        hash_select_set_wire_type $net ROUTED
-        incr freed
-    }
-    puts "Held wires written back as ROUTED: $freed nets"
-    return $freed
 }
 
 # WIRES KEPT THROUGH THE INCREMENTAL GLOBAL ROUTE

@@ -415,9 +415,7 @@ set kept_wires [hash_select_save_wires]
 global_route -end_incremental
 hash_select_restore_wires $kept_wires
 set route_args [list -droute_end_iter 64 -output_drc $report_dir/route_drc.rpt -verbose 1]
-# The nets that keep their wires hold them as FIXED through the route (hash_select_wires.tcl).
 set fence_script [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
-hash_select_hold_wires
-set finish "source [list $fence_script]; source [list $wires_script]; hash_select_free_wires;\
+set finish "source [list $fence_script];\
     hash_select_fence [list $report_dir/bounds.txt]; write_db [list $slice_work/5_2_route.odb]"
 detailed_route_with_retries $slice_work/5_1_hash_select.odb $finish {*}$route_args

@@ -9,10 +9,9 @@ set report_dir $slice_work/reports
 # The release's own timing ECO reroutes the nets of every cell within 2 um of a changed one, which in the
 # strip at the request pins ended in global route congestion (GRT-0116). This round repairs setup and
 # hold under the release's 6 ps hold margin on the extracted wires, without removing buffers, and
-# reroutes only the nets whose pins changed. The ECO route's last markers are left as they are: with
-# the other wires held, its one marker in run 13 was the release's own at the bucket table's write
-# data pins (hold_data[8] against the macro's M4 obstruction), which the release's mending takes, and
-# routing that net again made other shapes there (runs 11 and 12).
+# reroutes only the nets whose pins changed. The ECO route's last markers are left to this stage's own
+# route and its marker passes: routing the nets under them again first made other shapes at the
+# bucket table's write data pins (runs 11 and 12).
 set hold_margin 6
 
 # The die area stays cut to the release box, as the ECO's route left it.
@@ -67,13 +66,10 @@ global_route -end_incremental -allow_congestion
 hash_select_restore_wires $kept_wires
 # A marker that the router leaves after its last iteration is taken up with its nets' wires, which are
 # routed again, twice at most, before the database is written (hash_select_markers.tcl).
-# The nets that keep their wires hold them as FIXED through the route and its marker passes
-# (hash_select_wires.tcl).
 set route_args [list -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1]
 set markers_script [file join [file dirname [file normalize [info script]]] hash_select_markers.tcl]
 set fence_script [file join [file dirname [file normalize [info script]]] hash_select_fence.tcl]
-hash_select_hold_wires
-set finish "source [list $markers_script]; source [list $fence_script]; source [list $wires_script];\
-    hash_select_clear_markers [list $report_dir/eco_drc.rpt] [list $route_args]; hash_select_free_wires;\
+set finish "source [list $markers_script]; source [list $fence_script];\
+    hash_select_clear_markers [list $report_dir/eco_drc.rpt] [list $route_args];\
     hash_select_fence [list $report_dir/bounds.txt]; write_db [list $slice_work/5_3_repair.odb]"
 detailed_route_with_retries $slice_work/5_3_repair_unrouted.odb $finish {*}$route_args

@@ -270,13 +270,10 @@ source $wires_script
 set kept_wires [hash_select_save_wires]
 global_route -end_incremental -allow_congestion
 hash_select_restore_wires $kept_wires
-# The nets that keep their wires hold them as FIXED through the route and its marker passes
-# (hash_select_wires.tcl).
 set route_args [list -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1]
 set markers_script [file join $script_dir hash_select_markers.tcl]
 set fence_script [file join $script_dir hash_select_fence.tcl]
-hash_select_hold_wires
-set finish "source [list $markers_script]; source [list $fence_script]; source [list $wires_script];\
-    hash_select_clear_markers [list $report_dir/eco_drc.rpt] [list $route_args]; hash_select_free_wires;\
+set finish "source [list $markers_script]; source [list $fence_script];\
+    hash_select_clear_markers [list $report_dir/eco_drc.rpt] [list $route_args];\
     hash_select_fence [list $report_dir/bounds.txt]; write_db [list $slice_work/$stage_out.odb]"
 detailed_route_with_retries $slice_work/${stage_out}_unrouted.odb $finish {*}$route_args
