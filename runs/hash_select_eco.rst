@@ -397,11 +397,73 @@ before it was stopped; the timing repair ran when its script still wrote ``5_3_e
 database was copied to ``5_3_repair.odb``, the name the committed script writes. A clean ``make`` of
 this flow has not run.
 
+Fourth pass
+-----------
+
+The fourth pass made the new synthesis's gates for the 12 parity registers the committed configuration
+(``HS_PATCH_ARGS`` empty by default), which passes ``equiv``, and took on what probe run 12 left.
+
+- A probe of the scan_out[3] miss of run 12 (setup -75.9 ps at the route) found the release net
+  ``net2177`` (``rebuffer2181`` to ``output2114``) at 42.8 fF against release 1.0's 10.4, though its
+  pins had not changed. A test on release 1.0's slice showed why: ``global_route -end_incremental``
+  takes up the wire of every net on a cell whose master was swapped in the incremental session, even
+  when it was swapped back, and the ECO's design repair before the route had resized 17 release cells
+  and given them their masters back. Each ECO stage now saves the wires that it keeps before the end of
+  the incremental global route and puts back those that were taken up (``hash_select_wires.tcl``), and
+  the design repair before the route works only on the nets that the ECO made or changed (the release's
+  other nets are dont_touch for it; its cells cannot be, since a new net that drives a release cell
+  then takes no buffer: RSZ-3006 on ``u_flow_hash.slot[1]``).
+- The resizer keeps a resized cell's centre, so a release cell resized by the timing repair had a new
+  origin before any legalization (``output2114`` in run 13's first try). A resized release cell now goes
+  back to its origin and is locked there with its new master if that overlaps no locked cell, and takes
+  its old master back otherwise (``hash_select_place.tcl``).
+- The slew repair runs twice, the second time on the extraction of the first one's route, and a net
+  over 300 ps whose loads stand more than 40 um from the driver gets a ``BUFx4f`` repeater halfway,
+  moved beside any macro that the point falls on.
+- Every wire that a stage kept was held as FIXED through its detailed routes, which the router never
+  rips up. A test route on run 11d's database with 53 nets torn up and 10,907 held ended with 0 markers
+  and every held wire unchanged; its result was not signed off.
+
+Run 13a (07f1b79, 8 threads): the ECO route ended with one marker (``hold_data[8]`` against the bucket
+table's M4 obstruction), setup -76.1 ps at the route, and the timing repair stopped on the new check
+that no locked cell has moved (``output2114``). 164 release nets whose pins had not changed had been
+routed again; this led to the first two changes above.
+
+Run 13 (b6c672b, one ``make slice-hash-select-views``, 8 threads, 08:41 to 10:46 UTC): 933 patch cells,
+268 taps, 89 design repair buffers in 37 nets and no release cell resized, 116 wires put back after the
+incremental global route, 9,154 wires held; the route ended with 3 markers (two end-of-line keep-outs
+between ``net468`` and a clock leaf net on M2, and ``hold_data[8]`` to ``hold_data[9]`` on M5). Setup
++7.4 ps and hold -24.6 ps on the route's extraction. Timing repair: 79 hold buffers, no release cell
+resized, 153 nets routed again, 0 markers. Slew pass 1: 116 pins over the limit, 24 flop output
+buffers, 30 repeaters, 3 release cells kept in place with new masters, 133 nets routed (one DRT-1231
+retry), 0 markers. Slew pass 2: 5 pins over, 3 repeaters, 8 nets routed, 0 markers. The release's mending
+found no marker; setup +4.9 ps in the final report.
+
+Run 13's sign-off (14 threads): SIGNOFF FAIL, 24 checks passed. ``equiv`` passes (6 of 6), as do
+``frozen`` (0 moved, 0 removed), ``electrical`` and ``rtl``. Failed: ``routing`` (41 shorts; 59 M2
+short markers and 37 other rule markers, nearly all in the strip at the request pins between
+release nets whose wires were held, such as ``_0747_`` and ``_0103_``, and the new ``partial_high``
+flops placed under them, or between held wires and new ones; one M5 short and one V5 cut spacing
+between ``hold_data[8]`` and ``hold_data[9]`` at the bucket table), ``lvs`` (31 shorts), ``drc`` (2 M2
+corner spacings), ``slack`` (hold -1.6 ps at FF, ``u_interval_select.pointer[3]`` to the interval
+table's ``addr_in[3]``), ``clocks`` (slew 60.3 ps at TT against 60, ``stage_valid[11]``) and
+``record``. The nets named in the shorts kept release 1.0's wires exactly, and the flops are new: the
+router does not judge its new shapes against wires of FIXED type, nor those wires against new cells.
+Holding wires as FIXED was withdrawn (9b55b50); the rest of this pass's flow stays and has not run
+without it.
+
+Run 13b (working tree after b6c672b, not committed): the bucket table's write data nets ``hold_data[7]``
+and ``[8]``, which the new configuration flops read, tapped by an inverter on their drivers' inputs,
+so that their pins and wires stay the release's. Stopped in its ECO route when the landing came near.
+
+The top's ECO on run 13's slice was started and stopped: the slice had failed.
+
 Not run
 -------
 
 Neither ECO configuration's release run, ``make signoff`` from a clean checkout, which builds both
-releases and signs off release 1.1 in five phases, and a single ``make`` of the third pass's slice flow.
+releases and signs off release 1.1 in five phases, and any build of the flow as committed at the end of
+the fourth pass (9b55b50).
 The own checks ran on the working builds (run 11d above; the first pass's below).
 
 Own checks on the ECO build

@@ -107,3 +107,6 @@ hs_slice_run11d,lpm_slice_hash_select,signoff,0.0025,,0.0037,,0,1401.9,,c009309,
 hs_top_run11d,lpm_top_hash_select,signoff,0.0634,,0.0032,,0,2305.6,14586,c009309,top ECO on run 11d's slice: no cell changed; SIGNOFF OPEN 30 passed: levels open (slice open); routing lvs drc frozen PASS; record written
 hs_own_run11d,both,checks,0.0444,,0.0032,,,,,c009309,own checks on run 11d and its top: 14 of 14 pass; slice budgets pass (scan_out[3] +0.7 ps); idle 4.53% TT 7.01% SS (estimate)
 hs_slice_run12,lpm_slice_hash_select,signoff,0.0024,,0.0032,,1,1413.4,,c009309,probe: parity registers on the new synthesis's gates (HS_PATCH_ARGS empty); global route ends with the north placement; scratch sign-off: equiv PASS; FAIL frozen (2 release cells moved by the timing repair's legalization) electrical (2 pins) routing (hold_data[9] after mending) record
+hs_slice_run13a,lpm_slice_hash_select,repair,-0.0761,,-0.0249,,1,,,07f1b79,full cones with kept wires FIXED; design repair before the route resized 17 release cells and gave them back; the incremental global route took up 164 unchanged release nets (scan_out[3] net among them); timing repair stopped: resized output2114 had moved (resizer keeps the centre)
+hs_slice_run13,lpm_slice_hash_select,signoff,0.0043,,-0.0016,,96,1412.5,,b6c672b,full cones; kept wires FIXED; design repair on ECO nets only; wires taken up by global route put back (116); repair setup +7.4 at route; slew passes 24 flop buffers 30+3 repeaters; SIGNOFF FAIL 24 passed: equiv frozen electrical PASS; routing lvs drc (shorts under held wires) slack (hold -1.6 ps FF) clocks (60.3 ps TT) record FAIL
+hs_slice_run13b,lpm_slice_hash_select,route,,,,,,,,working tree after b6c672b,taps of the bucket table's write data nets on their inverters' inputs; stopped in the ECO route when the landing came near

@@ -24,8 +24,8 @@ are. The RTL, model, vectors and testbench change only as patches in
 `eco/hash_select/`, which `make hash-select-sources` applies to a copy.
 
 State at this landing (figures from the commits named, run record
-*Hash select ECO* in `runs/hash_select_eco.rst`, section *Third pass* for
-this landing's work):
+*Hash select ECO* in `runs/hash_select_eco.rst`, section *Fourth pass* for
+this landing's work). No build of the flow as committed (9b55b50) has run.
 
 - Function: both ECO configurations pass `lock`, `design`, `bench`,
   `coverage` and `mutants` (`make function-hash-select`, at de4f757): 12 bench
@@ -34,50 +34,35 @@ this landing's work):
   levels, 4 lookups a cycle. `config_timing` passes from seeds 1 to 60, and in
   gate simulation from all four start states on both netlists (bench fix
   6c6aae1).
-- Slice ECO (run 11d, flow of c009309, built stage by stage with those
-  scripts, not by one `make`): the ECO routes with the die area cut to
-  release 1.0's bounding box, so its wires stay out of the bands where the
-  top's straps run, and the final database's box is release 1.0's; the new
-  gates are placed north of the macro band, the taps by their drivers; a
-  design repair on the repaired route's extraction gives long new nets
-  output buffers and stronger drivers. Sign-off (8 threads, with
-  `--record`): SIGNOFF OPEN, 28 checks passed, `equiv` open on its `tool:`
-  row; setup +2.5 ps at SS, hold +3.7 ps at FF, 1,401.9 um2 of cells,
-  31.28 mW, IR 0.17%, clock slew 45.2 ps at TT; `electrical`, `routing`,
-  `lvs`, `frozen` (0 moved, 0 removed) pass.
-- `equiv` leaves 5 parity registers of the flow hash undecided: the layout
-  keeps release 1.0's XOR trees, the new synthesis decomposes them otherwise,
-  and the engine's fixed conflict limit does not decide such a miter
-  (`patience` leaves it unchanged; tried again on run 11d's database). That
-  is a `tool:` row in `signoff/pending`; the own check
-  `make hash-select-cone-equiv` stands in (BDDs of all 53 `u_flow_hash` next
-  states, final netlist against the new synthesis; its planted fault fails).
-  A build that gives those registers the new synthesis's gates now routes
-  (probe run 12, flow of c009309 with `HS_PATCH_ARGS` empty): its sign-off
-  through a scratch configuration passed `equiv`, and failed `frozen` (two
-  release cells moved by the timing repair's legalization), `electrical` (2
-  pins) and `routing` (a short left by the mending at the bucket table).
-- Top ECO (flow of c009309, on run 11d's slice, its released database
-  rebuilt with that slice's LEF): no timing ECO needed, no cell added, moved
-  or removed (`frozen` passes). Sign-off (8 threads, with `--record`):
-  SIGNOFF OPEN, 30 checks passed, `levels` open because the slice's run is
-  open; setup +63.4 ps at SS, hold +3.2 ps at FF, 128.5 mW, IR 1.30%, clock
-  slew 55.5 ps at TT. `routing`, `lvs` and `drc` (full deck) pass.
-- Own checks on the ECO build (`make hash-select-checks`, run 11d's slice and
-  this landing's top, flow of c009309): all 14 pass. Flat timing setup
-  +44.4 ps at SS, hold +3.2 ps at FF; slice budgets pass (the slice side of
-  `u_slice3/scan_out[3]` at +0.7 ps, which missed by 7.3 ps before); hold
-  buffers 5.94% of the slice's cell area (9,858 cells) and 5.44% of the
-  top's; idle power 4.53% at TT and 7.01% at SS of full load (an estimate on
-  the typical-only SRAM models); clock report, SLVT share, plain SDC and its
-  faults, scan shift, four-state, clock gating and its faults, and the BDD
-  check of the flow hash (53 of 53 next states equal) and its fault.
-- CI (`.ci/run` with an empty HOME) on fresh clones of 61a0f64 and f4778c9: 18 passed,
-  0 failed, in about 9 minutes.
-- Not done: the release runs of both ECO configurations and `make signoff`
-  from a clean checkout. Release 1.1 is not signed off.
+- The committed configuration gives the 12 parity registers of the flow hash
+  the new synthesis's gates (`HS_PATCH_ARGS` empty). With them `equiv`
+  passes (runs 12 and 13); on release 1.0's XOR trees it left 5 registers
+  undecided, which was a `tool:` row until this landing and is removed.
+- Slice ECO, run 13 (flow of b6c672b, one `make slice-hash-select-views`, 8
+  threads): SIGNOFF FAIL, 24 checks passed. `equiv`, `frozen` (0 moved, 0
+  removed), `electrical` and `rtl` pass; setup +4.3 ps at SS. Failed:
+  `routing` and `lvs` (41 shorts), `drc` (2 M2 corner spacings), `slack`
+  (hold -1.6 ps at FF), `clocks` (slew 60.3 ps at TT against 60) and
+  `record`. The shorts lie between release wires that the flow held as FIXED
+  through its routes and new flops placed under them: the router judges
+  neither. Holding wires as FIXED is withdrawn in 9b55b50; the rest of that
+  flow (wires put back after the incremental global route, design repair on
+  the ECO's own nets, resized release cells locked at their origin, two slew
+  passes with repeaters) stays and has not run without it.
+- The last signed-off figures of the ECO are run 11d's (flow of c009309,
+  parity registers on release 1.0's trees): slice SIGNOFF OPEN on `equiv`
+  alone, 28 checks passed, setup +2.5 ps at SS, hold +3.7 ps at FF; top on
+  it SIGNOFF OPEN (`levels`), 30 passed, setup +63.4 ps, hold +3.2 ps; own
+  checks 14 of 14 (flat setup +44.4 ps, hold +3.2 ps; idle power 4.53% at TT
+  and 7.01% at SS, an estimate on the typical-only SRAM models). That
+  configuration is no longer the committed one.
+- CI (`.ci/run` with an empty HOME) on a fresh clone of 9b55b50: see the
+  last line of this list.
+- Not done: a slice ECO of the committed flow that passes, the top's ECO on
+  it, the release runs of both ECO configurations, and `make signoff` from a
+  clean checkout. Release 1.1 is not signed off.
 
-![Routed ECO slice, new cells in green](runs/lpm_slice_hash_select_routed.png)
+![Routed ECO slice of run 11d, new cells in green](runs/lpm_slice_hash_select_routed.png)
 
 ## Release 1.0
 
