@@ -56,8 +56,8 @@ this landing's work). No build of the flow as committed (9b55b50) has run.
   checks 14 of 14 (flat setup +44.4 ps, hold +3.2 ps; idle power 4.53% at TT
   and 7.01% at SS, an estimate on the typical-only SRAM models). That
   configuration is no longer the committed one.
-- CI (`.ci/run` with an empty HOME) on a fresh clone of 9b55b50: see the
-  last line of this list.
+- CI (`.ci/run` with an empty HOME) on a fresh clone of 9b55b50: 18 passed,
+  0 failed, in about 11 minutes.
 - Not done: a slice ECO of the committed flow that passes, the top's ECO on
   it, the release runs of both ECO configurations, and `make signoff` from a
   clean checkout. Release 1.1 is not signed off.
