@@ -61,3 +61,18 @@ proc hash_select_release_names {start} {
     odb::dbDatabase_destroy $release_db
     return $release
 }
+
+# The pins of release 1.0's nets, from the ECO's start database: a dict of net name to the sorted list of
+# its {instance pin} pairs.
+proc hash_select_release_nets {start} {
+    set release_db [odb::dbDatabase_create]
+    odb::read_db $release_db $start
+    set nets [dict create]
+    foreach net [[[$release_db getChip] getBlock] getNets] {
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    odb::dbDatabase_destroy $release_db
+    return $nets
+}

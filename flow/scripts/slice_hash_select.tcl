@@ -38,8 +38,12 @@ puts "Routing area: die area cut from $die to the release box $box"
 # scan stitching and routing below touch only what the patch made or met.
 set start_insts [dict create]
 foreach inst [$block getInsts] { dict set start_insts [$inst getName] 1 }
+# Each start net with its pins, so that a net whose pins the patch leaves as they were can keep its wires.
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
 set start_nets [dict create]
-foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
+foreach net [$block getNets] { dict set start_nets [$net getName] [net_pins $net] }
 set tapped [dict create]
 set new_insts {}
 set new_registers {}
@@ -160,23 +164,44 @@ puts "Input buffers: $input_buffers"
 # A release net that the patch reuses feeds its new loads through a buffer of their own beside its
 # driver. The release's paths then see one small load more, instead of wires to the new cells, which
 # in a first trial left the bucket address 155 ps late and 86 pins over the slew limit.
+# A net driven by an inverter is tapped instead by an inverter on that inverter's input net, so that the
+# net itself keeps release 1.0's pins and wires. Among them are the bucket table's write data nets,
+# where every rerouting of the net so far left a short at the table's pins (runs 9b, 11d and 13).
 set taps {}
+set inverter_taps 0
 dict for {name pins} $tapped {
     set net [$block findNet $name]
     if {[llength [$net getBTerms]]} continue
-    set tap [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] hash_select_tap_[expr {[llength $taps] + 1}]]
+    set master BUFx2_ASAP7_75t_L
+    set source $net
+    set anchor ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set anchor [$iterm getInst] }
+        if {![$iterm isOutputSignal] || ![string match INVx* [[[$iterm getInst] getMaster] getName]]} continue
+        set input [[[$iterm getInst] findITerm A] getNet]
+        if {$input ne "NULL" && [$input getSigType] eq "SIGNAL" && ![llength [$input getBTerms]]} {
+            set master INVx2_ASAP7_75t_L
+            set source $input
+        }
+    }
+    set tap [odb::dbInst_create $block [$db findMaster $master] hash_select_tap_[expr {[llength $taps] + 1}]]
     set fed [odb::dbNet_create $block [$tap getName]]
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $fed
     }
-    [$tap findITerm A] connect $net
+    [$tap findITerm A] connect $source
     [$tap findITerm Y] connect $fed
     lappend new_insts $tap
-    lappend taps [list $tap $net]
+    lappend taps [list $tap $source $anchor]
     touch $fed
+    if {$source ne $net} {
+        incr inverter_taps
+        touch $source
+        if {[net_pins $net] eq [dict get $start_nets $name]} { dict unset touched $name }
+    }
 }
-puts "Tap buffers: [llength $taps]"
+puts "Tap buffers: [llength $taps], $inverter_taps of them inverters on an inverter's input"
 
 # PLACEMENT
 # Each new cell starts at the mean of the pins that it connects to, taken over a few rounds so that
@@ -219,13 +244,12 @@ foreach round {1 2 3 4 5 6} {
         }
     }
 }
+# A tap stands beside the driver of the net that it taps for, an inverter tap beside that inverter.
 foreach record $taps {
-    lassign $record tap net
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $tap setLocation {*}[[$iterm getInst] getLocation]
-            $tap setPlacementStatus PLACED
-        }
+    lassign $record tap source anchor
+    if {$anchor ne ""} {
+        $tap setLocation {*}[$anchor getLocation]
+        $tap setPlacementStatus PLACED
     }
 }
 foreach inst $new_insts {

@@ -31,6 +31,81 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental -allow_congestion
 
+# CLOCK LEAVES
+# The ECO's new wires run beside release 1.0's clock wires in the strip at the request pins, and their
+# coupling loads the clock leaves: in run 13 the leaf clknet_1_1__leaf_clk_regs kept its wire but went
+# from 13.5 to 17.3 fF of wire capacitance, and the clock slew at stage_valid[11] from the release's
+# 51.2 ps to 60.3 ps at TT, over the limit of 60. A leaf with a register or macro clock pin over
+# 56 ps at TT on the ECO's route gets a copy of its driver, on the driver's input net, for the loads
+# farther from the driver than half the farthest one; the copy stands at their centre. The clock
+# tree's dummy loads stay on the old driver. Both leaves and the input net are routed again, and the
+# timing repair below sees the new insertion delays.
+set clock_slew_limit 56.0
+proc typical_slew {pin} {
+    sta::redirect_string_begin
+    report_slews -scenes typical -digits 2 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+        error "typical_slew: cannot read the slew of [get_full_name $pin] from '$text'"
+    }
+    return [expr {max($rise, $fall)}]
+}
+set slow_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || (![$master isSequential] && ![$master isBlock])} continue
+        set worst [expr {max($worst, [typical_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
+    }
+    if {$worst > $clock_slew_limit} { lappend slow_leaves [list $net $worst] }
+}
+set clones 0
+foreach record $slow_leaves {
+    lassign $record net worst
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [llength [$net getBTerms]]} { error "clock leaf [$net getName] has no cell driver" }
+    set input [[$driver findITerm A] getNet]
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    set sinks {}
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        lappend sinks [list $iterm $distance $x $y]
+        set far [expr {max($far, $distance)}]
+    }
+    set moved {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign $sink iterm distance x y
+        if {$distance <= $far / 2} continue
+        lappend moved $iterm
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name hash_select_clock_copy_[incr clones]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    dict set touched [$net getName] $net
+    puts [format "Clock leaf %s: %.1f ps at TT; %s takes %d of its %d registers" [$net getName] $worst $name \
+        [llength $moved] [llength $sinks]]
+}
+puts "Clock leaves over $clock_slew_limit ps at TT: [llength $slow_leaves]"
+
 # No design repair here: with it (run 9b, first try, fence in place) the repair added 118 cells, 222
 # nets were routed again and the router stalled at 191 shorts on M2 to M5.
 repair_timing -setup -setup_margin 0 -skip_buffer_removal

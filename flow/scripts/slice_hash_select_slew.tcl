@@ -61,8 +61,8 @@ global_route -start_incremental -allow_congestion
 # pin over 300 ps at any corner, if the ECO made it, takes the weakest master of its family and
 # threshold with three times its drive (else the strongest), up to a drive of 6, in up to three rounds.
 # Stronger inputs load the release's nets, so setup and hold are repaired as in the timing repair if
-# either fell below zero (hold to the release's margin of 6 ps); design repair then takes what is left, with
-# margins for the final stage's extraction after mending and fill.
+# either fell below zero (hold below the release's margin of 6 ps) after design repair, which takes what is
+# left, with margins for the final stage's extraction after mending and fill.
 proc drive_of {name} {
     if {![regexp {^(.+?)x(p?)([0-9]+)[a-z]*_ASAP7_75t_([A-Z]+)$} $name -> base point number vt]} { return "" }
     set drive [expr {$point eq "p" ? double("0.$number") : double($number)}]
@@ -236,12 +236,38 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts [format "After the stronger drivers: %d pins over the slew limit, %d over the capacitance limit" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+# Design repair works on the nets that the ECO made or whose pins it changed, and on release nets with a
+# pin over 300 ps. A release net that keeps its pins and its slew is set dont_touch for it: run 13's
+# repair, with a margin of 10% over every net, put a repeater (wire3596) on the scan net from
+# u_interval_select.pointer[3] to the next flop in its chain, which took 13 fF off the pointer's output
+# and left the interval table's address 1.6 ps short of hold at FF.
+set release_nets [hash_select_release_nets $::env(HASH_SELECT_START)]
+set kept_apart {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $release_nets $name] || [$net getSigType] ne "SIGNAL" || [dict exists $over_nets $name]} continue
+    set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    if {$pins ne [dict get $release_nets $name]} continue
+    set over 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > 300.0} {
+            set over 1
+        }
+    }
+    if {$over} continue
+    $net setDoNotTouch 1
+    lappend kept_apart $net
+}
+puts "Design repair: [llength $kept_apart] release nets kept apart"
+repair_design -slew_margin 10 -cap_margin 10
+foreach net $kept_apart { $net setDoNotTouch 0 }
+# Setup and hold are judged after the design repair, whose buffers change both (hold to the release's
+# margin of 6 ps).
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "After the stronger drivers: setup %.1f ps, hold %.1f ps" $setup $hold]
+puts [format "After design repair: setup %.1f ps, hold %.1f ps" $setup $hold]
 if {$setup < 0} { repair_timing -setup -setup_margin 0 -skip_buffer_removal }
-if {$hold < 0} { slice_hold_repair 6 }
-repair_design -slew_margin 10 -cap_margin 10
+if {$hold < 6} { slice_hold_repair 6 }
 # Every cell that was there is locked while the new cells are legalized; a release cell that the repair
 # resized keeps its new master where that fits, and takes its own back otherwise (hash_select_place.tcl).
 set locked [hash_select_lock_placed $before $release]
