@@ -116,6 +116,14 @@ HS_PHASE3_B = slice-hash-select-signoff slice-hash-select-release
 HS_PHASE4_A = top-hash-select-signoff
 HS_PHASE4_B = hash-select-checks
 HS_PHASE5_A = top-hash-select-release
+# Phase 2 runs the released top at 8 threads beside the slice ECO at 7, the count at which the ECO's
+# working build was signed off (run record *Hash select ECO*, *Fifth pass*); at 3 threads beside the
+# top at 12 the slice ECO alone would take most of the five hours. The top built at 8 threads is not
+# release 1.0's own top (12 threads): it is the start that this run's clean build gives.
+HS_TOP_FLOW_CORES ?= 8
+HS_ECO_CORES ?= 7
+# The top's ECO runs at 7 threads, as in the working build.
+HS_TOP_ECO_CORES ?= 7
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed; \
@@ -123,10 +131,10 @@ signoff:
 	$(call signoff_lane,$(HS_PHASE1_A),SLICE_CORES=$(SIGNOFF_FLOW_CORES)) & \
 	$(call signoff_lane,$(HS_PHASE1_B),NUM_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
 	echo "=== $$(date -u +%H:%M:%S) phase 2"; \
-	$(call signoff_lane,$(HS_PHASE2_A),NUM_CORES=$(SIGNOFF_FLOW_CORES)) & \
-	$(call signoff_lane,$(HS_PHASE2_B),SLICE_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
+	$(call signoff_lane,$(HS_PHASE2_A),NUM_CORES=$(HS_TOP_FLOW_CORES)) & \
+	$(call signoff_lane,$(HS_PHASE2_B),SLICE_CORES=$(HS_ECO_CORES)); wait; \
 	echo "=== $$(date -u +%H:%M:%S) phase 3"; \
-	$(call signoff_lane,$(HS_PHASE3_A),NUM_CORES=$(SIGNOFF_FLOW_CORES)) & \
+	$(call signoff_lane,$(HS_PHASE3_A),NUM_CORES=$(HS_TOP_ECO_CORES)) & \
 	$(call signoff_lane,$(HS_PHASE3_B),SLICE_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
 	echo "=== $$(date -u +%H:%M:%S) phase 4"; \
 	$(call signoff_lane,$(HS_PHASE4_A),NUM_CORES=$(SIGNOFF_TOP_CORES)) & \

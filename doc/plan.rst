@@ -750,7 +750,10 @@ the plan's 1,000 to 1,500 cells.
 
 A release net that the patch reuses feeds its new loads through a tap buffer
 placed beside its driver, so the release's paths see one small load more
-instead of wires to the new cells. The request bits that only new flops read
+instead of wires to the new cells. A net driven by an inverter is tapped instead
+by an inverter on that inverter's input, beside it, so that the net itself
+keeps the release's pins and wires (11 of the 268 taps; among them the bucket
+table's write data nets, whose rerouting left a short at the table's pins). The request bits that only new flops read
 get input buffers of the release's master. New cells start at the mean of the
 pins they connect to. The release placed the flow hash in the strip at the
 request pins, whose rows are up to 86% full south of the bucket table, while
@@ -773,7 +776,12 @@ global router took up. Design repair before the route works only on the nets
 that the ECO made or changed. Nets that the buffers create are named apart from
 their buffers, so that the extraction's SPEF carries them.
 
-After extraction the ECO's own timing repair runs on the extracted wires
+After extraction, a clock leaf with a register or macro clock pin over 56 ps
+at TT gets a copy of its driver on the driver's input net, which takes the
+loads farther from the driver than half the farthest one and stands at their
+centre: the new wires beside the release's clock wires in the strip add
+coupling (one leaf, ``clknet_1_1__leaf_clk_regs``, 60.3 ps at TT on the ECO's
+route against the release's 51.2, limit 60). Then the ECO's own timing repair runs on the extracted wires
 (setup, then hold under the release's 6 ps margin, no buffer removed) and
 routes again only the nets whose pins changed; the release's timing ECO, which
 also reroutes the neighbours of every changed cell, ended in global route
@@ -786,8 +794,10 @@ output net has a pin over 300 ps gets an output buffer beside it, a net over
 300 ps whose loads stand more than 40 um from its driver gets a repeater
 halfway, beside the macro that it would stand on, the drivers that the ECO made
 of such nets get masters of three times their drive (flops, delay cells and
-clock gates excepted), and design repair takes the rest; only the nets whose
-pins changed are routed again. This repair runs twice, the second time on the
+clock gates excepted), and design repair takes the rest, on the nets that the
+ECO made or changed and on release nets with a pin over 300 ps (the other
+release nets are dont_touch for it), after which setup and hold are judged
+again (hold to the 6 ps margin); only the nets whose pins changed are routed again. This repair runs twice, the second time on the
 first one's extracted route, since the nets that it makes are judged only once
 routed. The release's mending then runs, followed by the
 ECO's own rule for two nets on one access track at a macro edge whose moved

@@ -91,7 +91,7 @@ $(HS_SLICE)/slew2.stamp: $(HS_SLICE)/5_3_slew.odb lpm-hash-select-always
 	$(call slice_stamp,$< $(SLICE_SDC) $(HS_SLICE_START) $(HS_SLEW_SCRIPTS),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(HS_SLICE)/mend.stamp: $(HS_SLICE)/5_3_eco.odb lpm-hash-select-always
-	$(call slice_stamp,$< $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_mend.tcl hash_select_mend.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_mend.tcl hash_select_mend.tcl hash_select_ports.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(HS_SLICE)/final.stamp: $(HS_SLICE)/5_4_mend.odb lpm-hash-select-always
 	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_final.tcl slice_slew.tcl slice_clock_report.tcl slice_report.tcl hash_select_bounds.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
@@ -122,10 +122,13 @@ $(HS_SLICE)/5_3_eco.odb: $(HS_SLICE)/slew2.stamp
 	$(call HS_SLEW,5_3_slew,5_3_eco)
 
 # The release's mending, then the ECO's own rule for a shared access track whose feeder comes from the
-# pin's side, on the same database.
+# pin's side, on the same database; then SLVT twins on the worst paths of output ports under 20 ps at
+# SS (hash_select_ports.tcl), on that database's extraction.
 $(HS_SLICE)/5_4_mend.odb: $(HS_SLICE)/mend.stamp
 	$(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_4_mend.log $(SLICE_SCRIPTS)/slice_mend.tcl
 	$(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_4_hash_select_mend.log $(SLICE_SCRIPTS)/hash_select_mend.tcl
+	$(foreach step,extract swap,env HASH_SELECT_PORTS_STEP=$(step) \
+	    $(HS_SLICE_OPENROAD) -log $(HS_SLICE)/logs/5_4_ports_$(step).log $(SLICE_SCRIPTS)/hash_select_ports.tcl &&) true
 	test -f $@
 
 $(HS_SLICE)/6_final.odb $(HS_SLICE)/6_final.def $(HS_SLICE)/6_final.v \
