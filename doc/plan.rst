@@ -801,8 +801,13 @@ again (hold to the 6 ps margin); only the nets whose pins changed are routed aga
 first one's extracted route, since the nets that it makes are judged only once
 routed. The release's mending then runs, followed by the
 ECO's own rule for two nets on one access track at a macro edge whose moved
-net's feeder comes from its pin's side, a shape that the release's rule leaves;
-fill, extraction and views follow as in the release.
+net's feeder comes from its pin's side, a shape that the release's rule leaves.
+The detailed router may route again a release net near its markers with the
+same pins, so an output port whose setup slack at SS falls under 20 ps (about
+the release's smallest, 24.0 ps) has the cells of its worst path given their
+SLVT twins, which keep footprint, pins and wires (in run 14c,
+``scan_out[3]``: two buffers, +6.7 to +22.3 ps). Fill, extraction and views
+follow as in the release.
 
 The top was laid out with the release's slice abstract, whose obstructions are
 the slice database's bounding box, and its M6 straps run in the band between

@@ -458,13 +458,113 @@ so that their pins and wires stay the release's. Stopped in its ECO route when t
 
 The top's ECO on run 13's slice was started and stopped: the slice had failed.
 
+Fifth pass
+----------
+
+The fifth pass built the flow of the fourth pass, found the causes of run 13's hold and clock slew
+misses on its databases, and put three changes into one build (run 14b).
+
+- Hold: the miss at FF (``u_interval_select.pointer[3]`` to the interval table's ``addr_in[3]``,
+  -1.6 ps) came from the slew stage's design repair, which ran with a 10% margin over every net of
+  the slice and put a repeater (``wire3596``) on the release scan net from the pointer flop to the
+  next flop of its chain. The pointer's output then drove 6.3 fF instead of the release's 19.3, and
+  the path to the macro got faster. That repair now works only on the nets that the ECO made or whose
+  pins it changed, and on release nets with a pin over 300 ps; the others (9,051) are dont_touch for
+  it. Setup and hold are judged after it, hold to the release's 6 ps margin.
+- Clock slew: the leaf ``clknet_1_1__leaf_clk_regs`` kept release 1.0's wire exactly (same DEF
+  lines), but its wire capacitance in the extraction went from 13.5 to 17.3 fF, by coupling to
+  the ECO's tap nets routed beside it in the strip (``hash_select_tap_174_net`` and others, about
+  4 fF in all). Its slew at ``stage_valid[11]`` went from 51.2 ps to 59.9 ps at TT on the ECO's
+  route and 60.3 ps at sign-off. The timing repair stage now gives a clock leaf with a register or
+  macro clock pin over 56 ps at TT a copy of its driver on the driver's input net, for the loads
+  farther from the driver than half the farthest one.
+- Short at the bucket table: a net driven by an inverter is now tapped by an inverter on that
+  inverter's input, so the net keeps its release pins and wires (11 of 268 taps). Among them are the
+  write data nets ``hold_data[7]`` and ``[8]``. Each rerouting of them so far had left a short at the
+  table's pins (runs 9b, 11d and 13, and run 14a below).
+
+Run 14a (flow of 9b55b50, 7 threads): the ECO route ended with one marker, the M5 short between
+``hold_data[7]`` and ``hold_data[8]`` at the bucket table. The stage then failed: its script had been
+edited under the running session (for run 14b), and the session read the changed file at its end
+(``Ambiguous command name "r"`` at line 422). It is not a result of the flow. Scripts are no longer
+edited while a stage that reads them runs.
+
+Run 14b (flow of c47bd64, one ``make slice-hash-select-views``, 7 threads, 13:03 to 14:25 UTC):
+
+- ECO stage: 933 patch cells (68 flops), 268 taps (11 inverter taps), 89 design repair buffers, 1,642
+  nets routed again, 459 wires put back after the incremental global route. The route ended with
+  0 markers.
+- Timing repair: setup +6.4 ps and hold -23.8 ps on the route's extraction. One clock leaf over 56 ps
+  (60.3 ps at TT) got ``hash_select_clock_copy_1``, which took 4 of its 8 registers. 108 hold buffers,
+  no release cell resized, 195 nets routed again, 0 markers.
+- Slew pass 1: 77 pins over the limit on the repaired route, 18 flop output buffers, 18 repeaters, no
+  driver upsized, 8 design repair buffers, hold +6.2 ps after it, 88 nets routed again, 0 markers.
+- Slew pass 2: 2 pins over, 2 buffers, 4 nets routed again, 0 markers.
+- The release's mending and the ECO's own rule found no marker. Fill, extraction, GDS, abstracts and
+  views followed.
+
+Run 14b's sign-off (``signoff run``, 7 threads): SIGNOFF PASS, 30 checks passed (antenna, rebuilt,
+levels and faults not applicable).
+
+- Setup +7.5 ps at SS, hold +6.2 ps at FF (``s9_index[5]`` to ``s10_index[5]``).
+- Clock slew 45.5 ps at TT; port skew 17.3 ps at SS.
+- ``frozen``: 0 moved, 0 removed, 2 resized, 1,473 cells added; pins and outline unchanged.
+- ``equiv`` 6 of 6; 1,523 registers' next states proved equal to the new synthesis.
+- ``routing`` and ``lvs``: 0 shorts, 0 opens. ``drc``: 0.
+- ``electrical``: 0 pins over; worst slew 295 ps at SS against 320.
+- Cell area 1,411.7 um2, 9,858 placed cells, 31.29 mW, IR 0.13% VDD / 0.16% VSS.
+
+Top ECO on run 14b's slice (``make top-hash-select-views``, 7 threads): no timing ECO needed. The
+request pins' worst slack was +588.1 ps max at SS and +42.6 ps min at FF. Its sign-off (8 threads):
+SIGNOFF PASS, 32 checks passed (antenna and rebuilt not applicable).
+
+- ``levels`` reads run 14b's sign-off.
+- Setup +62.5 ps, hold +3.2 ps at FF.
+- Clock slew 55.5 ps at TT, clock skew 97.8 ps.
+- 128.5 mW, IR 1.30%.
+- ``frozen``: pins, outline, placement and logic unchanged, 0 cells added.
+
+Own checks on run 14b's slice and that top (``make hash-select-checks``, 2 threads a check): 13 of 14
+passed. The slice budgets failed on the slice side of four ``scan_out`` ports in func at SS, worst
+-6.6 ps at ``u_slice3/scan_out[3]``. At slice level that port's setup slack was +9.9 ps at SS
+against release 1.0's +24.0 ps. The path and its cells were the release's (``member[11]`` to
+``rebuffer2181`` to ``output2114``). Its net ``net2177`` kept its pins, but the ECO's detailed route
+had routed it again near its markers, and its capacitance rose from 11.9 fF to 17.6 fF. The
+repairs' wire keeping covers only what the incremental global route takes up.
+
+Run 14c (flow of 1c76af9): run 14b's folder from the mending on. After the mending, output ports
+under 20 ps of setup at SS get SLVT twins on the cells of their worst path (``hash_select_ports.tcl``,
+on that database's own extraction). A twin has the same footprint, pins and wires. One port was
+under: ``scan_out[3]``, +6.7 ps on this extraction. ``output2114`` (BUFx2) and ``rebuffer2181``
+(BUFx6f) took their SLVT twins, and the port went to +22.3 ps. Fill, extraction and views followed.
+
+- Slice sign-off (7 threads): SIGNOFF PASS, 30 checks. The figures are run 14b's, except output
+  setup at ``scan_out[3]`` (+25.5 ps at SS) and 4 cells resized.
+- Written with ``--record`` (3 threads): SIGNOFF PASS.
+- ``signoff run --release`` (4 threads): SIGNOFF PASS, 30 checks passed. ``faults`` is not
+  applicable, because the slice ECO configuration lists no fault.
+- Top ECO on it (7 threads): no timing ECO. Sign-off with ``--record`` (8 threads): SIGNOFF PASS,
+  31 checks passed, with ``record`` not applicable in the run that writes it. Setup +62.5 ps, hold
+  +3.2 ps at FF, clock slew 55.5 ps at TT, clock skew 97.8 ps, 128.5 mW, IR 1.30%. ``frozen``: pins,
+  outline, placement and logic unchanged.
+- Own checks (``make hash-select-checks``, 2 threads a check): 14 of 14 passed.
+  - Flat timing: setup +40.2 ps (func, SS), hold +3.2 ps (func, FF).
+  - Slice budgets: slice side worst +7.7 ps at ``u_slice3/scan_out[3]`` (func, SS); spine side
+    setup +13.3 ps, hold +26.6 ps.
+  - Idle power: 2.31 of 51.50 mW at TT (4.49%) and 3.01 of 43.10 mW at SS (6.98%). This is an
+    estimate on the typical-only SRAM models.
+  - Passed as well: the clock report, hold buffers, SLVT share, the plain SDC and its faults, scan
+    shift, four-state, clock gating and its faults, and the BDD check of the flow hash with its
+    planted fault.
+- The top's ``signoff run --release`` (12 threads, 17:16 to 17:51 UTC): SIGNOFF PASS, 32 checks
+  passed. ``faults``: 10 of 10 planted faults caught, in copies of the project.
+
 Not run
 -------
 
-Neither ECO configuration's release run, ``make signoff`` from a clean checkout, which builds both
-releases and signs off release 1.1 in five phases, and any build of the flow as committed at the end of
-the fourth pass (9b55b50).
-The own checks ran on the working builds (run 11d above; the first pass's below).
+``make signoff`` from a clean checkout has not run at any commit of the ECO. It builds both releases
+and signs off release 1.1 in five phases. Run 14c was not built in one ``make`` from the ECO's route:
+its folder is run 14b's, with the mending and every stage after it run again.
 
 Own checks on the ECO build
 ---------------------------

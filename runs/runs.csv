@@ -110,3 +110,11 @@ hs_slice_run12,lpm_slice_hash_select,signoff,0.0024,,0.0032,,1,1413.4,,c009309,p
 hs_slice_run13a,lpm_slice_hash_select,repair,-0.0761,,-0.0249,,1,,,07f1b79,full cones with kept wires FIXED; design repair before the route resized 17 release cells and gave them back; the incremental global route took up 164 unchanged release nets (scan_out[3] net among them); timing repair stopped: resized output2114 had moved (resizer keeps the centre)
 hs_slice_run13,lpm_slice_hash_select,signoff,0.0043,,-0.0016,,96,1412.5,,b6c672b,full cones; kept wires FIXED; design repair on ECO nets only; wires taken up by global route put back (116); repair setup +7.4 at route; slew passes 24 flop buffers 30+3 repeaters; SIGNOFF FAIL 24 passed: equiv frozen electrical PASS; routing lvs drc (shorts under held wires) slack (hold -1.6 ps FF) clocks (60.3 ps TT) record FAIL
 hs_slice_run13b,lpm_slice_hash_select,route,,,,,,,,working tree after b6c672b,taps of the bucket table's write data nets on their inverters' inputs; stopped in the ECO route when the landing came near
+hs_slice_run14a,lpm_slice_hash_select,route,,,,,1,,,9b55b50,flow of 9b55b50 at 7 threads: ECO route ended with the hold_data[7]/[8] M5 short at the bucket table; the stage then failed on its script edited under the running session (not a flow result)
+hs_slice_run14b,lpm_slice_hash_select,signoff,0.0075,,0.0062,,0,1411.7,9858,c47bd64,inverter taps (11) keep the bucket table's write data nets; clock leaf copy (60.3 ps TT at the route); slew-stage design repair off unchanged release nets; every route 0 markers; SIGNOFF PASS 30 passed: equiv frozen routing lvs drc clocks (45.5 ps TT) electrical PASS
+hs_top_run14b,lpm_top_hash_select,signoff,0.0625,,0.0032,,0,2305.6,14586,c47bd64,top ECO on run 14b's slice: no timing ECO needed; SIGNOFF PASS 32 passed; levels reads run 14b; clock slew 55.5 ps TT
+hs_own_run14b,both,checks,0.0402,,0.0032,,,,,c47bd64,own checks on run 14b: 13 of 14; slice budgets FAIL slice side scan_out[3] -6.6 ps at SS (net2177 routed again by the ECO route: 17.6 fF against 11.9)
+hs_slice_run14c,lpm_slice_hash_select,signoff,0.0075,,0.0062,,0,1411.7,9858,1c76af9,run 14b from the mending on with SLVT twins on the worst path of output ports under 20 ps at SS (scan_out[3] +6.7 to +22.3 ps); SIGNOFF PASS 30; record written; release PASS 30
+hs_top_run14c,lpm_top_hash_select,signoff,0.0625,,0.0032,,0,2305.6,14586,1c76af9,top ECO on run 14c's slice: no timing ECO; SIGNOFF PASS 31 with --record; levels reads run 14c
+hs_own_run14c,both,checks,0.0402,,0.0032,,,,,1c76af9,own checks on run 14c: 14 of 14 pass; slice budgets slice side +7.7 ps scan_out[3]; idle 4.49% TT 6.98% SS (estimate)
+hs_release_run14c,both,release,,,,,,,,1c76af9,signoff run --release on run 14c: slice PASS 30 (faults N/A: none listed); top PASS 32 with faults 10 of 10

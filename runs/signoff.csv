@@ -23,18 +23,18 @@ lpm_slice_hash_select,bench_full_start_ns,17572.2
 lpm_slice_hash_select,bench_idle_end_ns,20612
 lpm_slice_hash_select,bench_idle_start_ns,19612
 lpm_slice_hash_select,bench_lookups_per_cycle,4
-lpm_slice_hash_select,cell_area_um2,1401.87
+lpm_slice_hash_select,cell_area_um2,1411.65
 lpm_slice_hash_select,core_area_um2,21315.1
 lpm_slice_hash_select,die_area_um2,22613.1
 lpm_slice_hash_select,excepted_endpoints,0
 lpm_slice_hash_select,exceptions,4
-lpm_slice_hash_select,hold_slack_ns,0.003712
+lpm_slice_hash_select,hold_slack_ns,0.006152
 lpm_slice_hash_select,period_ns,1
-lpm_slice_hash_select,power_mw,31.276
-lpm_slice_hash_select,setup_slack_ns,0.002534
+lpm_slice_hash_select,power_mw,31.2885
+lpm_slice_hash_select,setup_slack_ns,0.007452
 lpm_slice_hash_select,synth_cells,6650
 lpm_slice_hash_select,timed_endpoints,8335
-lpm_slice_hash_select,wire_length_um,154596
+lpm_slice_hash_select,wire_length_um,154813
 lpm_top,bench_cycles,20631
 lpm_top,bench_full_end_ns,19552.2
 lpm_top,bench_full_start_ns,17572.2
@@ -68,8 +68,8 @@ lpm_top_hash_select,exceptions,24
 lpm_top_hash_select,hold_slack_ns,0.003211
 lpm_top_hash_select,max_delays_ns,1
 lpm_top_hash_select,period_ns,1
-lpm_top_hash_select,power_mw,128.491
-lpm_top_hash_select,setup_slack_ns,0.063405
+lpm_top_hash_select,power_mw,128.541
+lpm_top_hash_select,setup_slack_ns,0.062491
 lpm_top_hash_select,synth_cells,7423
 lpm_top_hash_select,timed_endpoints,18624
 lpm_top_hash_select,wire_length_um,270225

@@ -14,7 +14,7 @@ ring node, the write crossing and the root clock gates.
 
 ![Routed top with the four slices](runs/lpm_top_routed.png)
 
-## Release 1.1 (hash select): not signed off
+## Release 1.1 (hash select): signed off on the working build, not from a clean checkout
 
 Release 1.1 lets software choose which hash bits give the member slot (S,
 bits 8:7 of the configuration register; see *Embayment-LPM interface*,
@@ -23,46 +23,56 @@ routed databases, with release 1.0's RTL, scripts and databases left as they
 are. The RTL, model, vectors and testbench change only as patches in
 `eco/hash_select/`, which `make hash-select-sources` applies to a copy.
 
-State at this landing (figures from the commits named, run record
-*Hash select ECO* in `runs/hash_select_eco.rst`, section *Fourth pass* for
-this landing's work). No build of the flow as committed (9b55b50) has run.
+State at this landing: flow of 1c76af9, run record *Hash select ECO* in
+`runs/hash_select_eco.rst` (sections *Fifth pass*, runs 14b and 14c), and
+runs table rows `hs_*_run14b` and `hs_*_run14c`.
 
+- Slice ECO, run 14c: one `make slice-hash-select-views` at 7 threads
+  (run 14b, 1 h 22 min), then its stages from the mending on with the
+  output-port rule of 1c76af9.
+  - SIGNOFF PASS, 30 checks passed. Setup +7.5 ps at SS, hold +6.2 ps at
+    FF, clock slew 45.5 ps at TT.
+  - `equiv` (6 of 6) and `rtl` pass against the patched RTL.
+  - `frozen`: 0 cells moved, 0 removed; 1,473 cells added, 4 resized.
+  - Routing, LVS and DRC are clean. 1,411.7 um2, 31.29 mW, IR 0.16%.
+  - `signoff run --release`: SIGNOFF PASS, 30 checks passed. Its `faults`
+    check is not applicable: the slice ECO configuration lists no planted
+    fault.
+- Top ECO on it (7 threads): no timing ECO was needed.
+  - SIGNOFF PASS, 31 checks passed, in the run that wrote the record, with
+    `levels` reading run 14c's sign-off.
+  - Setup +62.5 ps, hold +3.2 ps at FF, clock slew 55.5 ps at TT, 128.5 mW,
+    IR 1.30%.
+  - `frozen`: pins, outline, placement and logic unchanged.
+  - `signoff run --release` (12 threads): SIGNOFF PASS, 32 checks passed;
+    `faults` caught 10 of 10 planted faults of the own checks.
+- Record rows of both ECO configurations come from run 14c, written with
+  `--record` (`runs/signoff.csv`).
+- Own checks on this build (`make hash-select-checks`): 14 of 14 passed.
+  - Flat setup +40.2 ps at SS, hold +3.2 ps at FF.
+  - Slice budgets: slice side +7.7 ps at `u_slice3/scan_out[3]`. It was
+    -6.6 ps on run 14b; this is why the output-port rule was added.
+  - Idle power 4.49% at TT and 6.98% at SS, an estimate on the
+    typical-only SRAM models.
+  - Scan shift through every chain, four-state, clock gating and the BDD
+    check of the flow hash, each with its planted fault where it has one.
 - Function: both ECO configurations pass `lock`, `design`, `bench`,
-  `coverage` and `mutants` (`make function-hash-select`, at de4f757): 12 bench
-  runs with the two new ones (`hash_select`, `config_timing`), lines and
-  branches 100% at both levels, mutants 30 of 30 and 20 of 20 caught at both
-  levels, 4 lookups a cycle. `config_timing` passes from seeds 1 to 60, and in
-  gate simulation from all four start states on both netlists (bench fix
-  6c6aae1).
-- The committed configuration gives the 12 parity registers of the flow hash
-  the new synthesis's gates (`HS_PATCH_ARGS` empty). With them `equiv`
-  passes (runs 12 and 13); on release 1.0's XOR trees it left 5 registers
-  undecided, which was a `tool:` row until this landing and is removed.
-- Slice ECO, run 13 (flow of b6c672b, one `make slice-hash-select-views`, 8
-  threads): SIGNOFF FAIL, 24 checks passed. `equiv`, `frozen` (0 moved, 0
-  removed), `electrical` and `rtl` pass; setup +4.3 ps at SS. Failed:
-  `routing` and `lvs` (41 shorts), `drc` (2 M2 corner spacings), `slack`
-  (hold -1.6 ps at FF), `clocks` (slew 60.3 ps at TT against 60) and
-  `record`. The shorts lie between release wires that the flow held as FIXED
-  through its routes and new flops placed under them: the router judges
-  neither. Holding wires as FIXED is withdrawn in 9b55b50; the rest of that
-  flow (wires put back after the incremental global route, design repair on
-  the ECO's own nets, resized release cells locked at their origin, two slew
-  passes with repeaters) stays and has not run without it.
-- The last signed-off figures of the ECO are run 11d's (flow of c009309,
-  parity registers on release 1.0's trees): slice SIGNOFF OPEN on `equiv`
-  alone, 28 checks passed, setup +2.5 ps at SS, hold +3.7 ps at FF; top on
-  it SIGNOFF OPEN (`levels`), 30 passed, setup +63.4 ps, hold +3.2 ps; own
-  checks 14 of 14 (flat setup +44.4 ps, hold +3.2 ps; idle power 4.53% at TT
-  and 7.01% at SS, an estimate on the typical-only SRAM models). That
-  configuration is no longer the committed one.
-- CI (`.ci/run` with an empty HOME) on a fresh clone of 9b55b50: 18 passed,
-  0 failed, in about 11 minutes.
-- Not done: a slice ECO of the committed flow that passes, the top's ECO on
-  it, the release runs of both ECO configurations, and `make signoff` from a
-  clean checkout. Release 1.1 is not signed off.
+  `coverage` and `mutants` (`make function-hash-select`, at de4f757). That
+  is 12 bench runs, lines and branches at 100%, mutants 30 of 30 and 20 of
+  20, and 4 lookups a cycle.
+- Not done: `make signoff` from a clean checkout has not run at any commit
+  of the ECO.
+  - As the Makefile stands (phase 2: the released top at 8 threads beside
+    the slice ECO at 7), it is estimated at about 5 h 40 min from the step
+    times of release 1.0 and run 14b, above the 5 hours asked for.
+  - Its top start, built at 8 threads, is not release 1.0's own top (12
+    threads).
+  - Run 14c was not built in one `make` from the route on: its folder is
+    run 14b's, with the mending and the stages after it run again.
+  - Until that run, release 1.1's figures are those of this working build,
+    not of a clean checkout.
 
-![Routed ECO slice of run 11d, new cells in green](runs/lpm_slice_hash_select_routed.png)
+![Routed ECO slice of run 14c, new cells in green](runs/lpm_slice_hash_select_routed.png)
 
 ## Release 1.0
 
@@ -202,52 +212,58 @@ changes. Build results go to `build/`, which may be a link to a cache folder.
 Figures in this section come from the commits named with them. Release 1.0
 (commit 516d89f, run record *Release 1.0*) is built and signed off from a
 clean checkout: SIGNOFF PASS and `signoff run --release` PASS on both
-levels, and every own check passes. Release 1.1 is not signed off.
+levels, and every own check passes. Release 1.1 is signed off on the
+working build of 1c76af9 (run 14c), not yet from a clean checkout.
 
-Closed in this landing (run record *Hash select ECO*, *Third pass*):
+Closed in this landing (run record *Hash select ECO*, *Fifth pass*):
 
-- The slice's ECO wires in the bands outside release 1.0's box: the ECO
-  routes with the die area cut to that box and gives it back at the end;
-  the final database's box and the abstract's lines equal release 1.0's.
-  The top's `routing`, `lvs` and `drc` then pass (on run 11's slice and on
-  run 11d's).
-- The strip's congestion: the new gates stand north of the macro band, the
-  taps by their drivers. The ECO's route has setup +7.9 ps before repair
-  (run 9b: -162.2 ps).
-- Slice `electrical` (slew at the tap inputs and on the long new nets) and
-  slice `routing` and `lvs` (the short at the bucket table's pins): pass on
-  run 11d.
-- Slice `record`: rows written by run 11d's sign-off with `--record`.
+- Slice ECO sign-off: SIGNOFF PASS on runs 14b and 14c (flows of c47bd64 and 1c76af9), with
+  `equiv` passing against the patched RTL (parity registers on the new
+  synthesis's gates). Three causes of run 13's misses were found and fixed.
+  - Hold at FF: the slew stage's design repair had put a repeater on a
+    release scan net. It now leaves release nets alone unless the ECO
+    changed their pins or they have a pin over 300 ps.
+  - Clock slew at TT: the ECO's tap nets added about 4 fF of coupling to a
+    release clock leaf. A leaf over 56 ps at TT after the ECO route now gets
+    a copy of its driver.
+  - The short at the bucket table: nets driven by inverters are tapped on
+    the inverter's input and keep their release wires.
+- Slice budgets on the ECO build: output ports under 20 ps of setup at SS
+  get SLVT twins on their worst path after the mending. Every own check
+  passes on run 14c, 14 of 14.
+- Top ECO sign-off: SIGNOFF PASS with `levels` reading the passing slice.
+- The slice ECO's release run: PASS.
+- Record rows of both ECO configurations, from this build.
 
-Closed in earlier landings of release 1.1: `config_timing` in gate
-simulation (a bench fault), the two mutant `tool:` rows, the top's `macros`
-miss, the top's rebuild between machines (`optimize_mirroring` removed from
-the top's placement, 8f96e52; record renewed in 13a299c), `limit_cells` out
-of the pending list (planned size in *Embayment-LPM plan*, *Sizing*), the
-specification, plan, review (H1 to H4, R1 to R10) and patches, and the slice
-ECO as a scripted stage with `frozen` passing.
+Closed in earlier landings of release 1.1:
+
+- `config_timing` in gate simulation (a bench fault).
+- The two mutant `tool:` rows, and the slice's `equiv` `tool:` row.
+- The top's `macros` miss.
+- The top's rebuild between machines: `optimize_mirroring` was removed
+  from the top's placement (8f96e52) and the record renewed (13a299c).
+- `limit_cells` taken out of the pending list. The planned size is in
+  *Embayment-LPM plan*, *Sizing*.
+- The ECO wires in the bands outside release 1.0's box.
+- The specification, plan, review (H1 to H4, R1 to R10) and patches.
 
 Open:
 
-- Slice `equiv` on its `tool:` row (5 undecided parity registers; the BDD
-  check stands in). The build with the new synthesis's gates for the parity
-  registers closes it (probe run 12 passed `equiv`); before it can be the
-  committed configuration, the timing repair must lock or give back the
-  release cells it resizes, and that build's last slew pins and the
-  mending's move at the bucket table need another round.
-- The top's `levels`, open while the slice's run is open.
-- Record rows of both ECO configurations were written by this landing's
-  runs with `--record`; a later change that moves the figures needs new ones.
-- Both release runs; `make signoff` from a clean checkout; a clean `make`
-  of this landing's slice flow (run 11d was built stage by stage, and its
-  folder lacks the route stage's database, which a stopped `make` removed).
-- Thin margins of the ECO slice: setup +2.5 ps at SS, hold +3.7 ps at FF.
-- The repair's two marker passes made the bucket table's marker worse in
-  both runs where they ran (9b: 1 to 4, 11: 1 to 3); they stay in the flow,
-  and the mending stages cleared what the last route left in run 11d.
+- `make signoff` from a clean checkout (above): not run, and as written
+  estimated over the 5 hours asked for.
+- The slice ECO configuration lists no planted fault of its own, so its
+  release run reads `faults` as not applicable. The ECO's own checks carry
+  their planted faults in the top's configuration.
+- Thin margins: slice setup +7.5 ps at SS, top hold +3.2 ps at FF.
+- The repair's marker passes and the mending stayed idle in run 14b (every
+  route ended with 0 markers); they are still in the flow, and in runs 9b
+  and 11 they made the bucket table's marker worse.
 - The design repair stage's timer keeps a buffered flop net's old wires, so
-  its second round of stronger drivers and the design repair judged those
-  nets on stale parasitics (record, *Third pass*).
+  a second round of stronger drivers would judge those nets on stale
+  parasitics. Run 14b's second round found nothing to upsize.
+- The clock leaf copy is judged on the ECO route's extraction, with the
+  new leaf's wires estimated as none until the next extraction; run 14b's
+  sign-off reads 45.5 ps.
 - Bench weaknesses: the bench's clocks have no start value, so random
   starts shift its random draws; the run limit can free the cycle before a
   traffic phase's first free cycle. A lag of S behind O of exactly one
