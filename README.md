@@ -48,6 +48,8 @@ runs table rows `hs_*_run14b` and `hs_*_run14c`.
     `faults` caught 10 of 10 planted faults of the own checks.
 - Record rows of both ECO configurations come from run 14c, written with
   `--record` (`runs/signoff.csv`).
+- CI (`.ci/run` with an empty HOME) on a fresh clone of 75e0a20: 18 passed,
+  0 failed, in 10 min 28 s.
 - Own checks on this build (`make hash-select-checks`): 14 of 14 passed.
   - Flat setup +40.2 ps at SS, hold +3.2 ps at FF.
   - Slice budgets: slice side +7.7 ps at `u_slice3/scan_out[3]`. It was
