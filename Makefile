@@ -103,27 +103,29 @@ signoff-1.0:
 # configurations are signed off and release-run, with every own check on the ECO build. Lanes and logs
 # as for release 1.0.
 #   phase 1: the released slice to its views    | the patched sources and their RTL simulations
-#   phase 2: the released top to its views      | the slice ECO to its views
-#   phase 3: the top ECO to its views           | the ECO slice's sign-off and release runs
-#   phase 4: the ECO top's sign-off run         | the own checks on the ECO build
-#   phase 5: the ECO top's release run
+#   phase 2: the released top to its views      | the slice ECO to its views, its sign-off and release runs
+#   phase 3: the top ECO to its views
+#   phase 4: the ECO top's sign-off run, then   | the own checks on the ECO build
+#            its release run
 HS_PHASE1_A = slice-views
 HS_PHASE1_B = hash-select-sources hash-select-four-state hash-select-clock-gating hash-select-clock-gating-faults
 HS_PHASE2_A = top-views
-HS_PHASE2_B = slice-hash-select-views
+HS_PHASE2_B = slice-hash-select-views slice-hash-select-signoff slice-hash-select-release
 HS_PHASE3_A = top-hash-select-views
-HS_PHASE3_B = slice-hash-select-signoff slice-hash-select-release
-HS_PHASE4_A = top-hash-select-signoff
 HS_PHASE4_B = hash-select-checks
-HS_PHASE5_A = top-hash-select-release
 # Phase 2 runs the released top at 8 threads beside the slice ECO at 7, the count at which the ECO's
 # working build was signed off (run record *Hash select ECO*, *Fifth pass*); at 3 threads beside the
-# top at 12 the slice ECO alone would take most of the five hours. The top built at 8 threads is not
-# release 1.0's own top (12 threads): it is the start that this run's clean build gives.
+# top at 12 the slice ECO alone would take most of the five hours. The slice ECO (about 1 h 20 min)
+# ends before the top, so the ECO slice's sign-off and release runs follow it in the same lane. The
+# top built at 8 threads is not release 1.0's own top (12 threads): it is the start that this run's
+# clean build gives.
 HS_TOP_FLOW_CORES ?= 8
 HS_ECO_CORES ?= 7
-# The top's ECO runs at 7 threads, as in the working build.
+# The top's ECO runs at 7 threads, as in the working build, alone in its phase. The own checks (about
+# 20 minutes at 2 threads) end during the top's sign-off run (10 threads), so its release run that
+# follows takes 12, the count of the working build's release run.
 HS_TOP_ECO_CORES ?= 7
+HS_TOP_RELEASE_CORES ?= 12
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed; \
@@ -134,13 +136,11 @@ signoff:
 	$(call signoff_lane,$(HS_PHASE2_A),NUM_CORES=$(HS_TOP_FLOW_CORES)) & \
 	$(call signoff_lane,$(HS_PHASE2_B),SLICE_CORES=$(HS_ECO_CORES)); wait; \
 	echo "=== $$(date -u +%H:%M:%S) phase 3"; \
-	$(call signoff_lane,$(HS_PHASE3_A),NUM_CORES=$(HS_TOP_ECO_CORES)) & \
-	$(call signoff_lane,$(HS_PHASE3_B),SLICE_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
+	$(call signoff_lane,$(HS_PHASE3_A),NUM_CORES=$(HS_TOP_ECO_CORES)); \
 	echo "=== $$(date -u +%H:%M:%S) phase 4"; \
-	$(call signoff_lane,$(HS_PHASE4_A),NUM_CORES=$(SIGNOFF_TOP_CORES)) & \
+	{ $(call signoff_lane,top-hash-select-signoff,NUM_CORES=$(SIGNOFF_TOP_CORES)); \
+	  $(call signoff_lane,top-hash-select-release,NUM_CORES=$(HS_TOP_RELEASE_CORES)); } & \
 	$(call signoff_lane,$(HS_PHASE4_B),CHECK_THREADS=2 SIM_THREADS=2); wait; \
-	echo "=== $$(date -u +%H:%M:%S) phase 5"; \
-	$(call signoff_lane,$(HS_PHASE5_A),NUM_CORES=$(SIGNOFF_RELEASE_CORES)); \
 	failed=$$(wc -l < $(SIGNOFF_LOGS)/failed); \
 	echo "=== $$(date -u +%H:%M:%S) $$failed steps failed"; \
 	test $$failed -eq 0
