@@ -162,7 +162,7 @@ early: slice-early top-early
 flow-ci: slice-place slice-check slice-early top-place top-check top-early
 
 CI_STEPS = lock model-test four-state clock-gating clock-gating-faults function-slice function-top \
-    hash-select-sources hash-select-four-state hash-select-clock-gating hash-select-clock-gating-faults \
+    hash-select-sources model-test-hash-select hash-select-four-state hash-select-clock-gating hash-select-clock-gating-faults \
     function-hash-select slice-place slice-check slice-early top-place top-check top-early
 
 # Every step runs, and the last line counts the steps that passed and failed. The top is placed on an

@@ -298,14 +298,23 @@ scripts. What it showed, and what became of it:
      - ``equiv`` of the ECO slice
    * - R8
      - No floorplan check runs on the ECO layout.
-     - Not changed. The ECO stage's placement check and the frozen check
-       stand in.
-     - Open
+     - ``make hash-select-floorplan`` runs the release's floorplan and scan
+       check on the ECO's final slice. Every item passes but chain balance:
+       the chains hold 391, 404, 364 and 364 flops against the plan's 363 to
+       364, because each new flop follows its neighbour in that neighbour's
+       chain. Shift time is still set by the spine's chains (1,142 flops).
+       Balancing would restitch release scan nets; not done.
+     - Open: the check fails on chain balance (working build of run 14c)
    * - R9
      - The test for identical regenerated vectors compares the copy's vectors
        with themselves.
-     - Not changed.
-     - Open
+     - The copy keeps the release's vectors beside its own, and a test of the
+       patched model holds the two to each other: the requests are the
+       release's, a write differs only in bits 8:7 of a configuration line,
+       and a result differs only in its slot and member fields. It fails on a
+       changed request, write or result status in the release's copy, and
+       when that copy is missing.
+     - ``make model-test-hash-select`` (in CI)
    * - R10
      - With S never written, the RTL's select defaults to ``H[26:24]`` in
        simulation instead of an unknown.

@@ -110,6 +110,14 @@ hash-select-cone-equiv-fault:
 	  echo "the planted fault was not caught"; exit 1; fi
 	grep -q "next state differs" $(HS_CHECK_BUILD)/cone_equiv_fault.txt
 
+# FLOORPLAN AND SCAN CHECK OF THE ECO SLICE
+# The release's floorplan check on the ECO's final slice, against the release's floorplan. It is not one
+# of the own checks below: it fails on chain balance, since the ECO adds each new flop after its
+# neighbour in that neighbour's chain (run record *Hash select ECO*, *Sixth pass*).
+.PHONY: hash-select-floorplan
+hash-select-floorplan: $(HS_CHECK_SLICE)/6_final.odb
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/lpm_slice/2_floorplan.odb $<
+
 # ALL OWN CHECKS
 # Every check runs, and the last line counts the checks that failed.
 HS_CHECKS := $(HS_LAYOUT_CHECKS) $(HS_SIMS) hash-select-cone-equiv hash-select-cone-equiv-fault

@@ -1,6 +1,7 @@
 # HASH SELECT SOURCES
 # The released trees stay as they are. Their copy takes every patch of the change in name order, and
-# its vectors are written again by the patched model.
+# its vectors are written again by the patched model, with the release's kept beside them (vectors_release)
+# for the test that compares the two.
 BUILD ?= build
 PYTHON ?= python3
 HASH_SELECT_BUILD := $(BUILD)/hash_select
@@ -37,6 +38,7 @@ $(HASH_SELECT_BUILD)/sources.done: $(HASH_SELECT_BUILD)/sources.stamp
 	  echo "applying $$patch"; \
 	  patch -p1 --no-backup-if-mismatch --forward --fuzz=0 -d $(HASH_SELECT_SRC).new -i $(CURDIR)/$$patch; \
 	done
+	cp -r $(HASH_SELECT_SRC).new/tests/cases/vectors $(HASH_SELECT_SRC).new/tests/cases/vectors_release
 	$(PYTHON) $(HASH_SELECT_SRC).new/model/gen_vectors.py --out $(HASH_SELECT_SRC).new/tests/cases/vectors
 	rm -rf $(HASH_SELECT_SRC)
 	mv $(HASH_SELECT_SRC).new $(HASH_SELECT_SRC)

@@ -236,6 +236,39 @@
  def test_second_write_before_done_is_refused():
      pipeline = model.SlicePipeline(full_tables())
      write = model.Write(0, model.SELECT_MEMBER, 3, 0)
+@@ -456,3 +529,32 @@
+     subprocess.run([sys.executable, str(ROOT / "model" / "gen_vectors.py"), "--out", str(tmp_path)], check=True)
+     for name in ("writes.hex", "requests.hex", "expected.hex"):
+         assert (tmp_path / name).read_bytes() == (VECTORS / name).read_bytes(), name
++
++
++# RELEASE VECTORS
++# The copy keeps the release's vectors beside its own. The stimulus draws stay the same, so the requests
++# are the release's, and a write differs only where the configuration line now carries S in bits 8:7.
++# A result differs only in the member slot and the member entry read through it.
++RELEASE_VECTORS = ROOT / "tests" / "cases" / "vectors_release"
++
++
++def test_vectors_differ_from_the_release_only_by_hash_select():
++    release = {name: (RELEASE_VECTORS / name).read_text().splitlines() for name in ("writes.hex", "requests.hex", "expected.hex")}
++    assert read_lines("requests.hex") == release["requests.hex"]
++
++    changed_writes = 0
++    for index, (line, old) in enumerate(zip(read_lines("writes.hex"), release["writes.hex"], strict=True)):
++        if line == old:
++            continue
++        assert line[:4] == old[:4] and line[1] == f"{model.SELECT_CONFIG:X}", f"write line {index + 1}"
++        assert (int(line[4:], 16) ^ int(old[4:], 16)) & ~(model.mask(2) << 7) == 0, f"write line {index + 1}"
++        changed_writes += 1
++    assert changed_writes > 0
++
++    kept = ("tag", "status", "behavior", "locator", "group")
++    changed_results = 0
++    for index, (line, old) in enumerate(zip(read_lines("expected.hex"), release["expected.hex"], strict=True)):
++        new_result, old_result = model.Result.unpack(int(line, 16)), model.Result.unpack(int(old, 16))
++        assert [getattr(new_result, name) for name in kept] == [getattr(old_result, name) for name in kept], f"result line {index + 1}"
++        changed_results += line != old
++    assert changed_results > 0
 --- a/tests/cases/vectors/README.rst
 +++ b/tests/cases/vectors/README.rst
 @@ -17,6 +17,6 @@
