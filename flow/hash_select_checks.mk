@@ -113,7 +113,7 @@ hash-select-cone-equiv-fault:
 # FLOORPLAN AND SCAN CHECK OF THE ECO SLICE
 # The release's floorplan check on the ECO's final slice, against the release's floorplan. It is not one
 # of the own checks below: it fails on chain balance, since the ECO adds each new flop after its
-# neighbour in that neighbour's chain (run record *Hash select ECO*, *Sixth pass*).
+# neighbour in that neighbour's chain (run record *Hash select ECO*, *Sixth pass: clean checkout*).
 .PHONY: hash-select-floorplan
 hash-select-floorplan: $(HS_CHECK_SLICE)/6_final.odb
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/lpm_slice/2_floorplan.odb $<

@@ -559,12 +559,105 @@ under: ``scan_out[3]``, +6.7 ps on this extraction. ``output2114`` (BUFx2) and `
 - The top's ``signoff run --release`` (12 threads, 17:16 to 17:51 UTC): SIGNOFF PASS, 32 checks
   passed. ``faults``: 10 of 10 planted faults caught, in copies of the project.
 
-Not run
--------
+Sixth pass: clean checkout
+--------------------------
 
-``make signoff`` from a clean checkout has not run at any commit of the ECO. It builds both releases
-and signs off release 1.1 in five phases. Run 14c was not built in one ``make`` from the ECO's route:
-its folder is run 14b's, with the mending and every stage after it run again.
+``make signoff``, no arguments, on a fresh clone of d150d36 with ``build`` linked to an empty folder
+under /var/cache and the locked limits beside the checkout, on this machine (15 cores, 48 GB), from
+18:37:37 to 21:58:17 UTC on 2026-12-23 (3 h 20 min 40 s). d150d36 changes only the phases of
+``make signoff`` after 4811498 (run 14c's flow): the ECO slice's sign-off and release runs follow the
+slice ECO in phase 2's second lane, the top ECO runs alone, and the top's release run follows its
+sign-off beside the own checks, four phases in place of five. Nothing was started by hand in the
+clone. Last line: "=== 21:58:17 0 steps failed".
+
+=====  ===============================  ==========  ========  ==============  ===========
+Phase  Step                             Threads     Start     Time            Verdict
+=====  ===============================  ==========  ========  ==============  ===========
+1      slice-views (release 1.0)        12          18:37:37  37 min 47 s     passed
+1      hash-select-sources, four-state, 3           18:37:37  36 s            passed
+       clock gating and its faults
+2      top-views (release 1.0)          8           19:15:24  48 min 16 s     passed
+2      slice-hash-select-views          7           19:15:24  1 h 38 min 38 s passed
+2      slice-hash-select-signoff        7           20:54:02  6 min 1 s       SIGNOFF PASS
+2      slice-hash-select-release        7           21:00:03  5 min 52 s      SIGNOFF PASS
+3      top-hash-select-views            7           21:05:55  3 min 11 s      passed
+4      top-hash-select-signoff          10          21:09:06  14 min 34 s     SIGNOFF PASS
+4      top-hash-select-release          12          21:23:40  34 min 37 s     SIGNOFF PASS
+4      hash-select-checks               2 a check   21:09:06  17 min 15 s     passed, 14 of 14
+=====  ===============================  ==========  ========  ==============  ===========
+
+The build is the working build's, byte for byte. Compared with ``cmp`` against the working folders:
+release 1.0's slice (``3_place``, ``4_cts``, ``5_2_route``, ``5_4_mend`` and ``6_final`` databases),
+release 1.0's top (``2_floorplan`` to ``5_2_route`` and ``6_final``, and its netlist), the slice ECO's
+patch, ``5_1_hash_select``, ``5_2_route``, ``5_3_repair``, ``5_3_slew``, ``5_3_eco``, ``5_4_mend`` and
+final netlist (run 14c's), and the top ECO's ``6_final`` database, DEF and netlist. The top's
+synthesized netlist differs only in the source paths that Yosys writes into it. So the top start at
+8 threads is the one that the working build's ECO started from, and run 14c's figures are this run's.
+The record check of both configurations passed against the rows written from run 14c.
+
+- Slice ECO: SIGNOFF PASS, 30 checks passed (antenna, rebuilt, levels and faults not applicable).
+  Setup +7.5 ps at SS, hold +6.2 ps at FF, clock slew 45.5 ps at TT, port skew 17.3 ps at SS.
+  ``frozen``: 0 moved, 0 removed, 4 resized, 1,473 added, 2,504 nets routed again; pins, outline and
+  placement unchanged. ``equiv`` 6 of 6, ``rtl`` 7 of 7 against the patched RTL. Cell area
+  1,411.7 um2, 31.29 mW, IR 0.13% VDD / 0.16% VSS. Its release run: SIGNOFF PASS, 30 checks
+  passed; ``faults`` not applicable (the configuration lists no fault).
+- Top ECO: no timing ECO was needed. SIGNOFF PASS, 32 checks passed (antenna and rebuilt not
+  applicable), ``lock`` passing, ``levels`` reading this run's slice sign-off. Setup +62.5 ps at SS,
+  hold +3.2 ps at FF, clock slew 55.5 ps at TT, 128.5 mW, IR 1.26% VDD / 1.30% VSS. ``frozen``: 0
+  added, 0 moved, 0 removed, 1 resized, 0 nets routed again; pins, outline, placement and logic
+  unchanged. Its release run: SIGNOFF PASS, 32 checks passed; ``faults`` caught 10 of 10 planted
+  faults of the own checks, in copies of the project.
+- Own checks (``make hash-select-checks``): 14 of 14 passed. Flat setup +40.2 ps (func, SS), hold
+  +3.2 ps (func, FF); shift +520.1 / +3.2 ps. Slice budgets: slice side worst +7.7 ps at
+  ``u_slice3/scan_out[3]`` (func, SS), spine side setup +13.3 ps and hold +26.6 ps. Idle power 2.31
+  of 51.50 mW at TT (4.49%) and 3.01 of 43.10 mW at SS (6.98%), an estimate on the typical-only SRAM
+  models. The clock report, hold buffers, SLVT share, plain SDC and its faults, scan shift, four-state,
+  clock gating and its faults, and the BDD check of the flow hash with its planted fault passed.
+
+Release 1.0's slice took 37 min 47 s here at 12 threads, against 1 h 46 min in release 1.0's clean
+run on another machine; the step times of that run gave the earlier estimate of about 5 h 40 min.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.0 from its own clean-checkout run (516d89f, run record *Release 1.0*); release 1.1 from this
+run. The ECO started from release 1.0's top as rebuilt with the placement fix (8f96e52), not from
+516d89f's: 14,586 cells, setup +62.5 ps and hold +2.5 ps at FF in its own sign-off.
+
+=============================  ======================  ======================
+Figure                         Release 1.0             Release 1.1
+=============================  ======================  ======================
+Slice cell area                1,206.4 um2             1,411.7 um2
+Slice cells added by the ECO   (start)                 1,473 (68 flops)
+Slice setup, SS                +23.2 ps                +7.5 ps
+Slice hold, FF                 +6.1 ps                 +6.2 ps
+Slice clock slew, TT           51.2 ps                 45.5 ps
+Slice power                    31.08 mW                31.29 mW
+Slice IR drop                  0.16%                   0.16%
+Top cells                      14,631                  14,586 (the rebuilt start's)
+Top setup, SS                  +38.7 ps                +62.5 ps
+Top hold, FF                   +0.45 ps                +3.2 ps
+Top clock slew, TT             58.0 ps                 55.5 ps
+Top power                      127.7 mW                128.5 mW
+Top IR drop                    1.26% / 1.29%           1.26% / 1.30%
+Flat setup / hold              +37.2 / +0.5 ps         +40.2 / +3.2 ps
+Idle power, TT / SS            5.34% / 7.91%           4.49% / 6.98%
+Frozen: moved, removed         (start)                 0, 0 at both levels
+=============================  ======================  ======================
+
+Idle power and everything timed through the SRAMs rest on the typical-only SRAM models and are
+estimates.
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+- The floorplan and scan check on the ECO slice (``make hash-select-floorplan`` of 09548b1; its
+  command was run by hand on this run's final slice, whose clone predates the target): every item
+  passes but chain balance. The chains hold 391, 404, 364 and 364 flops against the plan's 363 to 364, because each new
+  flop follows its neighbour in that neighbour's chain. It is a listed miss; it is not one of the own
+  checks of ``make signoff``.
+- The slice ECO configuration lists no planted fault, so its release run reads ``faults`` as not
+  applicable.
 
 Own checks on the ECO build
 ---------------------------

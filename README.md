@@ -14,7 +14,7 @@ ring node, the write crossing and the root clock gates.
 
 ![Routed top with the four slices](runs/lpm_top_routed.png)
 
-## Release 1.1 (hash select): signed off on the working build, not from a clean checkout
+## Release 1.1 (hash select): signed off from a clean checkout
 
 Release 1.1 lets software choose which hash bits give the member slot (S,
 bits 8:7 of the configuration register; see *Embayment-LPM interface*,
@@ -23,63 +23,53 @@ routed databases, with release 1.0's RTL, scripts and databases left as they
 are. The RTL, model, vectors and testbench change only as patches in
 `eco/hash_select/`, which `make hash-select-sources` applies to a copy.
 
-State at this landing: flow of 1c76af9, run record *Hash select ECO* in
-`runs/hash_select_eco.rst` (sections *Fifth pass*, runs 14b and 14c), and
-runs table rows `hs_*_run14b` and `hs_*_run14c`.
+Figures come from one `make signoff` on a fresh clone of d150d36 (build
+linked to an empty folder, the locked limits beside the checkout), 18:37 to
+21:58 UTC on 2026-12-23, 3 h 20 min 40 s on 15 cores, last line "0 steps failed".
+Run record *Hash select ECO*, section *Sixth pass: clean checkout*; runs
+table rows `hs_clean_*`. The build equals the working build of run 14c byte
+for byte (databases and netlists compared), so run 14c's figures and record
+rows stand.
 
-- Slice ECO, run 14c: one `make slice-hash-select-views` at 7 threads
-  (run 14b, 1 h 22 min), then its stages from the mending on with the
-  output-port rule of 1c76af9.
-  - SIGNOFF PASS, 30 checks passed. Setup +7.5 ps at SS, hold +6.2 ps at
-    FF, clock slew 45.5 ps at TT.
-  - `equiv` (6 of 6) and `rtl` pass against the patched RTL.
-  - `frozen`: 0 cells moved, 0 removed; 1,473 cells added, 4 resized.
-  - Routing, LVS and DRC are clean. 1,411.7 um2, 31.29 mW, IR 0.16%.
-  - `signoff run --release`: SIGNOFF PASS, 30 checks passed. Its `faults`
-    check is not applicable: the slice ECO configuration lists no planted
-    fault.
-- Top ECO on it (7 threads): no timing ECO was needed.
-  - SIGNOFF PASS, 31 checks passed, in the run that wrote the record, with
-    `levels` reading run 14c's sign-off.
-  - Setup +62.5 ps, hold +3.2 ps at FF, clock slew 55.5 ps at TT, 128.5 mW,
-    IR 1.30%.
-  - `frozen`: pins, outline, placement and logic unchanged.
-  - `signoff run --release` (12 threads): SIGNOFF PASS, 32 checks passed;
-    `faults` caught 10 of 10 planted faults of the own checks.
-- Record rows of both ECO configurations come from run 14c, written with
-  `--record` (`runs/signoff.csv`).
-- CI (`.ci/run` with an empty HOME) on a fresh clone of 75e0a20: 18 passed,
-  0 failed, in 10 min 28 s.
-- Own checks on this build (`make hash-select-checks`): 14 of 14 passed.
-  - Flat setup +40.2 ps at SS, hold +3.2 ps at FF.
-  - Slice budgets: slice side +7.7 ps at `u_slice3/scan_out[3]`. It was
-    -6.6 ps on run 14b; this is why the output-port rule was added.
-  - Idle power 4.49% at TT and 6.98% at SS, an estimate on the
-    typical-only SRAM models.
-  - Scan shift through every chain, four-state, clock gating and the BDD
-    check of the flow hash, each with its planted fault where it has one.
+| Target | Limit | ECO slice | ECO top or flat |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks (`levels` reads the ECO slice) |
+| Release run | SIGNOFF PASS with `--release` | PASS, 30 checks (`faults` not applicable) | PASS, 32 checks; `faults` 10 of 10 caught |
+| `frozen`: release cells moved, removed | none | 0, 0 (1,473 added, 4 resized) | 0, 0 (none added, 1 resized) |
+| `equiv`, `rtl` against the patched RTL | pass | 6 of 6, 7 of 7 | 6 of 6, 6 of 6 |
+| Setup, SS | met at 1.0 GHz | +7.5 ps | top +62.5 ps, flat +40.2 ps |
+| Hold | met | +6.2 ps at FF | top +3.2 ps at FF, flat +3.2 ps |
+| Clock slew at TT | 60 ps | 45.5 ps | 55.5 ps |
+| Static IR drop | 0.5% slice, 2.5% top | 0.16% (31.29 mW) | 1.30% (128.5 mW) |
+| Slice port budgets | both sides meet | +7.7 ps (setup, `u_slice3/scan_out[3]`) | spine +13.3 ps setup, +26.6 ps hold |
+| Idle standard-cell power | 15% of full load | | 4.49% at TT, 6.98% at SS (estimate) |
+| Own checks | all pass | | 14 of 14 |
+| Throughput | 4 lookups a cycle | | 4 (sign-off bench) |
+
+- The top needed no timing ECO: the newly registered request pins had
+  +588.1 ps of setup at SS and +42.6 ps of hold at FF.
+- Own checks (`make hash-select-checks`): flat timing, the tap-by-tap clock
+  report, slice budgets, hold buffers, SLVT share, the plain SDC check and
+  its faults, scan shift through every chain, four-state, clock gating and
+  its faults, idle power, and the BDD check of the flow hash with its
+  planted fault.
 - Function: both ECO configurations pass `lock`, `design`, `bench`,
-  `coverage` and `mutants` (`make function-hash-select`, at de4f757). That
-  is 12 bench runs, lines and branches at 100%, mutants 30 of 30 and 20 of
-  20, and 4 lookups a cycle.
-- Not done: `make signoff` from a clean checkout has not run at any commit
-  of the ECO.
-  - As the Makefile stands (phase 2: the released top at 8 threads beside
-    the slice ECO at 7), it is estimated at about 5 h 40 min from the step
-    times of release 1.0 and run 14b, above the 5 hours asked for.
-  - Its top start, built at 8 threads, is not release 1.0's own top (12
-    threads).
-  - Run 14c was not built in one `make` from the route on: its folder is
-    run 14b's, with the mending and the stages after it run again.
-  - Until that run, release 1.1's figures are those of this working build,
-    not of a clean checkout.
+  `coverage` and `mutants` (`make function-hash-select`, a step of CI):
+  12 bench runs, lines and branches at 100%, mutants 30 of 30 and 20 of 20,
+  and 4 lookups a cycle (run record *Hash select ECO*, *Function*).
+- CI (`.ci/run` with an empty HOME) on a fresh clone of 09548b1: 19 passed,
+  0 failed, in 8 min 28 s.
+- Open for release 1.1: see *Status*. The floorplan and scan check on the
+  ECO slice fails on chain balance, and the slice ECO configuration lists no
+  planted fault of its own.
 
 ![Routed ECO slice of run 14c, new cells in green](runs/lpm_slice_hash_select_routed.png)
 
 ## Release 1.0
 
 Release 1.0 is commit 516d89f. From a clean clone with an empty build folder,
-`make signoff` built both levels to GDS and their hand-off views, signed off
+`make signoff` (at that commit; the same build is `make signoff-1.0` now)
+built both levels to GDS and their hand-off views, signed off
 the slice and the top, ran every check of the project's own, and ran
 `signoff run --release` on both levels. Every step passed: SIGNOFF PASS on
 both levels (slice 28 checks passed, top 30), every own check, and both
@@ -187,11 +177,20 @@ views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) under
 
 `make signoff` builds release 1.0's databases, runs both hash select ECOs on
 them, signs off and release-runs both ECO configurations and runs every own
-check on the ECO build, in five phases of two lanes (see the Makefile). It has
-not yet run through. `make signoff-1.0` is release 1.0's build, which runs in
-four phases, each of two lanes side by side at pinned thread counts (set for
-15 cores in the Makefile), and logs each step to
-`build/signoff_steps/STEP.log`:
+check on the ECO build, in four phases (see the Makefile), each step at a
+pinned thread count and logged to `build/signoff_steps/STEP.log`:
+
+1. the released slice to its views (12 threads), beside the patched sources
+   and their RTL simulations (four-state, clock gating and its faults);
+2. the released top to its views (8 threads), beside the slice ECO to its
+   views, its sign-off and its release run (7 threads);
+3. the top ECO to its views (7 threads);
+4. the ECO top's sign-off (10 threads) and then its release run (12
+   threads), beside every own check on the ECO build (2 threads a check).
+
+`make signoff-1.0` is release 1.0's build, which runs in four phases, each of
+two lanes side by side at pinned thread counts (set for 15 cores in the
+Makefile), and logs each step to `build/signoff_steps/STEP.log`:
 
 1. the slice to its views (12 threads), beside the four-state run and the
    slice clock gating check with its planted faults;
@@ -214,10 +213,27 @@ changes. Build results go to `build/`, which may be a link to a cache folder.
 Figures in this section come from the commits named with them. Release 1.0
 (commit 516d89f, run record *Release 1.0*) is built and signed off from a
 clean checkout: SIGNOFF PASS and `signoff run --release` PASS on both
-levels, and every own check passes. Release 1.1 is signed off on the
-working build of 1c76af9 (run 14c), not yet from a clean checkout.
+levels, and every own check passes. Release 1.1 is built and signed off
+from a clean checkout of d150d36 (run record *Hash select ECO*, *Sixth
+pass: clean checkout*).
 
-Closed in this landing (run record *Hash select ECO*, *Fifth pass*):
+Closed in this landing:
+
+- `make signoff` from a clean checkout: 3 h 20 min 40 s, no step failed; both ECO
+  configurations SIGNOFF PASS and release PASS, every own check passing.
+  Its phases were rearranged in d150d36 (the slice ECO's sign-off and
+  release runs follow the slice ECO; the top's release run follows its
+  sign-off beside the own checks); the earlier estimate of 5 h 40 min came
+  from release 1.0's step times on another machine.
+- The build reproduced the working build of run 14c byte for byte,
+  including the top start at 8 threads, so run 14c is a one-`make` result.
+- Review row R9: the patched model's test now holds the regenerated
+  vectors to the release's, and runs in CI (09548b1).
+- Review row R8: the release's floorplan and scan check now runs on the
+  ECO slice (`make hash-select-floorplan`). It fails; see *Open*.
+
+Closed in earlier landings of release 1.1 (run record *Hash select ECO*,
+*Fifth pass* and before):
 
 - Slice ECO sign-off: SIGNOFF PASS on runs 14b and 14c (flows of c47bd64 and 1c76af9), with
   `equiv` passing against the patched RTL (parity registers on the new
@@ -236,9 +252,6 @@ Closed in this landing (run record *Hash select ECO*, *Fifth pass*):
 - Top ECO sign-off: SIGNOFF PASS with `levels` reading the passing slice.
 - The slice ECO's release run: PASS.
 - Record rows of both ECO configurations, from this build.
-
-Closed in earlier landings of release 1.1:
-
 - `config_timing` in gate simulation (a bench fault).
 - The two mutant `tool:` rows, and the slice's `equiv` `tool:` row.
 - The top's `macros` miss.
@@ -251,8 +264,13 @@ Closed in earlier landings of release 1.1:
 
 Open:
 
-- `make signoff` from a clean checkout (above): not run, and as written
-  estimated over the 5 hours asked for.
+- The floorplan and scan check on the ECO slice (`make
+  hash-select-floorplan`; its command run on the clean run's final
+  slice) fails on chain balance: 391, 404, 364 and 364 flops against
+  the plan's 363 to 364, because each new flop follows its neighbour in
+  that neighbour's chain. Every other item passes. Shift time is still set
+  by the spine's chains (1,142 flops). Balancing would restitch release
+  scan nets; not done. It is not among the own checks of `make signoff`.
 - The slice ECO configuration lists no planted fault of its own, so its
   release run reads `faults` as not applicable. The ECO's own checks carry
   their planted faults in the top's configuration.
@@ -272,8 +290,6 @@ Open:
   cycle is not seen by any bench run.
 - The slice's placement still calls `optimize_mirroring`, the hazard that
   made the top vary; three slice builds gave the same placement.
-- Reading of the written change: no floorplan check on the ECO layout (R8),
-  the vector identity test is empty in the patched copy (R9).
 - Thin margins of release 1.0, kept and reported: the top's hold at FF
   (+0.45 ps in its release sign-off, +2.5 ps after the placement fix), clock
   slew at TT (58.0 ps against 60 ps), and the spine's hold share on the
