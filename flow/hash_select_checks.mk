@@ -94,9 +94,10 @@ hash-select-clock-gating-faults:
 	    scripts/clock_gating.sh --faults tests/clock_gating/faults $(HS_SIMS_BUILD)/clock_gating_faults
 
 # NEXT STATES OF THE FLOW HASH BY BDDS
-# Stands in for the sign-off's equiv, whose proof leaves parity registers of the flow hash undecided
-# (pending list): every register of u_flow_hash, in the final netlist against the new synthesis. The
-# planted fault inverts the gate in front of one register's D pin, which must fail.
+# A second proof of the flow hash beside the sign-off's equiv, whose proof left parity registers of the
+# flow hash undecided until they took the new synthesis's gates: every register of u_flow_hash, in the
+# final netlist against the new synthesis. The planted fault inverts the gate in front of one register's
+# D pin, which must fail; the slice ECO configuration plants a netlist fault of its own (cone_equiv_bad).
 HS_CONE_EQUIV = $(PYTHON) scripts/cone_equiv.py --final $(HS_CHECK_SLICE)/6_final.v --synth $(HS_CHECK_SLICE)/1_synth.v \
     --liberty $(HS_LIBERTY) --registers 'u_flow_hash.*'
 .PHONY: hash-select-cone-equiv hash-select-cone-equiv-fault

@@ -154,3 +154,14 @@ reason = "flops become scan flops at the floorplan and are stitched into four ch
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x32 = 1.0
+
+# PLANTED FAULT OF THE SLICE'S OWN CHECK
+# The BDD check of the flow hash's next states must fail on a final netlist whose RVT XNOR2 gates are
+# turned into XOR2 gates (same pins), which inverts every parity cone with an odd count of them.
+[[fault]]
+name = "cone_equiv_bad"
+build = "sed -i 's/XNOR2x2_ASAP7_75t_R /XOR2x2_ASAP7_75t_R /' build/lpm_slice_hash_select/6_final.v"
+command = "make hash-select-cone-equiv"
+says = "next state differs"
+release = true
+needs = ["build/lpm_slice_hash_select/6_final.v", "build/lpm_slice_hash_select/1_synth.v"]
