@@ -121,3 +121,4 @@ hs_release_run14c,both,release,,,,,,,,1c76af9,signoff run --release on run 14c: 
 hs_clean_slice,lpm_slice_hash_select,signoff,0.0075,,0.0062,,0,1411.7,9858,d150d36,clean-checkout make signoff (18:37 to 21:58 UTC; 0 steps failed): slice ECO at 7 threads equal to run 14c byte for byte; SIGNOFF PASS 30; release PASS 30 (faults N/A); record PASS; floorplan check FAIL on chain balance (391 404 364 364)
 hs_clean_top,lpm_top_hash_select,signoff,0.0625,,0.0032,,0,2305.6,14586,d150d36,clean-checkout make signoff: top start at 8 threads equal to the working build's; no timing ECO; SIGNOFF PASS 32 (lock levels record PASS); release PASS 32 with faults 10 of 10
 hs_clean_own,both,checks,0.0402,,0.0032,,,,,d150d36,clean-checkout make signoff: own checks 14 of 14; slice budgets slice side +7.7 ps scan_out[3]; idle 4.49% TT 6.98% SS (estimate)
+hs_clean_slice_fault,lpm_slice_hash_select,release,0.0075,,0.0062,,0,1411.7,9858,dbcde89,signoff run --release on the clean-checkout build with the slice ECO's planted fault cone_equiv_bad: SIGNOFF PASS 31; faults 1 of 1 caught

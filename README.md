@@ -34,7 +34,7 @@ rows stand.
 | Target | Limit | ECO slice | ECO top or flat |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks (`levels` reads the ECO slice) |
-| Release run | SIGNOFF PASS with `--release` | PASS, 30 checks (`faults` not applicable) | PASS, 32 checks; `faults` 10 of 10 caught |
+| Release run | SIGNOFF PASS with `--release` | PASS, 30 checks (`faults` not applicable); with the fault of dbcde89, PASS, 31 checks, 1 of 1 caught | PASS, 32 checks; `faults` 10 of 10 caught |
 | `frozen`: release cells moved, removed | none | 0, 0 (1,473 added, 4 resized) | 0, 0 (none added, 1 resized) |
 | `equiv`, `rtl` against the patched RTL | pass | 6 of 6, 7 of 7 | 6 of 6, 6 of 6 |
 | Setup, SS | met at 1.0 GHz | +7.5 ps | top +62.5 ps, flat +40.2 ps |
@@ -59,9 +59,13 @@ rows stand.
   and 4 lookups a cycle (run record *Hash select ECO*, *Function*).
 - CI (`.ci/run` with an empty HOME) on a fresh clone of 09548b1: 19 passed,
   0 failed, in 8 min 28 s.
+- After the run, dbcde89 gave the slice ECO configuration a planted fault
+  of its own (`cone_equiv_bad`, a netlist fault for the BDD check of the
+  flow hash). `signoff run --release` with it, on the clean run's build
+  (14 threads, 22:02 to 22:09 UTC): SIGNOFF PASS, 31 checks passed,
+  `faults` 1 of 1 caught.
 - Open for release 1.1: see *Status*. The floorplan and scan check on the
-  ECO slice fails on chain balance, and the slice ECO configuration lists no
-  planted fault of its own.
+  ECO slice fails on chain balance.
 
 ![Routed ECO slice of run 14c, new cells in green](runs/lpm_slice_hash_select_routed.png)
 
@@ -231,6 +235,8 @@ Closed in this landing:
   vectors to the release's, and runs in CI (09548b1).
 - Review row R8: the release's floorplan and scan check now runs on the
   ECO slice (`make hash-select-floorplan`). It fails; see *Open*.
+- The slice ECO configuration's planted fault (dbcde89): its release run
+  on the clean build caught it (1 of 1).
 
 Closed in earlier landings of release 1.1 (run record *Hash select ECO*,
 *Fifth pass* and before):
@@ -271,9 +277,6 @@ Open:
   that neighbour's chain. Every other item passes. Shift time is still set
   by the spine's chains (1,142 flops). Balancing would restitch release
   scan nets; not done. It is not among the own checks of `make signoff`.
-- The slice ECO configuration lists no planted fault of its own, so its
-  release run reads `faults` as not applicable. The ECO's own checks carry
-  their planted faults in the top's configuration.
 - Thin margins: slice setup +7.5 ps at SS, top hold +3.2 ps at FF.
 - The repair's marker passes and the mending stayed idle in run 14b (every
   route ended with 0 markers); they are still in the flow, and in runs 9b
