@@ -57,8 +57,8 @@ rows stand.
   `coverage` and `mutants` (`make function-hash-select`, a step of CI):
   12 bench runs, lines and branches at 100%, mutants 30 of 30 and 20 of 20,
   and 4 lookups a cycle (run record *Hash select ECO*, *Function*).
-- CI (`.ci/run` with an empty HOME) on a fresh clone of 09548b1: 19 passed,
-  0 failed, in 8 min 28 s.
+- CI (`.ci/run` with an empty HOME) on a fresh clone of 4ce201f: 19 passed,
+  0 failed, in 10 min 10 s.
 - After the run, dbcde89 gave the slice ECO configuration a planted fault
   of its own (`cone_equiv_bad`, a netlist fault for the BDD check of the
   flow hash). `signoff run --release` with it, on the clean run's build
@@ -292,7 +292,8 @@ Open:
   traffic phase's first free cycle. A lag of S behind O of exactly one
   cycle is not seen by any bench run.
 - The slice's placement still calls `optimize_mirroring`, the hazard that
-  made the top vary; three slice builds gave the same placement.
+  made the top vary; four slice builds gave the same placement, the last
+  the clean run of d150d36.
 - Thin margins of release 1.0, kept and reported: the top's hold at FF
   (+0.45 ps in its release sign-off, +2.5 ps after the placement fix), clock
   slew at TT (58.0 ps against 60 ps), and the spine's hold share on the
