@@ -14,8 +14,10 @@ all: views
 -include flow/checks.mk
 -include flow/sims.mk
 -include flow/hash_select_sources.mk
+-include flow/speed_1200_sources.mk
 -include flow/hash_select.mk
 -include flow/hash_select_checks.mk
+-include flow/speed_1200.mk
 
 # REFERENCE MODEL
 model-test:

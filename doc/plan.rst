@@ -840,3 +840,79 @@ top's ECO stage times the released final database on those views and, where
 setup misses or hold falls under 2 ps, repairs it by sizes and buffers only,
 with the release's cells locked. The release's final stage, hold swaps, GDS
 and views then run on the ECO's folder.
+
+Speed grade 1.2 GHz (release 1.2)
+---------------------------------
+
+Release 1.2 is release 1.1's block, hash select included, closed at a core
+clock of 1.2 GHz (0.833 ns) at SS in release 1.1's footprint, so that it drops
+into the chip unchanged. It is a fresh build from RTL at both levels, not an
+ECO, with configurations ``lpm_slice_1200`` and ``lpm_top_1200`` and build
+folders of the same names. Port delays at the pins stay in ps (400 ps on
+requests, 450 ps on results), as do the uncertainties, the ring, the scan shift
+clock, the clock tree limits and every power and area target; latency stays
+15 cycles at the pins and 11 in a slice.
+
+Footprint
+~~~~~~~~~
+
+The release derives the slice's core from the synthesized cell area at 53%
+and the top's outline from the slice's size. A fresh synthesis at 0.833 ns has
+more cells, so the derivation would grow both levels and move the north pair of
+slices. The grade therefore replays release 1.1's die, core, macro places,
+slice places and orientations and pin shapes from
+``flow/lpm_slice_1200/footprint.tcl`` and ``flow/lpm_top_1200/footprint.tcl``,
+which ``flow/scripts/write_footprint.tcl`` wrote from the release's floorplan
+databases (release 1.1 keeps release 1.0's). Each is compared with the file
+after it is placed. The release builds keep deriving theirs.
+
+Release 1.1's RTL synthesized at 0.833 ns fills 53.45% of the fixed slice core
+with cells, taps and macros at the floorplan (1,210.5 um2 of cells and taps),
+against 52.86% for release 1.0's synthesis. That is the grade's starting
+utilization. The trial's slice reached 54.59% after repair on its global
+route, about the release's density after its own repair, and its global route
+showed no overflow on any layer, the strip of 4.1 um at the pins included,
+which now also takes the 28 request input flops of the hash select. So the
+footprint holds, and the 1.2 floorplan check takes 53.0 to 54.0% as its bounds
+in place of the release's 52.0 to 53.0%.
+
+Placement of both levels leaves out ``optimize_mirroring``, which takes nets
+of equal length in the order of their heap addresses, so that a rebuild
+elsewhere gives the same databases.
+
+RTL
+~~~
+
+Release 1.1's RTL is copied with the patch ``eco/speed_1200/rtl.patch``
+applied (``make speed-1200-sources``). Each change keeps the stage count and
+the function cycle for cycle at the block's pins.
+
+- Scan pipeline registers. Every top-level chain gets a register at its head
+  (``scan_in_q``, beside its ``scan_in`` pin) and at its tail (``scan_out_q``,
+  beside its ``scan_out`` pin), on the chain's clock. The long wires between
+  the east pins and the chains become register paths of a whole cycle, and
+  the pin hops are short. The layout flow keeps the 40 registers in a region
+  at the east pins, in the channel between the east slices, and stitches each
+  spine chain from its head to its tail. Every top-level chain grows by two
+  flops.
+- Slice reset register. Each slice registers its ``rst_n`` port in a register
+  of its own, whose output drives every reset load inside the slice, and the
+  spine feeds the port from the core reset. The spine's own copy of the slice
+  reset stays for the tap control.
+
+Constraints
+~~~~~~~~~~~
+
+- ``clk`` has a period of 833 ps in ``func``. The ring and the shift clocks
+  are unchanged.
+- Every ``set_max_delay`` (reset pins, wires of the ring crossing) is 833 ps
+  in both modes, one core cycle.
+- The slice's port budgets are 40% of the new cycle on the spine's side
+  (333 ps) on request, write and result ports. ``rst_n`` gives the spine
+  500 ps, since the slice takes it into one register beside the pin. The scan
+  ports give the spine 500 ps in ``func`` for its wires between the pipeline
+  registers and the slice, and 40% of the 10 ns cycle in ``shift``, as before.
+- For IR analysis each 256x128 macro draws 3.6 mW and each 256x32 macro
+  1.2 mW, the specification's figures at 1.0 GHz scaled with the clock, since
+  their power is switching power.
+- The idle power run takes its period from the configuration, 0.833 ns here.

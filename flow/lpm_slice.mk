@@ -5,7 +5,8 @@ SLICE_WORK = $(abspath $(SLICE_BUILD))
 SLICE_CONFIG := flow/lpm_slice/config.mk
 SLICE_SCRIPTS := flow/scripts
 SLICE_CORES ?= $(or $(NUM_CORES),4)
-SLICE_RTL ?= $(shell jq -r '.files[]' designs/lpm_slice.json)
+SLICE_DESIGN ?= designs/lpm_slice.json
+SLICE_RTL ?= $(shell jq -r '.files[]' $(SLICE_DESIGN))
 
 # Empty keeps the RTL's KEYS; a value overrides it for a trial synthesis.
 SLICE_KEYS ?=
@@ -16,12 +17,19 @@ SLICE_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(SLICE_CONFIG))
 
 SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
     DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(SLICE_WORK)/orfs NUM_CORES=$(SLICE_CORES) \
-    'DONT_USE_CELLS=$(SLICE_DONT_USE)' 'VERILOG_FILES=$(abspath $(SLICE_RTL))' \
+    'DONT_USE_CELLS=$(SLICE_DONT_USE)' 'VERILOG_FILES=$(abspath $(SLICE_RTL))' SDC_FILE=$(abspath $(word 1,$(SLICE_SDC))) \
     $(if $(SLICE_KEYS),'VERILOG_TOP_PARAMS=KEYS $(SLICE_KEYS)')
 SLICE_SDC := constraints/lpm_slice_func.sdc constraints/lpm_slice_flow.sdc
+SLICE_SHIFT_SDC := constraints/lpm_slice_shift.sdc
+
+# A speed grade replays an earlier release's outline, macro band and pins, and places without mirroring.
+SLICE_FOOTPRINT ?=
+SLICE_MIRRORING ?= 1
 SLICE_ORFS_RESULTS = $(SLICE_WORK)/orfs/results/asap7/lpm_slice/base
 
 SLICE_OPENROAD = env LPM_ROOT=$(CURDIR) SLICE_WORK=$(SLICE_WORK) SLICE_VT='$(SLICE_VT)' SLICE_DONT_USE='$(SLICE_DONT_USE)' \
+    SLICE_FUNC_SDC=$(abspath $(word 1,$(SLICE_SDC))) SLICE_FLOW_SDC=$(abspath $(word 2,$(SLICE_SDC))) \
+    $(if $(SLICE_FOOTPRINT),FOOTPRINT=$(abspath $(SLICE_FOOTPRINT))) SLICE_MIRRORING=$(SLICE_MIRRORING) \
     openroad -no_init -no_splash -exit -threads $(SLICE_CORES)
 
 # Abstract views for the top. The stage is the routed slice unless named, and it is written into
@@ -53,13 +61,14 @@ define slice_stamp
 endef
 
 $(SLICE_BUILD)/synth.stamp: lpm-slice-always
-	$(call slice_stamp,$(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SCRIPTS)/synth.tcl constraints/lpm_slice_func.sdc,keys=$(SLICE_KEYS) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SCRIPTS)/synth.tcl $(word 1,$(SLICE_SDC)),keys=$(SLICE_KEYS) dont_use=$(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/1_synth.v lpm-slice-always
-	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_floorplan.tcl slice_macros.tcl slice_pins.tcl slice_pdn.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_floorplan.tcl slice_macros.tcl slice_pins.tcl slice_pdn.tcl) \
+	    $(if $(SLICE_FOOTPRINT),$(SLICE_FOOTPRINT) $(SLICE_SCRIPTS)/footprint.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/2_floorplan.odb lpm-slice-always
-	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_place.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_place.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE)$(if $(filter 0,$(SLICE_MIRRORING)), mirroring=0))
 
 $(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/3_place.odb lpm-slice-always
 	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_cts.tcl slice_clock_report.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
@@ -84,7 +93,7 @@ $(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/5_4_mend.odb lpm-slice-always
 	$(call slice_stamp,$< $(SLICE_SDC) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_final.tcl slice_slew.tcl slice_clock_report.tcl slice_report.tcl),vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/abstract.stamp: $(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb lpm-slice-always
-	$(call slice_stamp,$< $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),$(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/6_final_$(corner).spef)) constraints/lpm_slice_func.sdc $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_abstract.tcl),stage=$(SLICE_ABSTRACT_STAGE) vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
+	$(call slice_stamp,$< $(if $(filter 6_final,$(SLICE_ABSTRACT_STAGE)),$(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/6_final_$(corner).spef)) $(word 1,$(SLICE_SDC)) $(addprefix $(SLICE_SCRIPTS)/,slice_setup.tcl slice_abstract.tcl),stage=$(SLICE_ABSTRACT_STAGE) vt=$(SLICE_VT) dont_use=$(SLICE_DONT_USE))
 
 # SYNTHESIS
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/synth.stamp
@@ -187,7 +196,7 @@ slice-views: $(SLICE_BUILD)/6_final.gds
 	$(foreach corner,slow fast,cp $(SLICE_BUILD)/6_final_$(corner).spef $(SLICE_VIEWS)/lpm_slice_$(corner).spef &&) true
 	cp $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS)/lpm_slice.gds
 	$(foreach mode,func shift,env VIEWS_LEVEL=lpm_slice VIEWS_MODE=$(mode) \
-	    $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/views_sdc_$(mode).log $(SLICE_SCRIPTS)/write_sdc.tcl &&) true
+	    VIEWS_SDC=$(if $(filter func,$(mode)),$(word 1,$(SLICE_SDC)),$(SLICE_SHIFT_SDC)) $(SLICE_OPENROAD) -log $(SLICE_BUILD)/logs/views_sdc_$(mode).log $(SLICE_SCRIPTS)/write_sdc.tcl &&) true
 
 # SIGN-OFF
 slice-signoff: $(SLICE_BUILD)/6_final.gds

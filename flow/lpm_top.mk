@@ -5,6 +5,12 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_BUILD := $(abspath $(BUILD))/lpm_top
 TOP_ABSTRACT ?= $(abspath $(BUILD))/lpm_slice/abstract
 TOP_SDC := $(TOP_ROOT)/constraints/lpm_top_func.sdc
+TOP_SHIFT_SDC := $(TOP_ROOT)/constraints/lpm_top_shift.sdc
+TOP_DESIGN ?= designs/lpm_top.json
+TOP_SLICE_DESIGN ?= designs/lpm_slice.json
+
+# A speed grade replays an earlier release's outline, slice places and pins.
+TOP_FOOTPRINT ?=
 TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -14,10 +20,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME)
 	WORK_HOME=$(TOP_BUILD)/orfs \
 	SLICE_ABSTRACT=$(TOP_ABSTRACT) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(TOP_DONT_USE)'
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	'VERILOG_FILES=$(addprefix $(TOP_ROOT)/,$(TOP_RTL))' SDC_FILE=$(TOP_SDC)
 TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/lpm_top/base
 
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) SLICE_ABSTRACT=$(TOP_ABSTRACT) TOP_SDC=$(TOP_SDC) \
+	$(if $(TOP_FOOTPRINT),FOOTPRINT=$(abspath $(TOP_FOOTPRINT))) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -40,8 +48,8 @@ define top_stamp
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-TOP_RTL := $(filter-out $(shell jq -r '.files[]' $(TOP_ROOT)/designs/lpm_slice.json), \
-	$(shell jq -r '.files[]' $(TOP_ROOT)/designs/lpm_top.json))
+TOP_RTL := $(filter-out $(shell jq -r '.files[]' $(TOP_ROOT)/$(TOP_SLICE_DESIGN)), \
+	$(shell jq -r '.files[]' $(TOP_ROOT)/$(TOP_DESIGN)))
 TOP_SETUP := $(addprefix $(TOP_SCRIPTS)/,top_setup.tcl top_clock.tcl)
 
 .PHONY: lpm-top-always
@@ -53,7 +61,8 @@ $(TOP_BUILD)/synth.stamp: $(TOP_SLICE_LEF) lpm-top-always
 		$(TOP_SDC) $(TOP_SLICE_LEF),dont_use=$(TOP_DONT_USE))
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v lpm-top-always
-	$(call top_stamp,$< $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SCRIPTS)/top_load.tcl $(TOP_SCRIPTS)/top_floorplan.tcl)
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SCRIPTS)/top_load.tcl $(TOP_SCRIPTS)/top_floorplan.tcl \
+		$(if $(TOP_FOOTPRINT),$(TOP_FOOTPRINT) $(TOP_SCRIPTS)/footprint.tcl))
 
 # Placement times the slice by its slow view too, but only to repair the spine by an estimate that the
 # clock tree stage repeats, so a new view does not move the placement.
@@ -86,7 +95,7 @@ $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/6_final.odb lpm-top-always
 
 $(TOP_BUILD)/views.stamp: $(TOP_BUILD)/6_final.gds lpm-top-always
 	$(call top_stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef $(TOP_SDC) \
-		$(TOP_ROOT)/constraints/lpm_top_shift.sdc $(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SCRIPTS)/top_setup.tcl \
+		$(TOP_SHIFT_SDC) $(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SCRIPTS)/top_setup.tcl \
 		$(TOP_SCRIPTS)/top_views.tcl $(TOP_SCRIPTS)/write_sdc.tcl)
 
 .PHONY: top-synth top-floorplan top-place top-bumps
@@ -205,7 +214,8 @@ $(TOP_VIEWS)/lpm_top.gds: $(TOP_BUILD)/views.stamp
 	cp $(TOP_BUILD)/6_final_slow.spef $(TOP_VIEWS)/lpm_top_slow.spef
 	cp $(TOP_BUILD)/6_final_fast.spef $(TOP_VIEWS)/lpm_top_fast.spef
 	for mode in func shift; do \
-		env VIEWS_LEVEL=lpm_top VIEWS_MODE=$$mode $(TOP_OPENROAD) -log $(TOP_BUILD)/views_sdc_$$mode.log \
+		if [ $$mode = func ]; then sdc=$(TOP_SDC); else sdc=$(TOP_SHIFT_SDC); fi; \
+		env VIEWS_LEVEL=lpm_top VIEWS_MODE=$$mode VIEWS_SDC=$${sdc#$(TOP_ROOT)/} $(TOP_OPENROAD) -log $(TOP_BUILD)/views_sdc_$$mode.log \
 			$(TOP_SCRIPTS)/write_sdc.tcl || exit 1; \
 	done
 	cp $(TOP_BUILD)/6_final.gds $@

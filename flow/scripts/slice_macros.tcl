@@ -7,24 +7,29 @@ load_slice 2_1_floorplan.odb slow
 # edge, so that the request and result pins face open rows where their nets can turn north.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set x [expr {[$core xMin] / double($dbu)}]
-set core_south [expr {[$core yMin] / double($dbu)}]
-set core_north [expr {[$core yMax] / double($dbu)}]
-set bucket [lindex [dict get [slice_macros] bucket] 0]
-set columns [band_columns]
-foreach column $columns width [band_widths $columns] {
-    if {$column ne "channel"} {
-        set y $core_south
-        if {[lindex $column 1] eq $bucket} {
-            set y [expr {$core_north - [[$bucket getMaster] getHeight] / double($dbu)}]
+if {[info exists ::env(FOOTPRINT)]} {
+    source [file join [file dirname [info script]] footprint.tcl]
+    footprint_macros
+} else {
+    set core [$block getCoreArea]
+    set x [expr {[$core xMin] / double($dbu)}]
+    set core_south [expr {[$core yMin] / double($dbu)}]
+    set core_north [expr {[$core yMax] / double($dbu)}]
+    set bucket [lindex [dict get [slice_macros] bucket] 0]
+    set columns [band_columns]
+    foreach column $columns width [band_widths $columns] {
+        if {$column ne "channel"} {
+            set y $core_south
+            if {[lindex $column 1] eq $bucket} {
+                set y [expr {$core_north - [[$bucket getMaster] getHeight] / double($dbu)}]
+            }
+            foreach macro [lrange $column 1 end] {
+                place_macro -macro_name [$macro getName] -location [list $x $y] -orientation [lindex $column 0] -exact
+                set y [expr {$y + [[$macro getMaster] getHeight] / double($dbu)}]
+            }
         }
-        foreach macro [lrange $column 1 end] {
-            place_macro -macro_name [$macro getName] -location [list $x $y] -orientation [lindex $column 0] -exact
-            set y [expr {$y + [[$macro getMaster] getHeight] / double($dbu)}]
-        }
+        set x [expr {$x + $width}]
     }
-    set x [expr {$x + $width}]
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

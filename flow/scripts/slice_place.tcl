@@ -66,7 +66,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
-optimize_mirroring
+
+# optimize_mirroring takes nets of equal length in the order of their heap addresses, so two runs can
+# flip different cells. The speed grade leaves it out, so that a rebuild gives the same placement.
+if {![info exists ::env(SLICE_MIRRORING)] || $::env(SLICE_MIRRORING)} {
+    optimize_mirroring
+}
 check_placement -verbose
 
 # REPORTS

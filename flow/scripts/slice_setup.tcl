@@ -2,6 +2,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set slice_work $::env(SLICE_WORK)
 set slice_sdc $::env(LPM_ROOT)/constraints/lpm_slice_flow.sdc
 set slice_func_sdc $::env(LPM_ROOT)/constraints/lpm_slice_func.sdc
+if {[info exists ::env(SLICE_FLOW_SDC)]} {
+    set slice_sdc $::env(SLICE_FLOW_SDC)
+    set slice_func_sdc $::env(SLICE_FUNC_SDC)
+}
 
 # LIBRARIES
 proc read_slice_libraries {corners} {

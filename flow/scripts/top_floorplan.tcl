@@ -69,21 +69,29 @@ set slice_halo 2.0
 set spine_width [expr {2 * $pipe_span + $clock_gap + 2 * $slice_halo}]
 
 # OUTLINE
-# The core stands four rows in from the die, so that the outer rails and their vias lie inside it.
-set margin [expr {4 * $row_height}]
-set core_width [expr {ceil((2 * $slice_width + $spine_width) / $site_width) * $site_width}]
-set core_height [expr {ceil((2 * $slice_height + $channel) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set aspect [expr {$die_width / $die_height}]
-puts [format "Outline %.3f x %.3f um, aspect %.3f, spine %.2f um, channel %.2f um" \
-  $die_width $die_height $aspect [expr {$core_width - 2 * $slice_width}] $channel]
-if {$aspect < 1.0 || $aspect > 1.5} {
-  error "aspect ratio $aspect is outside 1:1 to 1.5:1"
+# A speed grade keeps the outline, slice places and pins of an earlier release.
+if {[info exists ::env(FOOTPRINT)]} {
+  source [file dirname [info script]]/footprint.tcl
+  footprint_floorplan asap7sc7p5t
+  lassign [footprint_microns $::footprint_die] - - die_width die_height
+  set margin [lindex [footprint_microns $::footprint_core] 0]
+} else {
+  # The core stands four rows in from the die, so that the outer rails and their vias lie inside it.
+  set margin [expr {4 * $row_height}]
+  set core_width [expr {ceil((2 * $slice_width + $spine_width) / $site_width) * $site_width}]
+  set core_height [expr {ceil((2 * $slice_height + $channel) / $row_height) * $row_height}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set aspect [expr {$die_width / $die_height}]
+  puts [format "Outline %.3f x %.3f um, aspect %.3f, spine %.2f um, channel %.2f um" \
+    $die_width $die_height $aspect [expr {$core_width - 2 * $slice_width}] $channel]
+  if {$aspect < 1.0 || $aspect > 1.5} {
+    error "aspect ratio $aspect is outside 1:1 to 1.5:1"
+  }
+  initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+    -site asap7sc7p5t
 }
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
-  -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # SLICES
@@ -109,21 +117,25 @@ foreach {name location orient} $slice_places {
 if {[lsort $slices] ne [lsort $planned]} {
   error "slice instances are '$slices'"
 }
-foreach {name location orient} $slice_places {
-  place_macro -macro_name $name -location $location -orientation $orient
-}
+if {[info exists ::env(FOOTPRINT)]} {
+  footprint_macros
+} else {
+  foreach {name location orient} $slice_places {
+    place_macro -macro_name $name -location $location -orientation $orient
+  }
 
-# place_macro puts the pins on their tracks, which can widen the channel, so the north pair steps down a track.
-set step [um [[$tech findLayer M6] getPitch]]
-while {[um [expr {[[[$block findInst u_slice2] getBBox] yMin] - [[[$block findInst u_slice0] getBBox] yMax]}]] > 10.0} {
-  set north_y [expr {[um [[[$block findInst u_slice2] getBBox] yMin]] - $step}]
-  [$block findInst u_slice2] setPlacementStatus NONE
-  [$block findInst u_slice3] setPlacementStatus NONE
-  place_macro -macro_name u_slice2 -location [list $margin $north_y] -orientation MX
-  place_macro -macro_name u_slice3 -location [list $east_x $north_y] -orientation R180
-}
-foreach name $planned {
-  [$block findInst $name] setPlacementStatus LOCKED
+  # place_macro puts the pins on their tracks, which can widen the channel, so the north pair steps down a track.
+  set step [um [[$tech findLayer M6] getPitch]]
+  while {[um [expr {[[[$block findInst u_slice2] getBBox] yMin] - [[[$block findInst u_slice0] getBBox] yMax]}]] > 10.0} {
+    set north_y [expr {[um [[[$block findInst u_slice2] getBBox] yMin]] - $step}]
+    [$block findInst u_slice2] setPlacementStatus NONE
+    [$block findInst u_slice3] setPlacementStatus NONE
+    place_macro -macro_name u_slice2 -location [list $margin $north_y] -orientation MX
+    place_macro -macro_name u_slice3 -location [list $east_x $north_y] -orientation R180
+  }
+  foreach name $planned {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
 }
 
 # Snapping to tracks may move a copy, so the mirror is checked on the placed boxes.
@@ -206,29 +218,33 @@ proc port_names {patterns} {
 set centre_x [expr {$die_width / 2}]
 set centre_y [expr {$die_height / 2}]
 
-# Pipelines 0 and 1 on the south edge and 2 and 3 on the north. The east pipeline of a pair mirrors the west one.
-foreach {edge west_pipe east_pipe} {south 0 1 north 2 3} {
-  set west_ports [port_names [list req${west_pipe}_valid req${west_pipe}_data* res${west_pipe}_valid res${west_pipe}_data*]]
-  set east_ports [port_names [list req${east_pipe}_valid req${east_pipe}_data* res${east_pipe}_valid res${east_pipe}_data*]]
-  set west_slots [pin_slots {M5 M7} [expr {$centre_x - $clock_gap / 2 - $pipe_span}] $pipe_pins x]
-  set east_slots [pin_slots {M5 M7} [expr {$centre_x + $clock_gap / 2}] $pipe_pins x]
-  place_pin_row $west_ports $edge $west_slots
-  place_pin_row [lreverse $east_ports] $edge $east_slots
-}
+if {[info exists ::env(FOOTPRINT)]} {
+  footprint_pins
+} else {
+  # Pipelines 0 and 1 on the south edge and 2 and 3 on the north. The east pipeline of a pair mirrors the west one.
+  foreach {edge west_pipe east_pipe} {south 0 1 north 2 3} {
+    set west_ports [port_names [list req${west_pipe}_valid req${west_pipe}_data* res${west_pipe}_valid res${west_pipe}_data*]]
+    set east_ports [port_names [list req${east_pipe}_valid req${east_pipe}_data* res${east_pipe}_valid res${east_pipe}_data*]]
+    set west_slots [pin_slots {M5 M7} [expr {$centre_x - $clock_gap / 2 - $pipe_span}] $pipe_pins x]
+    set east_slots [pin_slots {M5 M7} [expr {$centre_x + $clock_gap / 2}] $pipe_pins x]
+    place_pin_row $west_ports $edge $west_slots
+    place_pin_row [lreverse $east_ports] $edge $east_slots
+  }
 
-# The clock enters at the centre of the south edge.
-set m7_pitch [um [[$tech findLayer M7] getPitch]]
-place_pin_row clk south [pin_slots M7 [expr {$centre_x - $m7_pitch}] 1 x]
+  # The clock enters at the centre of the south edge.
+  set m7_pitch [um [[$tech findLayer M7] getPitch]]
+  place_pin_row clk south [pin_slots M7 [expr {$centre_x - $m7_pitch}] 1 x]
 
-# Ring pins face the west channel, reset and test pins the east channel.
-set channel_mid [expr {$margin + $slice_height + $channel / 2}]
-foreach {edge patterns} {
-  west {ring_clk ring_rst_n ring_in_valid ring_in_first ring_in_data* ring_out_valid ring_out_first ring_out_data*}
-  east {rst_n test_mode scan_en scan_in* scan_out*}
-} {
-  set ports [port_names $patterns]
-  set span [expr {[llength $ports] / [pins_per_um {M4 M6}]}]
-  place_pin_row $ports $edge [pin_slots {M4 M6} [expr {$channel_mid - $span / 2}] [llength $ports] y]
+  # Ring pins face the west channel, reset and test pins the east channel.
+  set channel_mid [expr {$margin + $slice_height + $channel / 2}]
+  foreach {edge patterns} {
+    west {ring_clk ring_rst_n ring_in_valid ring_in_first ring_in_data* ring_out_valid ring_out_first ring_out_data*}
+    east {rst_n test_mode scan_en scan_in* scan_out*}
+  } {
+    set ports [port_names $patterns]
+    set span [expr {[llength $ports] / [pins_per_um {M4 M6}]}]
+    place_pin_row $ports $edge [pin_slots {M4 M6} [expr {$channel_mid - $span / 2}] [llength $ports] y]
+  }
 }
 
 set unplaced 0

@@ -14,6 +14,38 @@ set_multicycle_path 10 -setup -from $test_controls
 set_multicycle_path 9 -hold -from $test_controls
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# SCAN PIPELINE REGISTERS
+# Where the RTL has a register at each end of every top-level chain, the registers stand in a group
+# beside the east pins, in the channel between the east slices. Each pin hop is then short, and the
+# wires to the slices and along the spine chains are register paths of a whole cycle.
+set block [ord::get_db_block]
+set pipeline {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_(in|out)_q\\?\[([0-9]+)\\?\]} [$inst getName] -> side chain]} {
+    dict set pipeline $side $chain $inst
+  }
+}
+if {[dict size $pipeline]} {
+  foreach side {in out} {
+    if {[llength [dict keys [dict get $pipeline $side]]] != 20} {
+      error "scan_${side}_q has [llength [dict keys [dict get $pipeline $side]]] registers, not 20"
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set channel_south [[[$block findInst u_slice1] getBBox] yMax]
+  set channel_north [[[$block findInst u_slice3] getBBox] yMin]
+  set region [odb::dbRegion_create $block scan_pipeline]
+  odb::dbBox_create $region [expr {[$core xMax] - 12 * $dbu}] [expr {$channel_south + 2 * $dbu}] \
+    [$core xMax] [expr {$channel_north - 2 * $dbu}]
+  set group [odb::dbGroup_create $region scan_pipeline]
+  dict for {side registers} $pipeline {
+    dict for {chain inst} $registers {
+      $group addInst $inst
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 # The spine is sparse, so the target density only keeps each pipeline's registers from spreading along the column.
 # Timing-driven mode stops in its buffering pass (RSZ-2008) on this floorplan, and the spine is made of
@@ -74,7 +106,7 @@ set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set pin_y [[[lindex [[$block findBTerm {scan_in[16]}] getBPins] 0] getBBox] yMin]
 set domains [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
     lassign [$inst getLocation] x y
     dict lappend domains [clock_source [[$inst findITerm CLK] getNet]] [list $y $inst]
   }
@@ -112,6 +144,28 @@ foreach name [dict keys $chain_of] {
   dict set chain_of $second_name $to
 }
 
+# With pipeline registers, each spine chain runs from the QN of its head register to the SI of its tail
+# register, and the registers of the slice chains shift what they capture.
+if {[dict size $pipeline]} {
+  dict for {chain flops} $chains {
+    set previous [[[dict get $pipeline in $chain] findITerm QN] getNet]
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    [[dict get $pipeline out $chain] findITerm SI] connect $previous
+    puts "Scan chain $chain: [expr {[llength $flops] + 2}] flops with its pipeline registers"
+  }
+  dict for {chain inst} [dict get $pipeline in] {
+    [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+  }
+  dict for {chain inst} [dict get $pipeline out] {
+    if {$chain < 16} {
+      [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+    }
+  }
+  set chains {}
+}
 dict for {chain flops} $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]

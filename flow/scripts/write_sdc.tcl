@@ -27,7 +27,9 @@ foreach corner $corners {
 # registers from the extracted tree. Both corners are loaded, so each port gets one register for both,
 # and the slice's result hold split takes its smallest value. The port driver is kept, as sign-off sets it.
 set ::clock_tree_built 1
-read_sdc $root/constraints/${level}_$mode.sdc
+set sdc constraints/${level}_$mode.sdc
+if {[info exists ::env(VIEWS_SDC)]} { set sdc $::env(VIEWS_SDC) }
+read_sdc [file join $root $sdc]
 set_propagated_clock [all_clocks]
 
 # COVERAGE AND SLACK UNDER THE COMMITTED SDC
@@ -40,7 +42,7 @@ proc setup_count {flag} {
 }
 
 set record [open $build/views_sdc_$mode.txt w]
-puts $record "# level $level mode $mode sdc constraints/${level}_$mode.sdc database 6_final.odb"
+puts $record "# level $level mode $mode sdc $sdc database 6_final.odb"
 foreach flag {-no_input_delay -no_output_delay -unconstrained_endpoints} {
     puts $record "[string range $flag 1 end] [setup_count $flag]"
 }

@@ -1,0 +1,119 @@
+include = "signoff/lpm_slice_1200.limits.toml"
+design = "designs/lpm_slice_1200.json"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# LAYOUT
+[files]
+synth = "build/lpm_slice_1200/1_synth.v"
+odb = "build/lpm_slice_1200/6_final.odb"
+gds = "build/lpm_slice_1200/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_slice_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_slice_shift.sdc"]
+
+# PORT BUDGETS
+# The spine launches and captures in registers next to the slice and takes 40% of the cycle on each
+# side (333 ps at 1.2 GHz). In shift it takes 30% of the 10 ns cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The spine's core reset register drives rst_n, which enters one reset register beside the pin.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The scan ports run through the spine to the scan pipeline registers beside the top's pins, whose
+# wires take 40% of the shift cycle.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The spine's capture registers rely on the slice holding each result port until the split after its
+# mean clock: 37 ps at slow, 20 at typical and 7 at fast, set per corner in the SDC. The entry gives
+# the smallest, which the SDC's value meets at every corner.
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [-0.007, 0.333]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [-0.007, 3.0]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# In functional operation the scan ports run to the scan pipeline registers beside the top's east
+# pins, a whole cycle away. Each budget is the spine's share of that register path.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.333]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.5]
+against = "mean"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and are stitched into four chains after global placement"
+
+# IR ANALYSIS
+# The specification's macro powers scaled to 1.2 GHz (3 mW and 1 mW at 1.0 GHz), added to each macro
+# instance.
+[power]
+macro_mw.fakeram_256x128 = 3.6
+macro_mw.fakeram7_256x32 = 1.2
