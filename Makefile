@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 export BUILD NUM_CORES
 
-.PHONY: all ci model-test vectors lock function function-top function-slice early slice-early top-early flow-ci views signoff signoff-1.0 clean
+.PHONY: all ci model-test vectors lock function function-top function-slice early slice-early top-early flow-ci views signoff signoff-1.0 signoff-1.1 clean
 
 all: views
 
@@ -100,7 +100,7 @@ signoff-1.0:
 	echo "=== $$(date -u +%H:%M:%S) $$failed steps failed"; \
 	test $$failed -eq 0
 
-# FULL SIGN-OFF OF RELEASE 1.1
+# FULL SIGN-OFF OF RELEASE 1.1 (make signoff-1.1)
 # Release 1.0's databases are built as the start of the hash select ECO, both ECOs run, and the ECO's
 # configurations are signed off and release-run, with every own check on the ECO build. Lanes and logs
 # as for release 1.0.
@@ -129,7 +129,7 @@ HS_ECO_CORES ?= 7
 HS_TOP_ECO_CORES ?= 7
 HS_TOP_RELEASE_CORES ?= 12
 
-signoff:
+signoff-1.1:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed; \
 	echo "=== $$(date -u +%H:%M:%S) phase 1"; \
 	$(call signoff_lane,$(HS_PHASE1_A),SLICE_CORES=$(SIGNOFF_FLOW_CORES)) & \
@@ -143,6 +143,38 @@ signoff:
 	{ $(call signoff_lane,top-hash-select-signoff,NUM_CORES=$(SIGNOFF_TOP_CORES)); \
 	  $(call signoff_lane,top-hash-select-release,NUM_CORES=$(HS_TOP_RELEASE_CORES)); } & \
 	$(call signoff_lane,$(HS_PHASE4_B),CHECK_THREADS=2 SIM_THREADS=2); wait; \
+	failed=$$(wc -l < $(SIGNOFF_LOGS)/failed); \
+	echo "=== $$(date -u +%H:%M:%S) $$failed steps failed"; \
+	test $$failed -eq 0
+
+# FULL SIGN-OFF OF RELEASE 1.2
+# Both levels are built afresh at 0.833 ns, both configurations are signed off and release-run, and every
+# own check runs on the 1.2 build. Lanes and logs as for release 1.0.
+#   phase 1: the slice to its views              | the 1.2 sources and their RTL simulations
+#   phase 2: the top to its views                | the slice's sign-off and release runs
+#   phase 3: the top's sign-off run, then        | the own checks on the 1.2 build
+#            its release run
+# The top's levels check reads the slice's sign-off run, which phase 2 ends with.
+S1200_PHASE1_A = slice-1200-views
+S1200_PHASE1_B = speed-1200-sources speed-1200-four-state speed-1200-clock-gating speed-1200-clock-gating-faults
+S1200_PHASE2_A = top-1200-views
+S1200_PHASE2_B = slice-1200-signoff slice-1200-release
+S1200_PHASE3_B = speed-1200-checks
+S1200_SLICE_SIDE_CORES ?= 4
+S1200_TOP_FLOW_CORES ?= 10
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed; \
+	echo "=== $$(date -u +%H:%M:%S) phase 1"; \
+	$(call signoff_lane,$(S1200_PHASE1_A),SLICE_CORES=$(SIGNOFF_FLOW_CORES)) & \
+	$(call signoff_lane,$(S1200_PHASE1_B),NUM_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 2"; \
+	$(call signoff_lane,$(S1200_PHASE2_A),NUM_CORES=$(S1200_TOP_FLOW_CORES)) & \
+	$(call signoff_lane,$(S1200_PHASE2_B),SLICE_CORES=$(S1200_SLICE_SIDE_CORES)); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 3"; \
+	{ $(call signoff_lane,top-1200-signoff,NUM_CORES=$(SIGNOFF_TOP_CORES)); \
+	  $(call signoff_lane,top-1200-release,NUM_CORES=$(HS_TOP_RELEASE_CORES)); } & \
+	$(call signoff_lane,$(S1200_PHASE3_B),CHECK_THREADS=2 SIM_THREADS=2); wait; \
 	failed=$$(wc -l < $(SIGNOFF_LOGS)/failed); \
 	echo "=== $$(date -u +%H:%M:%S) $$failed steps failed"; \
 	test $$failed -eq 0
