@@ -18,6 +18,7 @@ all: views
 -include flow/hash_select.mk
 -include flow/hash_select_checks.mk
 -include flow/speed_1200.mk
+-include flow/speed_1200_checks.mk
 
 # REFERENCE MODEL
 model-test:
@@ -150,13 +151,13 @@ signoff-1.1:
 # FULL SIGN-OFF OF RELEASE 1.2
 # Both levels are built afresh at 0.833 ns, both configurations are signed off and release-run, and every
 # own check runs on the 1.2 build. Lanes and logs as for release 1.0.
-#   phase 1: the slice to its views              | the 1.2 sources and their RTL simulations
+#   phase 1: the slice to its views              | the 1.2 sources
 #   phase 2: the top to its views                | the slice's sign-off and release runs
 #   phase 3: the top's sign-off run, then        | the own checks on the 1.2 build
 #            its release run
 # The top's levels check reads the slice's sign-off run, which phase 2 ends with.
 S1200_PHASE1_A = slice-1200-views
-S1200_PHASE1_B = speed-1200-sources speed-1200-four-state speed-1200-clock-gating speed-1200-clock-gating-faults
+S1200_PHASE1_B = speed-1200-sources
 S1200_PHASE2_A = top-1200-views
 S1200_PHASE2_B = slice-1200-signoff slice-1200-release
 S1200_PHASE3_B = speed-1200-checks
@@ -197,7 +198,8 @@ flow-ci: slice-place slice-check slice-early top-place top-check top-early
 
 CI_STEPS = lock model-test four-state clock-gating clock-gating-faults function-slice function-top \
     hash-select-sources model-test-hash-select hash-select-four-state hash-select-clock-gating hash-select-clock-gating-faults \
-    function-hash-select slice-place slice-check slice-early top-place top-check top-early
+    function-hash-select speed-1200-sources function-slice-1200 function-top-1200 \
+    slice-place slice-check slice-early top-place top-check top-early
 
 # Every step runs, and the last line counts the steps that passed and failed. The top is placed on an
 # abstract of the placed slice, so CI never routes.

@@ -208,7 +208,10 @@ RTL before its layout ECO was written.
        A configuration write therefore takes effect at its point like a table
        write.
      - Bench run ``config_timing``, a request in the cycle right after a write
-       that changes both fields, checked against the model
+       that changes both fields, checked against the model. The testbench
+       ``lpm_select_lag_tb`` (extra bench of both ECO configurations) puts a
+       request in every cycle around 24 configuration writes and fails on S
+       loaded one cycle after O (planted fault ``select_lag_bad``).
    * - H2
      - Release 1.0 has no input flop on the 28 request bits that reach no bit
        of ``H[2:0]``. They were unread inputs, allowed in the slice

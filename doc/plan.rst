@@ -863,8 +863,9 @@ slices. The grade therefore replays release 1.1's die, core, macro places,
 slice places and orientations and pin shapes from
 ``flow/lpm_slice_1200/footprint.tcl`` and ``flow/lpm_top_1200/footprint.tcl``,
 which ``flow/scripts/write_footprint.tcl`` wrote from the release's floorplan
-databases (release 1.1 keeps release 1.0's). Each is compared with the file
-after it is placed. The release builds keep deriving theirs.
+databases (release 1.1 keeps release 1.0's). They are set in database units,
+and each outline, macro and pin is compared with the file once it is set. The
+release builds keep deriving theirs.
 
 Release 1.1's RTL synthesized at 0.833 ns fills 53.45% of the fixed slice core
 with cells, taps and macros at the floorplan (1,210.5 um2 of cells and taps),
@@ -896,9 +897,12 @@ the function cycle for cycle at the block's pins.
   spine chain from its head to its tail. Every top-level chain grows by two
   flops.
 - Slice reset register. Each slice registers its ``rst_n`` port in a register
-  of its own, whose output drives every reset load inside the slice, and the
-  spine feeds the port from the core reset. The spine's own copy of the slice
-  reset stays for the tap control.
+  of its own, which the placer puts among its loads and whose output drives
+  every reset load inside the slice. The spine feeds the port from the core
+  reset. The spine's own copy of the slice reset stays for the tap control.
+  The tap gate passes every edge while either reset is low, so the slice's
+  register equals the spine's copy in every cycle (``make
+  reset-equivalence-1200``, with two planted faults).
 
 Constraints
 ~~~~~~~~~~~
@@ -909,9 +913,10 @@ Constraints
   in both modes, one core cycle.
 - The slice's port budgets are 40% of the new cycle on the spine's side
   (333 ps) on request, write and result ports. ``rst_n`` gives the spine
-  500 ps, since the slice takes it into one register beside the pin. The scan
+  500 ps, since the slice takes it into one register. The scan
   ports give the spine 500 ps in ``func`` for its wires between the pipeline
   registers and the slice, and 40% of the 10 ns cycle in ``shift``, as before.
+  The result hold split keeps the release's 37, 20 and 7 ps.
 - For IR analysis each 256x128 macro draws 3.6 mW and each 256x32 macro
   1.2 mW, the specification's figures at 1.0 GHz scaled with the clock, since
   their power is switching power.

@@ -13,6 +13,10 @@ CHECK_TOP_SPEF_fast ?= $(BUILD)/lpm_top/views/lpm_top_fast.spef
 CHECK_SLICE_SPEF_slow ?= $(BUILD)/lpm_slice/views/lpm_slice_slow.spef
 CHECK_SLICE_SPEF_fast ?= $(BUILD)/lpm_slice/views/lpm_slice_fast.spef
 
+# Top constraints of each mode for the flat runs.
+CHECK_TOP_SDC_func ?= constraints/lpm_top_func.sdc
+CHECK_TOP_SDC_shift ?= constraints/lpm_top_shift.sdc
+
 # Ideal clocks serve only a database without its tree, and no run on them passes.
 CHECK_CLOCKS ?= propagated
 
@@ -34,11 +38,12 @@ FLAT_VIEWS = $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) \
 .PHONY: flat-view-missing
 flat-view-missing:
 
-$(CHECK_BUILD)/flat/%/summary.txt: scripts/flat_timing.tcl constraints/lpm_top_func.sdc constraints/lpm_top_shift.sdc \
+$(CHECK_BUILD)/flat/%/summary.txt: scripts/flat_timing.tcl $(CHECK_TOP_SDC_func) $(CHECK_TOP_SDC_shift) \
 		$(wildcard $(FLAT_VIEWS)) $(if $(filter-out $(wildcard $(FLAT_VIEWS)),$(FLAT_VIEWS)),flat-view-missing)
 	rm -f $@
 	mkdir -p $(dir $@)
 	env FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CLOCKS=$(CHECK_CLOCKS) \
+	    FLAT_SDC=$(CHECK_TOP_SDC_$(word 1,$(subst _, ,$*))) \
 	    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
 	    FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(word 2,$(subst _, ,$*))) \
 	    FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF_$(word 2,$(subst _, ,$*))) \

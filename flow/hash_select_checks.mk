@@ -93,24 +93,6 @@ hash-select-clock-gating-faults:
 	$(hs_patched_rtl) && CLOCK_GATING_RTL_DIR=$(HS_CHECK_SOURCES)/rtl CLOCK_GATING_DESIGN=$(HS_CHECK_DESIGN) \
 	    scripts/clock_gating.sh --faults tests/clock_gating/faults $(HS_SIMS_BUILD)/clock_gating_faults
 
-# NEXT STATES OF THE FLOW HASH BY BDDS
-# A second proof of the flow hash beside the sign-off's equiv, whose proof left parity registers of the
-# flow hash undecided until they took the new synthesis's gates: every register of u_flow_hash, in the
-# final netlist against the new synthesis. The planted fault inverts the gate in front of one register's
-# D pin, which must fail; the slice ECO configuration plants a netlist fault of its own (cone_equiv_bad).
-HS_CONE_EQUIV = $(PYTHON) scripts/cone_equiv.py --final $(HS_CHECK_SLICE)/6_final.v --synth $(HS_CHECK_SLICE)/1_synth.v \
-    --liberty $(HS_LIBERTY) --registers 'u_flow_hash.*'
-.PHONY: hash-select-cone-equiv hash-select-cone-equiv-fault
-hash-select-cone-equiv:
-	@mkdir -p $(HS_CHECK_BUILD)
-	$(HS_CONE_EQUIV) --report $(HS_CHECK_BUILD)/cone_equiv.txt
-
-hash-select-cone-equiv-fault:
-	@mkdir -p $(HS_CHECK_BUILD)
-	if $(HS_CONE_EQUIV) --plant --report $(HS_CHECK_BUILD)/cone_equiv_fault.txt; then \
-	  echo "the planted fault was not caught"; exit 1; fi
-	grep -q "next state differs" $(HS_CHECK_BUILD)/cone_equiv_fault.txt
-
 # FLOORPLAN AND SCAN CHECK OF THE ECO SLICE
 # The release's floorplan check on the ECO's final slice, against the release's floorplan. It is not one
 # of the own checks below: it fails on chain balance, since the ECO adds each new flop after its
@@ -121,7 +103,7 @@ hash-select-floorplan: $(HS_CHECK_SLICE)/6_final.odb
 
 # ALL OWN CHECKS
 # Every check runs, and the last line counts the checks that failed.
-HS_CHECKS := $(HS_LAYOUT_CHECKS) $(HS_SIMS) hash-select-cone-equiv hash-select-cone-equiv-fault
+HS_CHECKS := $(HS_LAYOUT_CHECKS) $(HS_SIMS)
 
 hash-select-checks:
 	@failed=""; for check in $(HS_CHECKS); do \

@@ -1,3 +1,4 @@
+import argparse
 import glob
 import os
 import re
@@ -15,6 +16,8 @@ SCAN_CHAINS = 4
 FLOP_MASTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_MASTER = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
+# The synthesis puts an inverter beside the QN of a register that drives a port or a slice pin.
+PASS_THROUGH_INVERTED = re.compile(r"^(BUF|HB|INV)")
 SOUTH_PORTS = re.compile(r"^(req|res)_")
 
 failures = []
@@ -54,14 +57,14 @@ def layer_number(name):
 
 
 # UTILIZATION AT THE FLOORPLAN
-def check_utilization(block, dbu):
+def check_utilization(block, dbu, bounds):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / dbu / dbu
     used = sum(area_um2(inst.getMaster(), dbu) for inst in block.getInsts())
     percent = 100.0 * used / core_area
-    ok = UTILIZATION_FLOOR_PCT <= percent <= UTILIZATION_PCT
+    ok = bounds[0] <= percent <= bounds[1]
     report("utilization", ok, f"{percent:.2f}% of {core_area:.0f} um2 (cells, taps and macros), "
-           f"allowed {UTILIZATION_FLOOR_PCT} to {UTILIZATION_PCT}")
+           f"allowed {bounds[0]} to {bounds[1]}")
 
 
 # MACROS
@@ -159,7 +162,7 @@ def check_pins(block, dbu):
 
 
 # SCAN
-def follow(net, seen):
+def follow(net, seen, through=PASS_THROUGH):
     """Scan inputs and output ports reached from a net through buffers."""
     inputs, ports = [], []
     for iterm in net.getITerms():
@@ -168,11 +171,11 @@ def follow(net, seen):
             continue
         if iterm.getMTerm().getName() == "SI":
             inputs.append(inst)
-        elif PASS_THROUGH.match(inst.getMaster().getName()) and inst.getName() not in seen:
+        elif through.match(inst.getMaster().getName()) and inst.getName() not in seen:
             seen.add(inst.getName())
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
-                    more_inputs, more_ports = follow(output.getNet(), seen)
+                    more_inputs, more_ports = follow(output.getNet(), seen, through)
                     inputs += more_inputs
                     ports += more_ports
     ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
@@ -405,17 +408,202 @@ def check_top_scan(block):
     report("slice scan chains", not broken, "chains 0 to 15 through the slices" + (f", broken: {broken}" if broken else ""))
 
 
-def reachable_iterms(net):
+# SCAN PIPELINE AT THE TOP
+# Every top chain starts in scan_in_q[N] beside its scan_in pin and ends in scan_out_q[N] beside its
+# scan_out pin. The registers of chains 0 to 15 take SI from their own D net, so a chain reaches the
+# register's SI through the pin's buffers and leaves it by QN towards the slice or the pin. Synthesis
+# names each tail register after the scan_out port that it drives.
+PIPELINE_REGISTER = re.compile(r"^scan_(in_q|out_q|out)\\?\[(\d+)\\?\]\$")
+PIPELINE_COLUMN_UM = 12.0  # width of the placement group at the core's east edge
+RING_CHAINS = {19}
+
+
+def clock_port(iterm):
+    """Clock port above a clock pin, through buffers, inverters and clock gates. An odd count of inverters
+    gives the port's name with a tilde."""
+    inverted = False
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            return ("~" if inverted else "") + bterm.getName()
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            iterm = inst.findITerm("CLK")
+        elif PASS_THROUGH_INVERTED.match(master):
+            inverted ^= master.startswith("INV")
+            iterm = inst.findITerm("A")
+        else:
+            return None
+        if iterm is None:
+            return None
+    return None
+
+
+def pipeline_registers(block):
+    found = {}
+    for inst in block.getInsts():
+        match = PIPELINE_REGISTER.match(inst.getName())
+        if match:
+            side = "in" if match.group(1) == "in_q" else "out"
+            found.setdefault((side, int(match.group(2))), []).append(inst)
+    return found
+
+
+def check_top_scan_pipeline(block, dbu):
+    chains = list(SLICE_CHAINS) + list(SPINE_CHAINS)
+    found = pipeline_registers(block)
+    problems = []
+    for side in ("in", "out"):
+        for chain in chains:
+            count = len(found.get((side, chain), []))
+            if count != 1:
+                problems.append(f"{count} {side} registers of chain {chain}")
+    problems += sorted(f"{side} register of chain {chain}, which the top does not have"
+                       for side, chain in found if chain not in chains)
+    wrong_clock, unplaced = [], []
+    core = block.getCoreArea()
+    column = core.xMax() - round(PIPELINE_COLUMN_UM * dbu)
+    east = [block.findInst(name) for name in ("u_slice1", "u_slice3")]
+    if None in east:
+        problems.append("u_slice1 or u_slice3 missing, so the channel between them is unknown")
+        low = high = None
+    else:
+        low, high = east[0].getBBox().yMax(), east[1].getBBox().yMin()
+    for (side, chain), insts in sorted(found.items()):
+        for inst in insts:
+            if not SCAN_MASTER.match(inst.getMaster().getName()):
+                problems.append(f"{inst.getName()} is a {inst.getMaster().getName()}")
+                continue
+            clock = clock_port(inst.findITerm("CLK"))
+            expected = "ring_clk" if chain in RING_CHAINS else "clk"
+            if clock != expected:
+                wrong_clock.append(f"{inst.getName()} on {clock}, not {expected}")
+            box = inst.getBBox()
+            if not inst.isPlaced() or box.xMin() < column or low is None or box.yMin() < low or box.yMax() > high:
+                unplaced.append(inst.getName())
+    report("scan pipeline registers", not problems and not wrong_clock,
+           f"{sum(len(insts) for insts in found.values())} registers, one at each end of chains 0 to 19, "
+           "on the chain's clock" + (f", {problems[:5]}" if problems else "")
+           + (f", {len(wrong_clock)} on another clock: {wrong_clock[:3]}" if wrong_clock else ""))
+    report("scan pipeline place", bool(found) and not unplaced,
+           f"registers within {PIPELINE_COLUMN_UM} um of the core's east edge, in the channel between the "
+           "east slices" + (f", {len(unplaced)} outside: {unplaced[:3]}" if unplaced else ""))
+    return {key: insts[0] for key, insts in found.items() if len(insts) == 1}
+
+
+def names(insts, ports):
+    return ", ".join([inst.getName() for inst in insts] + ports) or "nothing"
+
+
+def check_top_scan_chains(block, registers):
+    """The top's chains with a pipeline register at each end."""
+    flops = [inst for inst in block.getInsts() if FLOP_MASTER.match(inst.getMaster().getName())]
+    plain = [f.getName() for f in flops if not SCAN_MASTER.match(f.getMaster().getName())]
+    stray = [name for name in plain if not SYNCHRONIZER.match(name)]
+    report("spine scan flops", bool(flops) and not stray,
+           f"{len(flops) - len(plain)} of {len(flops)} spine flops are SDFH, {len(plain) - len(stray)} synchronizer flops"
+           + (f", plain: {stray[:5]}" if stray else ""))
+
+    def head_of(chain, problems):
+        start = block.findBTerm(f"scan_in[{chain}]")
+        head = registers.get(("in", chain))
+        if start is None or start.getNet() is None or block.findBTerm(f"scan_out[{chain}]") is None:
+            problems.append(f"chain {chain} has no scan ports")
+            return None
+        if head is None:
+            problems.append(f"chain {chain} has no head register")
+            return None
+        inputs, ports = follow(start.getNet(), set(), PASS_THROUGH_INVERTED)
+        if [inst.getName() for inst in inputs] != [head.getName()] or ports:
+            problems.append(f"scan_in[{chain}] reaches {names(inputs, ports)}, not the SI of {head.getName()}")
+            return None
+        return head
+
+    def tail_ends(chain, tail, problems):
+        inputs, ports = follow(tail.findITerm("QN").getNet(), set(), PASS_THROUGH_INVERTED)
+        if inputs or ports != [f"scan_out[{chain}]"]:
+            problems.append(f"{tail.getName()} reaches {names(inputs, ports)}, not scan_out[{chain}]")
+
+    lengths, problems, chained = [], [], set()
+    for chain in SPINE_CHAINS:
+        head, tail = head_of(chain, problems), registers.get(("out", chain))
+        if head is None or tail is None:
+            if tail is None:
+                problems.append(f"chain {chain} has no tail register")
+            lengths.append(0)
+            continue
+        flop, length = head, 1
+        chained.add(head.getName())
+        while flop.getName() != tail.getName():
+            net = flop.findITerm("QN").getNet()
+            if net is None:
+                problems.append(f"chain {chain} stops at {flop.getName()}")
+                break
+            through = PASS_THROUGH_INVERTED if flop.getName() == head.getName() else PASS_THROUGH
+            inputs, ports = follow(net, set(), through)
+            if len(inputs) != 1 or ports:
+                problems.append(f"chain {chain} forks or ends at {net.getName()} after {length} flops, "
+                                f"before {tail.getName()}")
+                break
+            flop = inputs[0]
+            if flop.getName() in chained:
+                problems.append(f"chain {chain} loops at {flop.getName()}")
+                break
+            chained.add(flop.getName())
+            length += 1
+        else:
+            tail_ends(chain, tail, problems)
+        lengths.append(length)
+    missing_spine = [flop for flop in flops if SCAN_MASTER.match(flop.getMaster().getName())
+                     and flop.getName() not in chained and not PIPELINE_REGISTER.match(flop.getName())]
+    report("spine scan chains", not problems and not missing_spine,
+           f"chains {SPINE_CHAINS.start} to {SPINE_CHAINS.stop - 1} of {lengths} flops from head to tail register, "
+           f"{len(missing_spine)} spine scan flops in none" + (f", {problems[:3]}" if problems else ""))
+
+    # Chains 0 to 15 run from their head register through the slices, four to a slice, to their tail register.
+    broken = []
+    for chain in SLICE_CHAINS:
+        problems = []
+        slice_name, index = f"u_slice{chain // 4}", chain % 4
+        head, tail = head_of(chain, problems), registers.get(("out", chain))
+        inst = block.findInst(slice_name)
+        if head is not None and tail is not None and inst is not None:
+            reached = any(iterm.getInst().getName() == slice_name and iterm.getMTerm().getName() == f"scan_in[{index}]"
+                          for iterm in reachable_iterms(head.findITerm("QN").getNet(), PASS_THROUGH_INVERTED))
+            if not reached:
+                problems.append(f"{head.getName()} does not reach {slice_name}/scan_in[{index}]")
+            out = inst.findITerm(f"scan_out[{index}]")
+            inputs, ports = follow(out.getNet(), set(), PASS_THROUGH_INVERTED) if out.getNet() else ([], [])
+            if [flop.getName() for flop in inputs] != [tail.getName()] or ports:
+                problems.append(f"{slice_name}/scan_out[{index}] reaches {names(inputs, ports)}, "
+                                f"not the SI of {tail.getName()}")
+            tail_ends(chain, tail, problems)
+        elif tail is None:
+            problems.append(f"chain {chain} has no tail register")
+        if problems:
+            broken.append(f"chain {chain}: {problems[0]}")
+    report("slice scan chains", not broken,
+           "chains 0 to 15 from their head register through the slices to their tail register"
+           + (f", {len(broken)} broken: {broken[:3]}" if broken else ""))
+
+
+def reachable_iterms(net, through=PASS_THROUGH):
     """Input pins reached from a net through buffers."""
     found = []
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        if PASS_THROUGH.match(inst.getMaster().getName()):
+        if through.match(inst.getMaster().getName()):
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
-                    found += reachable_iterms(output.getNet())
+                    found += reachable_iterms(output.getNet(), through)
         else:
             found.append(iterm)
     return found
@@ -475,17 +663,29 @@ def wire_segments(wire):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: openroad -python scripts/check_floorplan.py FLOORPLAN_ODB PLACED_ODB")
-    _, floorplan, floorplan_dbu = load(sys.argv[1])
-    _, placed, dbu = load(sys.argv[2])
+    parser = argparse.ArgumentParser(prog="openroad -python scripts/check_floorplan.py")
+    parser.add_argument("floorplan", help="floorplan database")
+    parser.add_argument("placed", help="placed database")
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW_PCT", "HIGH_PCT"),
+                        default=(UTILIZATION_FLOOR_PCT, UTILIZATION_PCT), help="slice utilization bounds")
+    parser.add_argument("--scan-pipeline", action="store_true",
+                        help="top chains start and end in scan pipeline registers")
+    options = parser.parse_args()
+    _, floorplan, floorplan_dbu = load(options.floorplan)
+    _, placed, dbu = load(options.placed)
     if placed.getName() == "lpm_top":
         check_top_outline(placed, dbu)
         check_top_pins(placed, dbu)
-        check_top_scan(placed)
+        if options.scan_pipeline:
+            check_top_scan_chains(placed, check_top_scan_pipeline(placed, dbu))
+        else:
+            registers = pipeline_registers(placed)
+            if registers:
+                report("scan pipeline registers", False, f"{len(registers)} found, and only --scan-pipeline follows them")
+            check_top_scan(placed)
         check_top_layers(placed)
     else:
-        check_utilization(floorplan, floorplan_dbu)
+        check_utilization(floorplan, floorplan_dbu, options.utilization)
         check_macros(placed, dbu)
         check_keepouts(placed, dbu)
         check_pins(placed, dbu)

@@ -13,7 +13,8 @@ set top_spef [input_file FLAT_TOP_SPEF]
 set slice_spef [input_file FLAT_SLICE_SPEF]
 set root [file dirname [file dirname [file normalize [info script]]]]
 set sdc $root/constraints/lpm_top_$mode.sdc
-if {![file readable $sdc]} { error "no constraints for mode $mode" }
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} { set sdc [file normalize $::env(FLAT_SDC)] }
+if {![file readable $sdc]} { error "no constraints for mode $mode: no file $sdc" }
 set clocks [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "propagated"}]
 if {$clocks ni {propagated ideal}} { error "FLAT_CLOCKS is propagated or ideal, not $clocks" }
 set out $::env(FLAT_OUT)
@@ -289,6 +290,7 @@ puts $summary "top_netlist [file normalize $top_netlist]"
 puts $summary "slice_netlist [file normalize $slice_netlist]"
 puts $summary "top_spef [file normalize $top_spef]"
 puts $summary "slice_spef [file normalize $slice_spef]"
+puts $summary "sdc $sdc"
 puts $summary "period_ps [get_property [get_clocks clk] period]"
 puts $summary "setup_wns_ps [ps $setup_wns]"
 puts $summary "setup_tns_ps [ps [sta::total_negative_slack_cmd max]]"

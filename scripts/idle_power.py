@@ -20,7 +20,6 @@ CORNERS = ("TT", "SS")
 SPEF_CORNER = "slow"
 CELL_GROUPS = [(group, vt) for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ") for vt in ("LVT", "RVT", "SLVT")]
 MACRO_LIBRARIES = [LIBRARY_DIR / "fakeram_256x128.lib", LIBRARY_DIR / "fakeram7_256x32.lib"]
-FUNCTIONAL_SDC = ROOT / "constraints/lpm_top_func.sdc"
 POWER_SCRIPT = Path(__file__).resolve().with_name("idle_power.tcl")
 
 # The bench runs one level down, under a top that dumps one window. The dump starts and stops on
@@ -51,9 +50,27 @@ endmodule
 """
 
 
+# DESIGN FILE
+# The clocks, the functional SDC and the bench come from the design file, so each release is measured at
+# its own clock.
+def read_design(path, sdc):
+    try:
+        design = json.loads(Path(path).read_text())
+        periods = {clock["port"]: float(clock["period_ns"]) for clock in design["clocks"]}
+        bench_period = float(design["clocks"][0]["period_ns"])
+        bench_files = design["bench"]["files"]
+        sdc = Path(sdc) if sdc else ROOT / design["flow"]["sdc"][0]
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        raise CheckError(f"cannot read clocks, SDC and bench from {path}: {error!r}")
+    if not bench_files:
+        raise CheckError(f"{path} names no bench files")
+    if sorted(periods) != ["clk", "ring_clk"]:
+        raise CheckError(f"{path} gives clocks {', '.join(sorted(periods))}, not clk and ring_clk")
+    return design, {"sdc": sdc, "periods": periods, "bench_period": bench_period}
+
+
 # SIMULATION
-def build_bench(netlists, work, design_file):
-    design = json.loads(Path(design_file).read_text())
+def build_bench(netlists, work, design):
     bench = [ROOT / path for path in design["bench"]["files"]]
     includes = [f"-I{ROOT / path}" for path in design["bench"].get("inc", [])]
     dump = work / "idle_power_dump.sv"
@@ -81,9 +98,9 @@ def build_bench(netlists, work, design_file):
     return binary
 
 
-def run_workload(binary, work, name, extra):
+def run_workload(binary, work, name, extra, period_ns):
     log = work / f"workload_{name}.log"
-    run([str(binary), "+test=workload", *extra, "+period_ns=1.0"], log, timeout=3600)
+    run([str(binary), "+test=workload", *extra, f"+period_ns={period_ns!r}"], log, timeout=3600)
     return log.read_text()
 
 
@@ -180,12 +197,14 @@ def session_figures(text, log, parasitics):
     return found
 
 
-def window_power(inputs, vcd, corner, work, name):
+def window_power(inputs, vcd, corner, work, name, timing):
     script_inputs = dict(POWER_LIBRARIES=" ".join(str(path) for path in [*cell_libraries(corner), *MACRO_LIBRARIES]),
                          POWER_TOP=str(inputs["top"]), POWER_SLICE=str(inputs["slice"]),
                          POWER_TOP_SPEF=str(inputs.get("top_spef", "")),
                          POWER_SLICE_SPEF=str(inputs.get("slice_spef", "")),
-                         POWER_SDC=str(FUNCTIONAL_SDC), POWER_VCD=str(vcd), POWER_SCOPE=vcd_scope(vcd))
+                         POWER_SDC=str(timing["sdc"]), POWER_VCD=str(vcd), POWER_SCOPE=vcd_scope(vcd),
+                         POWER_PERIODS=" ".join(f"{clock} {1000.0 * period:g}"
+                                                for clock, period in sorted(timing["periods"].items())))
     log = work / f"power_{corner.lower()}_{name}.log"
     run(["sta", "-no_init", "-no_splash", "-threads", THREADS, "-exit", str(POWER_SCRIPT)], log,
         env=dict(os.environ, **script_inputs))
@@ -208,7 +227,7 @@ def annotation_misses(figures, corner):
     return misses
 
 
-def print_report(stage, inputs, spans, power):
+def print_report(stage, inputs, spans, power, sdc):
     parasitics = "top_spef" in inputs
     print(f"Standard-cell power of lpm_top from the {stage} netlists. SRAM macro power is left out, as the idle "
           f"target counts standard cells only.")
@@ -218,7 +237,7 @@ def print_report(stage, inputs, spans, power):
     else:
         print("Estimate: no parasitics and ideal clocks, since the placed netlists have no extraction and no tree.")
     clocks = power["TT"]["full"]["clocks"]
-    print(f"Clocks from {FUNCTIONAL_SDC.relative_to(ROOT)}: " +
+    print(f"Clocks from {os.path.relpath(sdc, ROOT)}: " +
           ", ".join(f"{name} {period:.0f} ps {kind}" for name, (period, kind) in sorted(clocks.items())) +
           "; scan_en and test_mode held at 0.")
     print("SRAM pin loads and output slews come from their typical-only models at both corners, so the cell "
@@ -270,7 +289,8 @@ def main():
     parser.add_argument("--idle-window", nargs=2, type=float, metavar=("START_NS", "END_NS"),
                         help="idle window in place of the bench's figures")
     parser.add_argument("--design", default=str(ROOT / "designs/lpm_top.json"),
-                        help="design file whose bench runs the workload")
+                        help="design file whose clocks, SDC and bench the run takes")
+    parser.add_argument("--sdc", help="functional SDC of the top in place of the design file's")
     args = parser.parse_args()
 
     database = stage_database(args)
@@ -290,15 +310,17 @@ def main():
         elif args.stage == "final" or args.views:
             inputs["top_spef"] = beside(sources["top"], f"_{SPEF_CORNER}.spef")
             inputs["slice_spef"] = beside(sources["slice"], f"_{SPEF_CORNER}.spef")
-        require([*inputs.values(), FUNCTIONAL_SDC, POWER_SCRIPT, args.design])
+        require([*inputs.values(), POWER_SCRIPT, args.design])
+        design, timing = read_design(args.design, args.sdc)
+        require([timing["sdc"]])
 
         inputs["slice"] = netlist_from(sources["slice"], "lpm_slice", work)
         inputs["top"] = netlist_from(sources["top"], "lpm_top", work)
         netlists = [inputs["top"], inputs["slice"]]
-        binary = build_bench(netlists, work, args.design)
+        binary = build_bench(netlists, work, design)
 
         # Whole run on the netlist, which must pass, and gives the windows.
-        text = run_workload(binary, work, "whole", [])
+        text = run_workload(binary, work, "whole", [], timing["bench_period"])
         if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"BENCH FAIL", text):
             raise CheckError(f"the workload fails on the {args.stage} netlist, see {work / 'workload_whole.log'}")
         found = figures(text)
@@ -316,14 +338,14 @@ def main():
             vcd = work / f"{name}.vcd"
             vcd.unlink(missing_ok=True)
             text = run_workload(binary, work, name, [f"+dump_file={vcd}", f"+dump_start_ns={start}",
-                                                     f"+dump_end_ns={end}"])
+                                                     f"+dump_end_ns={end}"], timing["bench_period"])
             if "DUMP DONE" not in text or not vcd.exists():
                 raise CheckError(f"no activity dumped for the {name} window")
             vcds[name] = vcd
 
-        power = {corner: {name: window_power(inputs, vcds[name], corner, work, name) for name in WINDOWS}
+        power = {corner: {name: window_power(inputs, vcds[name], corner, work, name, timing) for name in WINDOWS}
                  for corner in CORNERS}
-        print_report(args.stage if not (args.top or args.slice) else "given", inputs, spans, power)
+        print_report(args.stage if not (args.top or args.slice) else "given", inputs, spans, power, timing["sdc"])
 
         ratios = {}
         for corner in CORNERS:

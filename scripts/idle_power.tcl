@@ -35,7 +35,9 @@ if {$parasitics} { set ::clock_tree_built 1 }
 read_sdc $::env(POWER_SDC)
 if {$parasitics} { set_propagated_clock [all_clocks] }
 
-foreach {name period} {clk 1000 ring_clk 4000} {
+# POWER_PERIODS gives each clock's period in ps from the design file.
+if {![info exists ::env(POWER_PERIODS)] || [llength $::env(POWER_PERIODS)] < 2} { error "POWER_PERIODS is not set" }
+foreach {name period} $::env(POWER_PERIODS) {
     set clock [get_clocks -quiet $name]
     if {$clock eq ""} { error "the constraints create no clock $name" }
     set found [get_property $clock period]

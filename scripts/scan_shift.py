@@ -175,6 +175,7 @@ def check_level(level, netlists, work):
     chains = simulate(level, netlists, models, cycles, work)
 
     failures = []
+    lengths = {}
     total = 0
     print(f"{level}: {flops} scan flops, {cycles} shift cycles")
     print(f"{'chain':>5} {'flops':>6} {'output':>9}")
@@ -187,18 +188,49 @@ def check_level(level, netlists, work):
             print(f"{chain:>5} {'-':>6} {'broken':>9}")
             continue
         total += length
+        lengths[chain] = length
         print(f"{chain:>5} {length:>6} {'inverted' if inverted else 'true':>9}")
         if inverted != bool(length % 2):
             failures.append(f"chain {chain}: {length} inverting stages but the output is "
                             f"{'inverted' if inverted else 'true'}")
     if not failures and total != flops:
         failures.append(f"chains hold {total} flops of {flops}")
-    return failures
+    return failures, lengths
+
+
+# CHAIN LENGTHS
+# Top chains 0 to 15 run through slice u_slice(N / 4), chain N % 4.
+def length_misses(lengths, balance, pipeline):
+    misses = []
+    slice_lengths = lengths.get("lpm_slice", {})
+    if balance is not None and slice_lengths:
+        spread = max(slice_lengths.values()) - min(slice_lengths.values())
+        print(f"lpm_slice: chains {min(slice_lengths.values())} to {max(slice_lengths.values())} flops, "
+              f"allowed spread {balance}")
+        if spread > balance:
+            misses.append(f"lpm_slice: chains differ by {spread} flops, more than {balance}")
+    if pipeline is not None and "lpm_top" in lengths:
+        if len(slice_lengths) != CHAINS["lpm_slice"]:
+            misses.append("lpm_top: chain lengths through the slices need every slice chain's length")
+            return misses
+        for chain in range(SLICES_IN_TOP * CHAINS["lpm_slice"]):
+            found = lengths["lpm_top"].get(chain)
+            expected = slice_lengths[chain % CHAINS["lpm_slice"]] + pipeline
+            if found is not None and found != expected:
+                misses.append(f"lpm_top: chain {chain} is {found} flops, not {expected} "
+                              f"(slice chain {chain % CHAINS['lpm_slice']} and {pipeline} pipeline registers)")
+        print(f"lpm_top: chains 0 to {SLICES_IN_TOP * CHAINS['lpm_slice'] - 1} checked for their slice chain "
+              f"and {pipeline} pipeline registers")
+    return misses
 
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of each level.")
     parser.add_argument("--level", choices=["lpm_slice", "lpm_top", "both"], default="both")
+    parser.add_argument("--balance", type=int, metavar="FLOPS",
+                        help="most flops by which the slice chains may differ")
+    parser.add_argument("--pipeline", type=int, metavar="FLOPS",
+                        help="flops by which each top chain through a slice is longer than its slice chain")
     add_netlist_options(parser, ROOT / "build/sims/scan")
     args = parser.parse_args()
 
@@ -207,7 +239,12 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     levels = ["lpm_slice", "lpm_top"] if args.level == "both" else [args.level]
     failures = []
+    lengths = {}
     try:
+        if args.pipeline is not None and args.level != "both":
+            raise CheckError("--pipeline compares the top with the slice, so it needs both levels")
+        if args.balance is not None and args.level == "lpm_top":
+            raise CheckError("--balance judges the slice chains, so it needs the slice level")
         slice_netlist = netlist_from(args.slice or ROOT / "build/lpm_slice" / database, "lpm_slice", work)
         for level in levels:
             if level == "lpm_slice":
@@ -215,7 +252,9 @@ def main():
             else:
                 top = netlist_from(args.top or ROOT / "build/lpm_top" / database, "lpm_top", work)
                 netlists = [top, slice_netlist]
-            failures += [f"{level}: {failure}" for failure in check_level(level, netlists, work)]
+            level_failures, lengths[level] = check_level(level, netlists, work)
+            failures += [f"{level}: {failure}" for failure in level_failures]
+        failures += length_misses(lengths, args.balance, args.pipeline)
     except (CheckError, subprocess.TimeoutExpired) as error:
         failures.append(str(error))
 

@@ -70,8 +70,9 @@ def applies(entry, name, mode):
     return fnmatch.fnmatchcase(name, pattern) and mode in entry.get("modes", [mode])
 
 
-def budget_for(ports, name, mode):
-    """(input min, input max, output min, output max) in ps for one slice port."""
+def budget_for(ports, name, mode, direction):
+    """(input min, input max, output min, output max) in ps for one slice port. An entry may leave out the
+    side that the port's direction does not use, which then reads as None."""
     # A named entry tightens "*", so it binds where it matches.
     matching = [entry for entry in ports if applies(entry, name, mode)]
     named = [entry for entry in matching if entry["name"] != "*"]
@@ -82,9 +83,14 @@ def budget_for(ports, name, mode):
     inputs, outputs, against = found.pop()
     if against != "mean":
         raise CheckError(f"port {name} in mode {mode} has a budget against the {against}, and only the mean is judged")
-    if len(inputs) != 2 or len(outputs) != 2:
-        raise CheckError(f"port {name} in mode {mode} needs both input_ns and output_ns")
-    return tuple(1000.0 * value for value in inputs + outputs)
+    used, other = (inputs, outputs) if direction == "input" else (outputs, inputs)
+    if len(used) != 2 or len(other) not in (0, 2):
+        raise CheckError(f"port {name} in mode {mode} needs a two-value {direction}_ns")
+    return in_ps(inputs) + in_ps(outputs)
+
+
+def in_ps(side):
+    return tuple(1000.0 * value for value in side) if side else (None, None)
 
 
 def clock_for(clocks, mode):
@@ -132,7 +138,7 @@ def check_run(run, ports, clocks, splits, lines):
             skipped.setdefault(state, []).append(f"{slice_name}/{name}")
             continue
         timed += 1
-        input_min, input_max, output_min, output_max = budget_for(ports, name, mode)
+        input_min, input_max, output_min, output_max = budget_for(ports, name, mode, direction)
         if direction == "output" and output_min < 0:
             # A hold split: the entry gives the smallest over the corners, and the run's corner binds here.
             split = splits.get(mode, {})

@@ -43,7 +43,7 @@ against = "mean"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# The spine's core reset register drives rst_n, which enters one reset register beside the pin.
+# The spine's core reset register drives rst_n, which enters one reset register in the slice.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
@@ -111,9 +111,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched into four chains after global placement"
 
+# OWN CHECKS
+# The placed database is taken as built. The check holds the 1.2 slice to its own utilization bounds.
+[[fault]]
+name = "floorplan_bad"
+build = "env PLACED_ODB=build/lpm_slice_1200/3_place.odb BAD_ODB=build/lpm_slice_1200/3_place.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl"
+command = "make speed-1200-slice-floorplan"
+says = "FAIL macro orientation"
+release = true
+needs = ["build/lpm_slice_1200/2_floorplan.odb", "build/lpm_slice_1200/3_place.odb"]
+
 # IR ANALYSIS
 # The specification's macro powers scaled to 1.2 GHz (3 mW and 1 mW at 1.0 GHz), added to each macro
 # instance.
 [power]
 macro_mw.fakeram_256x128 = 3.6
 macro_mw.fakeram7_256x32 = 1.2
+
+# CONFIGURATION WRITE BENCH
+# Requests in every cycle around configuration writes that change O, S or both, on all four pipelines.
+# Each result must carry the old O and S before the write's point and the new ones after it.
+[[extra_bench]]
+top = "lpm_select_lag_tb"
+files = ["build/speed_1200/src/rtl/lpm_bit_sync.sv",
+         "build/speed_1200/src/rtl/lpm_clock_gate.sv",
+         "build/speed_1200/src/rtl/lpm_reset_sync.sv",
+         "build/speed_1200/src/rtl/lpm_ring_node.sv",
+         "build/speed_1200/src/rtl/lpm_write_crossing.sv",
+         "build/speed_1200/src/rtl/lpm_tap_control.sv",
+         "build/speed_1200/src/rtl/lpm_pipe_port.sv",
+         "build/speed_1200/src/rtl/lpm_top.sv",
+         "build/speed_1200/src/tb/lpm_ref_pkg.sv",
+         "tests/hash_select/lpm_select_lag_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
+# S loaded one cycle after O.
+[[fault]]
+name = "select_lag_bad"
+build = "patch -p1 -d build/speed_1200/src < tests/cases/select_lag_bad.patch"
+fails = "bench"

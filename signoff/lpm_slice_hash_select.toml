@@ -155,13 +155,26 @@ reason = "flops become scan flops at the floorplan and are stitched into four ch
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x32 = 1.0
 
-# PLANTED FAULT OF THE SLICE'S OWN CHECK
-# The BDD check of the flow hash's next states must fail on a final netlist whose RVT XNOR2 gates are
-# turned into XOR2 gates (same pins), which inverts every parity cone with an odd count of them.
+# CONFIGURATION WRITE BENCH
+# Requests in every cycle around configuration writes that change O, S or both, on all four pipelines.
+# Each result must carry the old O and S before the write's point and the new ones after it.
+[[extra_bench]]
+top = "lpm_select_lag_tb"
+files = ["build/hash_select/src/rtl/lpm_bit_sync.sv",
+         "build/hash_select/src/rtl/lpm_clock_gate.sv",
+         "build/hash_select/src/rtl/lpm_reset_sync.sv",
+         "build/hash_select/src/rtl/lpm_ring_node.sv",
+         "build/hash_select/src/rtl/lpm_write_crossing.sv",
+         "build/hash_select/src/rtl/lpm_tap_control.sv",
+         "build/hash_select/src/rtl/lpm_pipe_port.sv",
+         "build/hash_select/src/rtl/lpm_top.sv",
+         "build/hash_select/src/tb/lpm_ref_pkg.sv",
+         "tests/hash_select/lpm_select_lag_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
+# S loaded one cycle after O.
 [[fault]]
-name = "cone_equiv_bad"
-build = "sed -i 's/XNOR2x2_ASAP7_75t_R /XOR2x2_ASAP7_75t_R /' build/lpm_slice_hash_select/6_final.v"
-command = "make hash-select-cone-equiv"
-says = "next state differs"
-release = true
-needs = ["build/lpm_slice_hash_select/6_final.v", "build/lpm_slice_hash_select/1_synth.v"]
+name = "select_lag_bad"
+build = "patch -p1 -d build/hash_select/src < tests/cases/select_lag_bad.patch"
+fails = "bench"

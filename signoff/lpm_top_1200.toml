@@ -69,6 +69,142 @@ ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_out[1
 stage = "layout"
 reason = "spine flops become scan flops at the floorplan, and chains 16 to 19 are stitched after global placement between the scan pipeline registers at their pins"
 
+# OWN CHECKS
+# Each own check of the project fails on a bad input from tests/cases, planted in the copy's 1.2 build
+# or in its RTL copy.
+[[fault]]
+name = "flat_timing_bad_slice"
+build = "cp --remove-destination tests/cases/flat_timing_bad_slice.v build/lpm_slice_1200/views/lpm_slice.v"
+command = "make speed-1200-flat-timing"
+says = "cells have no Liberty"
+release = true
+needs = ["build/lpm_top_1200/views/lpm_top.v", "build/lpm_slice_1200/views/lpm_slice.v",
+         "build/lpm_top_1200/views/lpm_top_slow.spef", "build/lpm_top_1200/views/lpm_top_fast.spef",
+         "build/lpm_slice_1200/views/lpm_slice_slow.spef", "build/lpm_slice_1200/views/lpm_slice_fast.spef"]
+
+# The bad flat timing runs bring their own summaries, newer than the views, so make does not time the
+# views again over them.
+[[fault]]
+name = "clock_report_bad"
+build = "cp -r tests/cases/clock_report_bad/. build/checks_1200/flat/"
+command = "make speed-1200-clock-report"
+says = "slow skew 130.0 ps over 100"
+release = true
+needs = ["build/lpm_top_1200/views/lpm_top.v", "build/lpm_slice_1200/views/lpm_slice.v",
+         "build/lpm_top_1200/views/lpm_top_slow.spef", "build/lpm_top_1200/views/lpm_top_fast.spef",
+         "build/lpm_slice_1200/views/lpm_slice_slow.spef", "build/lpm_slice_1200/views/lpm_slice_fast.spef"]
+
+# The bad run is timed at 0.833 ns, since the check refuses a run at another period.
+[[fault]]
+name = "slice_budgets_bad"
+build = "cp -r tests/cases/slice_budgets_bad_1200/. build/checks_1200/flat/"
+command = "make speed-1200-slice-budgets"
+says = "worst -60.0 ps at u_slice0/req_valid"
+release = true
+needs = ["build/lpm_top_1200/views/lpm_top.v", "build/lpm_slice_1200/views/lpm_slice.v",
+         "build/lpm_top_1200/views/lpm_top_slow.spef", "build/lpm_top_1200/views/lpm_top_fast.spef",
+         "build/lpm_slice_1200/views/lpm_slice_slow.spef", "build/lpm_slice_1200/views/lpm_slice_fast.spef"]
+
+[[fault]]
+name = "hold_buffers_bad"
+build = "cp --remove-destination tests/cases/hold_buffers_bad.v build/lpm_slice_1200/views/lpm_slice.v"
+command = "make speed-1200-hold-buffers"
+says = "FAIL hold buffers at or over 10% of cell area"
+release = true
+needs = ["build/lpm_top_1200/views/lpm_top.v", "build/lpm_slice_1200/views/lpm_slice.v"]
+
+[[fault]]
+name = "vt_share_bad"
+build = "cp --remove-destination tests/cases/vt_share_bad.v build/lpm_top_1200/views/lpm_top.v"
+command = "make speed-1200-vt-share"
+says = "FAIL SLVT share over 35% of standard cells"
+release = true
+needs = ["build/lpm_top_1200/views/lpm_top.v", "build/lpm_slice_1200/views/lpm_slice.v"]
+
+[[fault]]
+name = "scan_shift_bad"
+build = "env FINAL_ODB=build/lpm_slice_1200/6_final.odb BAD_ODB=build/lpm_slice_1200/6_final.odb openroad -no_init -no_splash -exit tests/cases/scan_shift_bad.tcl"
+command = "make speed-1200-scan-shift"
+says = "the pattern never arrives"
+release = true
+needs = ["build/lpm_top_1200/6_final.odb", "build/lpm_slice_1200/6_final.odb"]
+
+# Chain 5 still shifts, one flop short, so only its length against the slice chain tells the fault.
+[[fault]]
+name = "scan_shift_pipeline_bad"
+build = "env FROM_ODB=build/lpm_top_1200/6_final.odb BAD_ODB=build/lpm_top_1200/6_final.odb openroad -no_init -no_splash -exit tests/cases/scan_pipeline_bad.tcl"
+command = "make speed-1200-scan-shift"
+says = "lpm_top: chain 5 is"
+release = true
+needs = ["build/lpm_top_1200/6_final.odb", "build/lpm_slice_1200/6_final.odb"]
+
+[[fault]]
+name = "four_state_bad"
+build = "patch -p1 -d build/speed_1200/src < tests/cases/four_state_bad.patch"
+command = "make speed-1200-four-state"
+says = "clock gate enable is x"
+
+[[fault]]
+name = "idle_power_bad"
+build = "patch -p1 -d build/speed_1200/src < tests/cases/idle_power_bad.patch"
+command = "make speed-1200-idle-power"
+says = "of full load, above 15%"
+release = true
+needs = ["build/lpm_top_1200/6_final.odb", "build/lpm_slice_1200/6_final.odb",
+         "build/lpm_top_1200/6_final_slow.spef", "build/lpm_slice_1200/6_final_slow.spef"]
+
+[[fault]]
+name = "clock_gating_bad"
+build = "patch -p1 -d build/speed_1200/src < tests/cases/clock_gating_bad.patch"
+command = "make speed-1200-clock-gating"
+says = "outside its windows"
+
+[[fault]]
+name = "sdc_check_bad"
+build = "sed -i -f tests/cases/sdc_check_bad_delay.sed build/lpm_slice_1200/views/lpm_slice_func.sdc"
+command = "make speed-1200-sdc-check"
+says = "no_input_delay 1 against 0"
+release = true
+needs = ["build/lpm_top_1200/views/lpm_top.v", "build/lpm_slice_1200/views/lpm_slice.v",
+         "build/lpm_top_1200/views/lpm_top_slow.spef", "build/lpm_top_1200/views/lpm_top_fast.spef",
+         "build/lpm_slice_1200/views/lpm_slice_slow.spef", "build/lpm_slice_1200/views/lpm_slice_fast.spef",
+         "build/lpm_slice_1200/views/lpm_slice_slow.lib", "build/lpm_slice_1200/views/lpm_slice_fast.lib",
+         "build/lpm_top_1200/views/lpm_top_func.sdc", "build/lpm_top_1200/views/lpm_top_shift.sdc",
+         "build/lpm_slice_1200/views/lpm_slice_func.sdc", "build/lpm_slice_1200/views/lpm_slice_shift.sdc"]
+
+# The placed database is taken as built, so that make starts no flow stage in the copy.
+[[fault]]
+name = "floorplan_bad_top"
+build = "env PLACED_ODB=build/lpm_top_1200/3_place.odb BAD_ODB=build/lpm_top_1200/3_place.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad_top.tcl"
+command = "make speed-1200-top-floorplan"
+says = "FAIL slice mirror"
+release = true
+needs = ["build/lpm_top_1200/2_floorplan.odb", "build/lpm_top_1200/3_place.odb"]
+
+[[fault]]
+name = "floorplan_pipeline_bad"
+build = "env FROM_ODB=build/lpm_top_1200/3_place.odb BAD_ODB=build/lpm_top_1200/3_place.odb openroad -no_init -no_splash -exit tests/cases/scan_pipeline_bad.tcl"
+command = "make speed-1200-top-floorplan"
+says = "chain 5: u_slice1/scan_out[1] reaches"
+release = true
+needs = ["build/lpm_top_1200/2_floorplan.odb", "build/lpm_top_1200/3_place.odb"]
+
+# CONFIGURATION WRITE BENCH
+# Requests in every cycle around configuration writes that change O, S or both, on all four pipelines.
+# Each result must carry the old O and S before the write's point and the new ones after it.
+[[extra_bench]]
+top = "lpm_select_lag_tb"
+files = ["build/speed_1200/src/tb/lpm_ref_pkg.sv",
+         "tests/hash_select/lpm_select_lag_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
+# S loaded one cycle after O.
+[[fault]]
+name = "select_lag_bad"
+build = "patch -p1 -d build/speed_1200/src < tests/cases/select_lag_bad.patch"
+fails = "bench"
+
 # BUMPS
 # Generated by flow/scripts/top_bumps.tcl from the floorplan database. The 1.2 top keeps release 1.1's
 # outline and grid, so its bumps are the release's.

@@ -33,6 +33,9 @@ proc footprint_macros {} {
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus $status
+        if {[list [$inst getOrient] {*}[$inst getLocation]] ne [list $orient $x $y]} {
+            error "$name stands at [$inst getOrient] [$inst getLocation], not at the footprint's $orient $x $y"
+        }
         dict unset unplaced $name
         incr placed
     }
@@ -52,6 +55,10 @@ proc footprint_pins {} {
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
         $bpin setPlacementStatus $status
+        set box [$bpin getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $x0 $y0 $x1 $y1]} {
+            error "pin $name is not the footprint's shape"
+        }
         incr placed
     }
     set ports [llength [lsearch -all -not -regexp [lmap bterm [$block getBTerms] { $bterm getSigType }] {POWER|GROUND}]]

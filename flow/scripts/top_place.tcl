@@ -20,9 +20,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # wires to the slices and along the spine chains are register paths of a whole cycle.
 set block [ord::get_db_block]
 set pipeline {}
+# Synthesis names each tail register after the scan_out port that it drives.
 foreach inst [$block getInsts] {
-  if {[regexp {^scan_(in|out)_q\\?\[([0-9]+)\\?\]} [$inst getName] -> side chain]} {
-    dict set pipeline $side $chain $inst
+  if {[regexp {^scan_(in_q|out_q|out)\\?\[([0-9]+)\\?\]\$} [$inst getName] -> register chain]} {
+    dict set pipeline [expr {$register eq "in_q" ? "in" : "out"}] $chain $inst
   }
 }
 if {[dict size $pipeline]} {
@@ -144,11 +145,12 @@ foreach name [dict keys $chain_of] {
   dict set chain_of $second_name $to
 }
 
-# With pipeline registers, each spine chain runs from the QN of its head register to the SI of its tail
-# register, and the registers of the slice chains shift what they capture.
+# With pipeline registers, each spine chain runs from the head register's true output, the net into
+# its tail register's D, to the tail register's SI, so that head and tail invert in no chain. The
+# registers of the slice chains shift what they capture.
 if {[dict size $pipeline]} {
   dict for {chain flops} $chains {
-    set previous [[[dict get $pipeline in $chain] findITerm QN] getNet]
+    set previous [[[dict get $pipeline out $chain] findITerm D] getNet]
     foreach inst $flops {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]

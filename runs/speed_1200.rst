@@ -1,0 +1,118 @@
+Speed grade 1.2 GHz
+===================
+
+Release 1.2 closes release 1.1's function at 0.833 ns in release 1.1's
+footprint. This record holds the trial, each fix and what it gained, and the
+targets before and after.
+
+Trial: release 1.1's RTL at 0.833 ns
+------------------------------------
+
+Run ``trial1`` (commit 362e9d0) synthesized release 1.1's RTL with the
+grade's SDCs at both levels and placed it in the replayed footprint, in the
+build folders ``lpm_slice_1200_trial`` and ``lpm_top_1200_trial`` (4 threads).
+The top was placed on the trial slice's abstract of its placed database, so
+its paths across the slice boundary count the slice's side without a clock
+tree. Slacks are setup at SS with scan flops, clock gates, OCV (5%, SRAMs
+10%) and 30 ps of uncertainty, on placement estimates, from
+``flow/scripts/path_classes.tcl``.
+
+Slice (``3_place.odb``), against the grade's slice budgets:
+
+================================  ========  ==============================================
+Class                             Slack ps  Worst endpoint (startpoint)
+================================  ========  ==============================================
+internal, registers and SRAMs       +113.4  bucket table ``addr_in[1]`` (``offset[0]``)
+request and write inputs            +280.5  request clock gate enable (``req_valid``)
+result outputs and ``wr_done``      +257.0  ``res_data[14]``
+reset input                          -24.5  bucket table ``addr_in[2]`` (``rst_n``)
+scan inputs, ``func``               +140.5  ``s4_dst[71]`` SI (``scan_in[3]``)
+scan outputs, ``func``               +33.7  ``scan_out[2]`` (``s4_dst[105]``)
+================================  ========  ==============================================
+
+Top (``3_place.odb``):
+
+================================  ========  ==============================================
+Class                             Slack ps  Worst endpoint (startpoint)
+================================  ========  ==============================================
+spine to slice inputs               +429.4  ``u_slice3/wr_valid``
+spine to slice reset                +246.9  ``u_slice1/rst_n`` (``u_port1.slice_reset_n``)
+request pins                         +91.5  ``u_tap0.count[0]`` (``req0_valid``)
+result pins                          +38.7  ``res1_data[58]``
+reset pins (833 ps bound)           +602.7  reset synchronizer (``rst_n``)
+scan inputs, ``func``                 +6.3  ``u_slice2/scan_in[3]`` (``scan_in[11]``)
+scan outputs, ``func``               -57.3  ``scan_out[16]`` (``u_port1.res_data[9]``)
+slice scan outputs to pins          +453.2  ``scan_out[2]`` (``u_slice0/scan_out[2]``)
+ring domain and crossing            +620.8  ``u_node.u_busy_sync`` first stage
+crossing into the core              +378.6  tap clock gate enable (``u_node.staged_slice[0]``)
+================================  ========  ==============================================
+
+The internal paths keep +113 ps at placement, about the plan's estimate of
+100 ps before the tree. What fails is what the review named:
+the scan ports in ``func`` (S1), and the slice's reset input against its
+budget (S5), where the 500 ps that the grade gives the spine leave the slice
+too little for the reset's cone into the SRAM addresses. The top's slack on the
+reset wire, +246.9 ps, shows the whole path fits the cycle; the fix moves the
+register so that each side has a register path of its own.
+
+Trial global route of the slice
+-------------------------------
+
+The trial slice ran on through its clock tree and global route
+(``5_1_grt.odb``). The router needed four extra iterations (GRT-0101) to
+clear the overflow of its first pass, and its final report shows none on any
+layer, so none in the strip of 4.1 um at the pins either::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              339999         27197            8.00%             0 /  0 /  0
+    M3              424849         58774           13.83%             0 /  0 /  0
+    M4              328693         22690            6.90%             0 /  0 /  0
+    M5              415606         30581            7.36%             0 /  0 /  0
+    M6              367401         67200           18.29%             0 /  0 /  0
+
+After repair on the global route the slice holds 9,228 cells (1,332.6 um2),
+54.59% of the core with taps and macros, and its worst path between registers
+and SRAMs keeps +68.7 ps at SS with the tree built. The reset input still
+fails against its budget there (-47.0 ps into the bucket table's address),
+and hold reads -9.2 ps before its repair. The footprint is taken as final.
+
+Fixes in the RTL
+----------------
+
+Two changes, each for a class that the trial showed failing (review items S1
+and S5), made as ``eco/speed_1200/rtl.patch`` on release 1.1's copy:
+
+- A scan pipeline register at the head and the tail of every top-level chain,
+  kept in a region at the east pins. The spine's wires to the slices and along
+  its chains become whole-cycle register paths.
+- Each slice registers ``rst_n`` in a register of its own, and the spine
+  feeds the port from the core reset.
+
+Both levels pass the locked testbench with the release's bars (lines and
+branches 100%, mutants 30 of 30 and 20 of 20 at each level). Run ``build1``
+(commit cbd7409 with the flow fixes after it) placed the grade's RTL:
+
+================================  ========  ========  ==============================================
+Class                             trial1    build1    Worst endpoint in build1 (startpoint)
+================================  ========  ========  ==============================================
+slice internal and SRAMs            +113.4    +108.3  attribute table ``addr_in[5]`` (interval table)
+slice request and write inputs      +280.5    +279.4  request clock gate enable (``req_valid``)
+slice outputs                       +257.0    +263.3  ``res_valid``
+slice reset input                    -24.5    +249.3  ``reset_q`` D (``rst_n``)
+slice scan inputs, ``func``         +140.5    +175.1  ``s3_tag[2]`` SI (``scan_in[3]``)
+slice scan outputs, ``func``         +33.7     +63.7  ``scan_out[2]`` (``s3_tag[7]``)
+top: spine to slice inputs          +429.4    +380.9  ``u_slice3/wr_valid``
+top: spine to slice reset           +246.9    +347.8  ``u_slice2/rst_n`` (``u_core_reset.reset_n``)
+top: request pins                    +91.5     +87.0  ``u_tap0.count[3]`` (``req0_valid``)
+top: result pins                     +38.7     +39.1  ``res2_data[38]``
+top: scan inputs, ``func``            +6.3    +306.4  ``scan_in_q[16]`` D (``scan_in[16]``)
+top: scan outputs, ``func``          -57.3    +159.9  ``scan_out[16]`` (its tail register)
+top: spine to slice scan inputs       +6.3    +282.4  ``u_slice0/scan_in[2]`` (``scan_in_q[2]``)
+top: ring domain and crossing       +620.8    +608.1  ``u_node.u_acknowledge_sync`` first stage
+================================  ========  ========  ==============================================
+
+The top of ``build1`` was placed on the slice's abstract of its global route.
+Every class is within the cycle at placement, and the worst, the result pins
+at +39.1 ps, is the release's pin budget (450 ps outside the block) that the
+grade keeps in ps. The spine chains hold 1,144, 1,144, 1,142 and 189 flops
+with their pipeline registers.
