@@ -421,7 +421,8 @@ Chip integration may rely on the following:
 Releases
 --------
 
-This note describes release 1.1. Release 1.0 differs only in the hash select.
+This note describes release 1.1. Release 1.0 differs only in the hash select, and
+release 1.2 only in its clock, scan chains and slice reset register.
 
 ============================  ==============================  ==============================
 Item                          Release 1.0                     Release 1.1
@@ -439,3 +440,32 @@ so software written for it must now clear them. Ports, latency, throughput,
 resets and the test pins are the same in both releases. Each slice's four scan
 chains hold 68 more flops in release 1.1 (1,523 a slice), so scan patterns of
 release 1.0 do not apply to it.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is release 1.1 at a core clock of 1.2 GHz. Its function,
+registers, ports and pins are release 1.1's, and latency stays 15 cycles at
+the pins (12.5 ns) and 11 in a slice.
+
+============================  ==============================  ==============================
+Item                          Release 1.1                     Release 1.2
+============================  ==============================  ==============================
+``clk``                       1.0 GHz                         1.2 GHz
+Request to result             15 ns                           12.5 ns
+Scan chains 0 to 15           363 to 404 flops, slice chains  383 flops, the slice chain and
+                              wired to the pins               a register at each end
+Scan chains 16 to 19          1,142, 1,142, 1,140 and 187     1,144, 1,144, 1,142 and 189
+Slice ``rst_n``               Registered in the spine         Registered in the slice
+============================  ==============================  ==============================
+
+Every top-level chain of release 1.2 starts in a register beside its
+``scan_in`` pin and ends in a register beside its ``scan_out`` pin, on the
+chain's clock. Neither register inverts, so a chain of n flops inverts n - 2
+times. A slice's chains hold 381 flops each (1,524 a slice, its reset register
+included). Scan patterns of release 1.1 do not apply to release 1.2.
+
+Each slice registers its ``rst_n`` port itself in release 1.2, so the slice
+acts on a level of ``rst_n`` one edge after it samples it, and the spine
+drives the port from the core reset one edge earlier than in release 1.1.
+Seen at the block's pins the resets behave as in release 1.1.

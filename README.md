@@ -29,7 +29,10 @@ linked to an empty folder, the locked limits beside the checkout), 18:37 to
 Run record *Hash select ECO*, section *Sixth pass: clean checkout*; runs
 table rows `hs_clean_*`. The build equals the working build of run 14c byte
 for byte (databases and netlists compared), so run 14c's figures and record
-rows stand.
+rows stand. Release 1.1 also repeated on a second machine: a clean checkout
+of 92d05f7 with the lock beside it ran `make signoff` from 22:40 to 02:05 UTC
+(3 h 25 min 40 s), "0 steps failed", and every figure of the table below came
+out equal.
 
 | Target | Limit | ECO slice | ECO top or flat |
 |---|---|---|---|
@@ -51,8 +54,12 @@ rows stand.
 - Own checks (`make hash-select-checks`): flat timing, the tap-by-tap clock
   report, slice budgets, hold buffers, SLVT share, the plain SDC check and
   its faults, scan shift through every chain, four-state, clock gating and
-  its faults, idle power, and the BDD check of the flow hash with its
-  planted fault.
+  its faults, and idle power (12 checks). The clean run's 14 of 14 also
+  counted the BDD check of the flow hash and its planted fault. That check
+  stood in for the sign-off's `equiv` while `equiv` had a `tool:` row; `equiv`
+  now passes 6 of 6 against the patched RTL and compares the same registers'
+  next states, so the check, its script and its fault `cone_equiv_bad` were
+  retired (0b210c1).
 - Function: both ECO configurations pass `lock`, `design`, `bench`,
   `coverage` and `mutants` (`make function-hash-select`, a step of CI):
   12 bench runs, lines and branches at 100%, mutants 30 of 30 and 20 of 20,
@@ -63,7 +70,12 @@ rows stand.
   of its own (`cone_equiv_bad`, a netlist fault for the BDD check of the
   flow hash). `signoff run --release` with it, on the clean run's build
   (14 threads, 22:02 to 22:09 UTC): SIGNOFF PASS, 31 checks passed,
-  `faults` 1 of 1 caught.
+  `faults` 1 of 1 caught. The fault left with its check (0b210c1).
+- Both ECO configurations now also carry the configuration write bench
+  (`tests/hash_select/lpm_select_lag_tb.sv`, an extra bench that counts for
+  coverage and mutants) and its planted fault `select_lag_bad` (S loaded one
+  cycle after O). Their function checks pass with it (bench 15 of 15 on the
+  slice, 16 of 16 on the top), and `faults` catches it.
 - Open for release 1.1: see *Status*. The floorplan and scan check on the
   ECO slice fails on chain balance.
 
@@ -289,8 +301,14 @@ Open:
   sign-off reads 45.5 ps.
 - Bench weaknesses: the bench's clocks have no start value, so random
   starts shift its random draws; the run limit can free the cycle before a
-  traffic phase's first free cycle. A lag of S behind O of exactly one
-  cycle is not seen by any bench run.
+  traffic phase's first free cycle. The one-cycle lag of S behind O that
+  this list named is caught: with S loaded one cycle after O the locked
+  runs `hash_select` and `config_timing` fail, and so does the new
+  configuration write bench. The only one-cycle lag that no bench sees is S
+  read from the configuration register one stage later, in stage 2, which
+  gives the same results at every port, since a write is taken only in a
+  request-free cycle. It departs from the plan's wording (S read in the
+  cycle in which O is read) and only a structural check could see it.
 - The slice's placement still calls `optimize_mirroring`, the hazard that
   made the top vary; four slice builds gave the same placement, the last
   the clean run of d150d36.
