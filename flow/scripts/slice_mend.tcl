@@ -233,7 +233,23 @@ proc straighten_pin_access {macro net_name marker_y} {
         if {$in1 == $in2} continue
         if {$trunk eq "" || abs($x1 - $edge) < abs([lindex $trunk 2] - $edge)} { set trunk $element }
     }
-    if {$trunk eq ""} { return "no M5 wire of $net_name leaves the area of its pin" }
+    # A net can also come up to the pin's line from below the marker and turn back to the edge there, as
+    # the 1.2 slice's ECO route did at the bucket table's wd_in[8], with no M5 wire leaving the area. Its
+    # nearest M5 wire outside the edge that ends on the marker's line is then the trunk, and only what lies
+    # between the marker's line and the pin's goes.
+    if {$trunk eq ""} {
+        foreach element $elements {
+            lassign $element kind layer x1 y1 x2 y2
+            if {$kind ne "seg" || $layer ne "M5" || $x1 != $x2} continue
+            if {$side * ($x1 - $edge) < round(0.1 * $dbu)} continue
+            if {$y1 != $marker_y && $y2 != $marker_y} continue
+            if {$trunk eq "" || abs($x1 - $edge) < abs([lindex $trunk 2] - $edge)} { set trunk $element }
+        }
+        if {$trunk eq ""} { return "no M5 wire of $net_name leaves the area of its pin or ends on the marker's line" }
+        set low [expr {min($marker_y, $pin_y) - $landing}]
+        set high [expr {max($marker_y, $pin_y) + $landing}]
+        set area [list [expr {$side > 0 ? $edge - $window : $edge}] $low [expr {$side > 0 ? $edge + $window : $edge + $window}] $high]
+    }
     lassign $trunk kind layer trunk_x ty1 tx2 ty2
     set outer [expr {[inside $trunk_x $ty1 $area] ? $ty2 : $ty1}]
 
