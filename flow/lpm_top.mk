@@ -9,8 +9,10 @@ TOP_SHIFT_SDC := $(TOP_ROOT)/constraints/lpm_top_shift.sdc
 TOP_DESIGN ?= designs/lpm_top.json
 TOP_SLICE_DESIGN ?= designs/lpm_slice.json
 
-# A speed grade replays an earlier release's outline, slice places and pins.
+# A speed grade replays an earlier release's outline, slice places and pins, and its ECO trims the delay
+# cells that hold repair left beyond the routed top's need.
 TOP_FOOTPRINT ?=
+TOP_TRIM_DELAY_CELLS ?= 0
 TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -25,7 +27,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME)
 TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/lpm_top/base
 
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) SLICE_ABSTRACT=$(TOP_ABSTRACT) TOP_SDC=$(TOP_SDC) \
-	$(if $(TOP_FOOTPRINT),FOOTPRINT=$(abspath $(TOP_FOOTPRINT))) \
+	$(if $(TOP_FOOTPRINT),FOOTPRINT=$(abspath $(TOP_FOOTPRINT))) TOP_TRIM_DELAY_CELLS=$(TOP_TRIM_DELAY_CELLS) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -86,7 +88,15 @@ $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb lpm-top-always
 		$(TOP_SLICE_TYPICAL) $(TOP_SLICE_CLOCK) $(TOP_SETUP) $(TOP_SCRIPTS)/top_scene.tcl $(TOP_SCRIPTS)/top_eco.tcl \
 		$(TOP_SCRIPTS)/route_retry.tcl $(TOP_SCRIPTS)/route_retry_session.tcl)
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_3_eco.odb lpm-top-always
+$(TOP_BUILD)/trim.stamp: $(TOP_BUILD)/5_3_eco.odb lpm-top-always
+	$(call top_stamp,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SLICE_CLOCK) $(TOP_SETUP) \
+		$(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_scene.tcl $(TOP_SCRIPTS)/top_trim.tcl \
+		$(TOP_SCRIPTS)/route_retry.tcl $(TOP_SCRIPTS)/route_retry_session.tcl)
+
+# The final stage takes the trimmed ECO where the grade trims delay cells.
+TOP_FINAL_IN = $(if $(filter 1,$(TOP_TRIM_DELAY_CELLS)),5_4_trim,5_3_eco)
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/$(TOP_FINAL_IN).odb lpm-top-always
 	$(call top_stamp,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SLICE_CLOCK) $(TOP_SETUP) \
 		$(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_scene.tcl $(TOP_SCRIPTS)/top_hold.tcl)
 
@@ -166,11 +176,20 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/5_3_eco.log $(TOP_SCRIPTS)/top_eco.tcl
 	test -f $@
 
+# DELAY CELLS OVER THE HOLD NEED
+# The routed ECO is extracted, the delay cells beyond its hold need come out on paths near a setup miss,
+# and their nets are routed again.
+$(TOP_BUILD)/5_4_trim.odb: $(TOP_BUILD)/trim.stamp
+	rm -f $@
+	env TOP_STAGE_IN=5_3_eco TOP_STAGE_OUT=5_4_extract $(TOP_OPENROAD) -log $(TOP_BUILD)/5_4_extract.log $(TOP_SCRIPTS)/top_final.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/5_4_trim.log $(TOP_SCRIPTS)/top_trim.tcl
+	test -f $@
+
 # FINAL DATABASE, NETLIST AND PARASITICS
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v \
 		$(TOP_BUILD)/6_final_slow.spef $(TOP_BUILD)/6_final_fast.spef &: $(TOP_BUILD)/final.stamp
 	rm -f $(TOP_BUILD)/6_final.odb
-	env TOP_STAGE_IN=5_3_eco TOP_STAGE_OUT=6_final $(TOP_OPENROAD) -log $(TOP_BUILD)/6_final.log $(TOP_SCRIPTS)/top_final.tcl
+	env TOP_STAGE_IN=$(TOP_FINAL_IN) TOP_STAGE_OUT=6_final $(TOP_OPENROAD) -log $(TOP_BUILD)/6_final.log $(TOP_SCRIPTS)/top_final.tcl
 	env TOP_STAGE_OUT=6_final $(TOP_OPENROAD) -log $(TOP_BUILD)/6_hold.log $(TOP_SCRIPTS)/top_hold.tcl
 	test -f $(TOP_BUILD)/6_final.odb
 
