@@ -324,3 +324,130 @@ scripts. What it showed, and what became of it:
      - Not changed. The interface requires a configuration write before the
        first request, and four-state simulation covers reset and idle.
      - Four-state check on the patched RTL
+
+Speed grade 1.2 GHz
+-------------------
+
+The grade was read against release 1.1's plan, interface, integration notes,
+SDC, floorplan scripts and run records before its design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 20
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - The scan ports cannot close in ``func`` at 1.2 GHz: the pins sit on the
+       east edge about 180 um from the chains, and the release's slack on
+       them moved by 167 ps goes negative.
+     - A scan pipeline register at the head and the tail of every top-level
+       chain, beside its pin, kept in a region at the east pins; the slice's
+       scan budgets derived again (500 ps for the spine).
+     - Trial ``trial1`` (top scan output -57.3 ps) against ``build1`` at
+       placement (+159.9 ps); the 1.2 top's sign-off, func and shift; the
+       scan shift check through every chain of the 1.2 netlists
+   * - S2
+     - A fresh synthesis fed to the release's floorplan scripts would grow
+       both levels and move the north pair of slices.
+     - Die, core, macro band, slice places and pins replayed from files
+       written from the release's floorplans; the slice starts at 53.45%
+       with its own floorplan check bounds (53.0 to 54.0%); a trial global
+       route of the slice first.
+     - Trial global route (no overflow); ``make speed-1200-slice-floorplan``
+       and ``speed-1200-top-floorplan``; die area goals of both 1.2
+       configurations
+   * - S3
+     - Port budgets scaled to shares of the cycle would break the chip's
+       budget.
+     - Request and result budgets stay 400 and 450 ps; the integration notes
+       have a release 1.2 section.
+     - The 1.2 top's sign-off (``sdc``, ``slack``) and flat timing
+   * - S4
+     - A maximum delay scaled in ``func`` only fails the top's ``sdc`` check
+       in ``shift``.
+     - Every ``set_max_delay`` is 833 ps in both modes.
+     - The 1.2 top's sign-off, ``sdc`` in both modes
+   * - S5
+     - The slice reset input fails at 1.2 GHz against its budget.
+     - Each slice registers ``rst_n`` in a register of its own among its
+       loads; the spine feeds the port from the core reset.
+     - Trial (-24.5 ps) against ``build1`` (+249.3 ps at placement); the
+       slice budget check; ``make reset-equivalence-1200`` with two planted
+       faults
+   * - S6
+     - The idle power run is tied to 1.0 GHz.
+     - The period, SDC and bench come from the design file.
+     - ``make speed-1200-idle-power`` on the 1.2 build, with its planted
+       fault ``idle_power_bad``
+
+A second reading, by one reviewer, covered the grade's written plan, its
+constraints and flow changes and the RTL patch against the released design,
+before the first full run. What it found and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 38
+
+   * - Id
+     - Finding
+     - Done
+   * - G1
+     - Synthesis names each tail register after its ``scan_out`` port, so the
+       flow's search for ``scan_out_q`` found no tail.
+     - The placement and the floorplan check accept both names; the 1.2
+       top was placed and stitched with all 40 registers.
+   * - G2
+     - Spine chains took the head register's QN, so they inverted once more
+       than the slice chains.
+     - Each spine chain starts from the head's true output, the net into the
+       tail's D; the scan shift check passes every chain.
+   * - G3
+     - The pipeline registers' region and stitching had not run.
+     - ``build1`` placed and routed them; the top's floorplan check follows
+       them.
+   * - G4
+     - The slice's new reset path from the core reset had no timing run.
+     - ``build1``: spine to slice ``rst_n`` +347.8 ps at placement; the top's
+       sign-off times it.
+   * - G5
+     - The 1.2 configurations had no planted faults or configuration write
+       bench.
+     - Each own check has its fault in the 1.2 configurations, with the
+       bench and ``select_lag_bad``.
+   * - G6
+     - The floorplan bounds and CI steps were missing.
+     - Bounds 53.0 to 54.0% in ``make speed-1200-slice-floorplan``; CI runs
+       the function checks of both 1.2 levels.
+   * - G7
+     - ``make signoff`` no longer builds releases 1.0 and 1.1.
+     - Kept: release 1.1's build is ``make signoff-1.1`` and release 1.0's
+       ``make signoff-1.0``, as the grade asks.
+   * - G8
+     - Interface and integration notes were stale for 1.2.
+     - Both have a release 1.2 section.
+   * - G9
+     - One slice scan output budget leaves the slice side thin.
+     - Left at 500 ps; the slice side kept +63.7 ps at placement and the
+       slice budget check judges it on the build.
+   * - G10
+     - The result hold split was not derived again.
+     - Kept at the release's 37, 20 and 7 ps; listed as open.
+   * - G11
+     - Stale comments (shift SDC, reset register placement, a citation).
+     - The grade's own files corrected; the release's shift SDC, which the
+       1.2 slice reuses, keeps its comment so that release 1.0's stages do
+       not run again.
+   * - G12
+     - The trial record left out the router's extra iterations and the
+       reset and hold figures after the tree.
+     - Added to the run record.
+   * - G13
+     - The footprint replay compared only the outline.
+     - Macros and pins are compared too.
+   * - G14
+     - ``scan_in_q`` and ``scan_out_q`` need a lint waiver, since bit 19 is
+       on ``ring_clk``.
+     - Kept; listed.

@@ -9,10 +9,12 @@ TOP_SHIFT_SDC := $(TOP_ROOT)/constraints/lpm_top_shift.sdc
 TOP_DESIGN ?= designs/lpm_top.json
 TOP_SLICE_DESIGN ?= designs/lpm_slice.json
 
-# A speed grade replays an earlier release's outline, slice places and pins, and its ECO trims the delay
-# cells that hold repair left beyond the routed top's need.
+# A speed grade replays an earlier release's outline, slice places and pins, trims after its ECO the
+# delay cells that hold repair left beyond the routed top's need, and mends its last hold misses by
+# endpoint.
 TOP_FOOTPRINT ?=
 TOP_TRIM_DELAY_CELLS ?= 0
+TOP_HOLD_BY_ENDPOINT ?= 0
 TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -28,6 +30,7 @@ TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/lpm_top/base
 
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) SLICE_ABSTRACT=$(TOP_ABSTRACT) TOP_SDC=$(TOP_SDC) \
 	$(if $(TOP_FOOTPRINT),FOOTPRINT=$(abspath $(TOP_FOOTPRINT))) TOP_TRIM_DELAY_CELLS=$(TOP_TRIM_DELAY_CELLS) \
+	TOP_HOLD_BY_ENDPOINT=$(TOP_HOLD_BY_ENDPOINT) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -98,7 +101,7 @@ TOP_FINAL_IN = $(if $(filter 1,$(TOP_TRIM_DELAY_CELLS)),5_4_trim,5_3_eco)
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/$(TOP_FINAL_IN).odb lpm-top-always
 	$(call top_stamp,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SLICE_CLOCK) $(TOP_SETUP) \
-		$(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_scene.tcl $(TOP_SCRIPTS)/top_hold.tcl)
+		$(TOP_SCRIPTS)/top_final.tcl $(TOP_SCRIPTS)/top_scene.tcl $(TOP_SCRIPTS)/top_hold.tcl,$(if $(filter 1,$(TOP_HOLD_BY_ENDPOINT)),hold_by_endpoint=1))
 
 $(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/6_final.odb lpm-top-always
 	$(call top_stamp,$(TOP_BUILD)/6_final.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS))

@@ -116,3 +116,48 @@ Every class is within the cycle at placement, and the worst, the result pins
 at +39.1 ps, is the release's pin budget (450 ps outside the block) that the
 grade keeps in ps. The spine chains hold 1,144, 1,144, 1,142 and 189 flops
 with their pipeline registers.
+
+Slice, full pass (``build1``)
+-----------------------------
+
+The slice ran to its views at 12 threads in 85 minutes (synthesis at 02:57,
+views at 04:38 UTC, commit cbd7409 with the flow fixes of 0b210c1). Its
+detailed route needed all 64 passes to end at one marker, and the ECO's route
+after 11 hold buffers ended at the same marker, a short of ``hold_data[8]``
+to the bucket table's obstruction on M4::
+
+    violation type: Short
+        srcs: net:hold_data\[8\] inst:u_bucket_select.u_bucket_table.u_macro
+        bbox = (170.7730, 105.3120) - (170.7920, 105.3360) on Layer M4
+
+The net came up to its pin's line from below and turned back to the macro's
+edge on M4 a track lower, so the mending's rule, which wants an M5 wire
+leaving the pin's area, found none and left the marker; sign-off's
+``routing`` failed on it. The mending now also takes the net's nearest M5
+wire that ends on the marker's line as its trunk, and cuts out only what lies
+between the marker's line and the pin's (dfca490). The rerun of the mending,
+fill, extraction and views mended it::
+
+    Short on M4 at 170.7730 105.3120 (net:hold_data\[8\] inst:u_bucket_select.u_bucket_table.u_macro):
+    mended: hold_data\[8\] now runs on M4 along its pin's line from 170.78 to 170.892 um, and 6 elements
+    of its detour are gone
+
+The slice's Liberty views and LEF came out unchanged by it, so the top did
+not rerun. Sign-off of the slice (4 threads): SIGNOFF PASS, 29 checks, with
+``--record`` (``record`` not applicable while recording); the release run
+before it passed every check but ``record`` and caught both planted faults
+(``select_lag_bad``, ``floorplan_bad``).
+
+=====================================  ====================  ====================
+Figure                                 Release 1.1 (ECO)     Release 1.2
+=====================================  ====================  ====================
+Setup, SS                              +7.5 ps at 1.0 GHz    +58.0 ps at 1.2 GHz
+Hold, FF                               +6.2 ps               +6.1 ps
+Clock slew at TT                       45.5 ps               50.8 ps
+Clock skew, own                        \-                    55.8 ps
+Cell area                              1,411.7 um2           1,336.6 um2
+Registers                              1,523                 1,524
+Scan chains                            391, 404, 364, 364    381 each
+Static IR drop                         0.16% (31.29 mW)      0.14% (35.64 mW)
+Die                                    22,613 um2            22,613 um2
+=====================================  ====================  ====================

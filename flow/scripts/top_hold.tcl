@@ -232,6 +232,67 @@ for {set round 0} {$round < 10} {incr round} {
 }
 puts "Clock buffers swapped to RVT for hold: [llength $later] $later"
 
+# The grade's top kept hold misses under 1 ps at FF on hops between groups of u_port0 and u_port2 whose
+# launching buffer the rounds above turned down, because another endpoint held the worst slack. Here a
+# swap stays if its pair's endpoint gains hold at every corner while the worst hold does not fall and
+# setup at SS keeps 5 ps.
+proc endpoint_hold {pin} {
+  set slack {}
+  foreach scene {fast typical slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -to $pin] {
+      lappend slack [get_property $path slack]
+    }
+  }
+  return [expr {[llength $slack] ? [tcl::mathfunc::min {*}$slack] : 1e9}]
+}
+if {[info exists ::env(TOP_HOLD_BY_ENDPOINT)] && $::env(TOP_HOLD_BY_ENDPOINT)} {
+  for {set round 0} {$round < 10} {incr round} {
+    set found 0
+    set pairs {}
+    foreach scene {fast typical slow} {
+      foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 20 -slack_max $hold_margin] {
+        set start [sta::sta_to_db_pin [get_property $path startpoint]]
+        set end [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$start ne "NULL" && $end ne "NULL"} {
+          lappend pairs [list $start $end [get_full_name [get_property $path endpoint]]]
+        }
+      }
+    }
+    foreach pair $pairs {
+      lassign $pair start end end_name
+      set shared [clock_cells_above [$end getInst]]
+      foreach name [clock_cells_above [$start getInst]] {
+        if {[lsearch -exact $shared $name] >= 0} {
+          break
+        }
+        set buffer [$block findInst $name]
+        if {[lsearch -exact $protected $name] >= 0 || [lsearch -exact $later $name] >= 0
+            || ![regexp {^(BUF.*_ASAP7_75t_)L$} [[$buffer getMaster] getName] -> stem]} {
+          continue
+        }
+        set hold_before [worst_hold]
+        set end_before [endpoint_hold $end_name]
+        set fast_master [$buffer getMaster]
+        $buffer swapMaster [[ord::get_db] findMaster ${stem}R]
+        set hold_after [worst_hold]
+        set end_after [endpoint_hold $end_name]
+        set setup_after [worst_slack max slow]
+        if {$end_after > $end_before && $hold_after >= $hold_before && $setup_after >= 5.0} {
+          lappend later $name
+          incr found
+          puts "Clock buffer $name to RVT for $end_name: $end_before to $end_after ps, worst hold $hold_after ps"
+          break
+        }
+        $buffer swapMaster $fast_master
+      }
+    }
+    if {!$found} {
+      break
+    }
+  }
+  puts "Clock buffers swapped to RVT for single endpoints: [llength $later] in all"
+}
+
 if {[llength $swapped] || [llength $faster] || [llength $slower] || [llength $later]} {
   write_db $top_build/$stage.odb
   write_def $top_build/$stage.def

@@ -83,31 +83,24 @@ set chosen [trim_delay_cells 30 10]
 puts "Delay cells taken out: [llength $chosen]"
 
 # REMOVAL AND ROUTE
-# Each removed cell's input and output nets become one, which loses its wires and is routed again.
+# As in the ECO, every net loses its wires and is routed again from a full global route: an incremental
+# global route on the extracted database stopped at a pin with no segment (GRT-0703).
 remove_fillers
-global_route -start_incremental
-set touched {}
-foreach name $chosen {
-  set inst [$block findInst $name]
-  foreach pin {A Y} {
-    lappend touched [[[$inst findITerm $pin] getNet] getName]
-  }
-}
 if {[llength $chosen]} {
   remove_buffers {*}$chosen
 }
 detailed_placement
 check_placement -verbose
 set rerouted 0
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-puts "Nets routed again: $rerouted"
-global_route -end_incremental -congestion_report_file $top_build/5_4_congestion.rpt
+puts "Wires of $rerouted nets taken up"
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $top_build/5_4_congestion.rpt -verbose
 
 set fill_cells {}
 foreach vt {R L} {
