@@ -250,6 +250,48 @@ The slice's clock files give the mean clock arrival at its flops from its
 ``clk`` pin at each corner, for a range of pin slews. The top balances its
 tree against them, and the slice port budgets count from that mean.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's block at a core clock of 1.2 GHz, in release
+1.1's outline, with its pins, slice places and bumps where release 1.1 has
+them, so it drops into the same place in the chip. These notes hold for it
+except as follows. Figures are from the build of run ``build1`` (run record
+*Speed grade 1.2 GHz*), whose top is not yet signed off: a ring clock leaf
+misses the clock slew limit.
+
+==============================  ==============================  ==============================
+Item                            Release 1.1                     Release 1.2
+==============================  ==============================  ==============================
+``clk``                         1.0 GHz                         1.2 GHz (833 ps)
+Request and result pins         400 ps in, 450 ps out           400 ps in, 450 ps out
+Ring ports                      1.8 ns against ``ring_clk``     1.8 ns against ``ring_clk``
+Crossing and raw reset bounds   1.0 ns                          833 ps, both modes
+Slice ports (spine's share)     400 ps a side                   333 ps a side, 500 ps on
+                                                                ``rst_n`` and the scan ports
+Scan chains 0 to 15             363 to 404 flops                383 flops each
+Scan chains 16 to 19            1,142, 1,142, 1,140, 187        1,144, 1,144, 1,142, 189
+Insertion, pin to latest sink   352.9 ps at SS                    355.8 ps at SS, 239.9 ps at FF
+Skew across slices and spine    56.1 ps                         64.4 ps at SS, 58.5 ps at FF
+Power at TT, workload           128.5 mW                        146.5 mW
+Macro power for IR analysis     3 mW, 1 mW                      3.6 mW, 1.2 mW
+Static IR drop, top             1.30%                           1.48%
+==============================  ==============================  ==============================
+
+- The request and result budgets stay in ps, because the chip's wires and the
+  neighbours' launch do not change with the block's clock. That leaves 433 ps
+  of the cycle inside the block for a request and 383 ps for a result.
+- Each top-level chain starts in a register beside its ``scan_in`` pin and
+  ends in a register beside its ``scan_out`` pin, so scan patterns of release
+  1.1 do not apply. Neither register inverts. Shift still runs at 100 MHz.
+- The chip's clock tree feeds ``clk`` early by the block's insertion delay, as
+  for release 1.1, and the port budgets count from the mean clock arrival at
+  the block's registers.
+- Idle standard-cell power is measured at 1.2 GHz: 5.25% of full load at TT and 7.51% at SS on the routed build (an estimate, since the SRAM models are typical only).
+- The slices' result hold split stays 37, 20 and 7 ps at SS, TT and FF, as
+  in release 1.1. On the 1.2 build the spine's share at FF misses by 9.5 ps
+  while flat hold meets by 3.2 ps, so the split is to be derived again.
+
 Estimates
 ---------
 

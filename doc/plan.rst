@@ -921,3 +921,18 @@ Constraints
   1.2 mW, the specification's figures at 1.0 GHz scaled with the clock, since
   their power is switching power.
 - The idle power run takes its period from the configuration, 0.833 ns here.
+
+Closure
+~~~~~~~
+
+- After its ECO, the grade's top is extracted, and the delay cells on paths
+  within 30 ps of a setup miss at SS come out while their endpoints keep
+  10 ps of hold at every corner; every net is then routed again from a full
+  global route (``top_trim.tcl``). The ECO's hold repair times a register
+  group whose clock it has just made earlier on the old tree's wires, and
+  in the first build it left a second HB4xp67 on request inputs.
+- The hold stage's clock buffer swaps are also judged by endpoint: a swap
+  stays when its endpoint gains hold at every corner, the worst hold does
+  not fall and setup at SS keeps 5 ps.
+- The slice's mending also handles a net that turns back to its macro's edge
+  one track below its pin's line.

@@ -122,3 +122,8 @@ hs_clean_slice,lpm_slice_hash_select,signoff,0.0075,,0.0062,,0,1411.7,9858,d150d
 hs_clean_top,lpm_top_hash_select,signoff,0.0625,,0.0032,,0,2305.6,14586,d150d36,clean-checkout make signoff: top start at 8 threads equal to the working build's; no timing ECO; SIGNOFF PASS 32 (lock levels record PASS); release PASS 32 with faults 10 of 10
 hs_clean_own,both,checks,0.0402,,0.0032,,,,,d150d36,clean-checkout make signoff: own checks 14 of 14; slice budgets slice side +7.7 ps scan_out[3]; idle 4.49% TT 6.98% SS (estimate)
 hs_clean_slice_fault,lpm_slice_hash_select,release,0.0075,,0.0062,,0,1411.7,9858,dbcde89,signoff run --release on the clean-checkout build with the slice ECO's planted fault cone_equiv_bad: SIGNOFF PASS 31; faults 1 of 1 caught
+trial1,lpm_slice_1200,grt,0.0687,,-0.0092,0,,1332.6,9228,362e9d0,release 1.1 RTL at 0.833 ns in the replayed footprint (build folder lpm_slice_1200_trial); no overflow; 53.45% at the floorplan; reset input -47.0 ps against its budget
+trial1,lpm_top_1200,place,-0.0573,,,,,,,362e9d0,release 1.1 RTL at 0.833 ns on the trial slice's placed abstract; scan_out[16] -57.3 ps and scan inputs +6.3 ps in func; every other class positive
+build1,lpm_slice_1200,signoff,0.0580,,0.0061,,0,1336.6,9118,ca4c9e8,fresh 1.2 slice (85 min at 12 threads); mending extended for the hold_data[8] short (dfca490); SIGNOFF PASS 29 with --record; release PASS 30 with faults 2 of 2
+build1,lpm_top_1200,signoff,0.0102,,0.0032,,0,2287.2,14348,ca4c9e8,ECO then trim of 25 delay cells and 18 clock buffer swaps by endpoint; SIGNOFF FAIL only on clocks (ring leaf slew 98.0 ps at TT on 5 pins; pending); IR 1.48%; 146.5 mW
+build1,both,checks,0.0121,,0.0032,,,,,ca4c9e8,make speed-1200-checks: 14 of 15; slice budgets fail on the spine's result hold at FF (-9.5 ps, release split of 7 ps); insertion 355.8 ps, skew 64.4 ps; idle 5.25% TT 7.51% SS (estimate)

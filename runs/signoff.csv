@@ -17,6 +17,24 @@ lpm_slice,setup_slack_ns,0.023212
 lpm_slice,synth_cells,5892
 lpm_slice,timed_endpoints,8063
 lpm_slice,wire_length_um,106202
+lpm_slice_1200,bench_cycles,25302
+lpm_slice_1200,bench_full_end_ns,20202.2
+lpm_slice_1200,bench_full_start_ns,18550.8
+lpm_slice_1200,bench_idle_end_ns,21086
+lpm_slice_1200,bench_idle_start_ns,20252
+lpm_slice_1200,bench_lookups_per_cycle,4
+lpm_slice_1200,cell_area_um2,1336.58
+lpm_slice_1200,core_area_um2,21315.1
+lpm_slice_1200,die_area_um2,22613.1
+lpm_slice_1200,excepted_endpoints,0
+lpm_slice_1200,exceptions,4
+lpm_slice_1200,hold_slack_ns,0.00613
+lpm_slice_1200,period_ns,0.833
+lpm_slice_1200,power_mw,35.6431
+lpm_slice_1200,setup_slack_ns,0.057972
+lpm_slice_1200,synth_cells,6619
+lpm_slice_1200,timed_endpoints,8339
+lpm_slice_1200,wire_length_um,115188
 lpm_slice_hash_select,bench_cycles,20631
 lpm_slice_hash_select,bench_full_end_ns,19552.2
 lpm_slice_hash_select,bench_full_start_ns,17572.2
@@ -54,6 +72,25 @@ lpm_top,setup_slack_ns,0.062486
 lpm_top,synth_cells,7423
 lpm_top,timed_endpoints,18400
 lpm_top,wire_length_um,271628
+lpm_top_1200,bench_cycles,25302
+lpm_top_1200,bench_full_end_ns,20202.2
+lpm_top_1200,bench_full_start_ns,18550.8
+lpm_top_1200,bench_idle_end_ns,21086
+lpm_top_1200,bench_idle_start_ns,20252
+lpm_top_1200,bench_lookups_per_cycle,4
+lpm_top_1200,cell_area_um2,2287.21
+lpm_top_1200,core_area_um2,105628
+lpm_top_1200,die_area_um2,107065
+lpm_top_1200,excepted_endpoints,2388
+lpm_top_1200,exceptions,24
+lpm_top_1200,hold_slack_ns,0.003153
+lpm_top_1200,max_delays_ns,0.833
+lpm_top_1200,period_ns,0.833
+lpm_top_1200,power_mw,146.545
+lpm_top_1200,setup_slack_ns,0.010219
+lpm_top_1200,synth_cells,7499
+lpm_top_1200,timed_endpoints,18784
+lpm_top_1200,wire_length_um,247544
 lpm_top_hash_select,bench_cycles,20631
 lpm_top_hash_select,bench_full_end_ns,19552.2
 lpm_top_hash_select,bench_full_start_ns,17572.2

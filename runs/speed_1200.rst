@@ -161,3 +161,103 @@ Scan chains                            391, 404, 364, 364    381 each
 Static IR drop                         0.16% (31.29 mW)      0.14% (35.64 mW)
 Die                                    22,613 um2            22,613 um2
 =====================================  ====================  ====================
+
+Top, full pass and closure (``build1``)
+---------------------------------------
+
+The top ran on the slice's final views at 10 threads, from synthesis at
+04:39 to its views at 05:29 UTC. Its ECO stage read -19.5 ps of setup on the
+routed top, took a clock delay buffer out of the group of pipeline 1's
+request registers (``clock_feed7677``, 20 ps after the slices), repaired
+setup to +7.0 ps and hold with 91 delay cells, and routed every net again.
+The final database then missed setup at SS by 20.6 ps on ten request inputs of
+pipeline 1, and hold at FF by 9.7 ps on scan hops in ``u_port2``::
+
+    u_port1.a_data[73]$_DFFE_PP_/D   1078.63  1099.27  -20.64 (VIOLATED)
+      req1_data[73] (in)  v                            783.8
+      hold5987/Y (HB4xp67_ASAP7_75t_R)        119.3     903.1
+      hold4798/Y (HB4xp67_ASAP7_75t_R)        144.1    1047.2
+      input548/Y (BUFx2_ASAP7_75t_R)           51.8    1099.0
+
+Each of those inputs carried a second HB4xp67 from the ECO's hold repair,
+with 83.7 ps of hold to spare at FF on the routed top. The ECO had timed the
+group whose clock it had just made earlier on the wires of the old tree, and
+saw -13.7 ps where the routed top has +43 ps. The cure is at that cause's
+end: a stage after the ECO (``flow/scripts/top_trim.tcl``, 01fd09a and
+ca4c9e8) extracts the routed ECO, takes out the delay cells on paths within
+30 ps of a setup miss at SS while their endpoints keep 10 ps of hold at every
+corner, and routes every net again from a full global route (an incremental
+one stopped with GRT-0703). It took out 25 cells; setup at SS went from
+-20.6 ps to +7.8 ps in the final stage.
+
+Hold at FF was then left at -0.8 ps in sign-off's reading, on hops from
+``u_port0``'s request registers to its next stage and on two scan hops in
+``u_port2``. The hold stage's last rule swaps an LVT clock buffer above the
+launching register to RVT only when the worst hold slack of the whole top
+rises, so it turned down every swap while another endpoint held the worst.
+The grade adds a pass that keeps a swap when its own endpoint gains at every
+corner, the worst hold does not fall and setup at SS keeps 5 ps (ca4c9e8).
+It swapped 18 clock buffers::
+
+    Clock buffer clkbuf_leaf_22__3842_ to RVT for u_port0.slice_req_data[77]$_DFFE_PP_/D: 2.6 to 5.4 ps
+    Clock buffer clkbuf_leaf_30__3833_ to RVT for u_port2.res_data[18]$_DFFE_PP_/SI: 1.4 to 4.1 ps
+    Worst hold slack at fast: 3.2 ps
+    Worst setup slack at slow: 13.5 ps
+
+=====================================  ====================  ====================  ====================
+Top, flow's own reading                ECO                   trim, final           hold by endpoint
+=====================================  ====================  ====================  ====================
+Setup, SS                              -20.6 ps              +7.8 ps               +13.5 ps
+Hold, FF                               -9.7 ps               -9.3 ps               +3.2 ps
+=====================================  ====================  ====================  ====================
+
+The spine's chains hold 1,144, 1,144, 1,142 and 189 flops with their
+pipeline registers, and the 40 registers stand in the region at the east
+pins (``runs/lpm_top_1200_routed.png``).
+
+Sign-off and own checks (``build1``)
+------------------------------------
+
+- Slice: SIGNOFF PASS, 29 checks (run with ``--record``, which wrote its
+  rows); release run PASS, 30 checks, ``faults`` 2 of 2.
+- Top (7 threads, with ``--record``): SIGNOFF FAIL, 29 checks passed, on
+  ``clocks`` alone. Setup +10.2 ps at SS, hold +3.2 ps at FF, port-register
+  spread 37.8 ps (limit 41.7), IR drop 1.48%, 146.5 mW at TT. The release run
+  fails the same way. ::
+
+      fail slew/func/TT: 98.012 ps (at most 60), u_node.u_acknowledge_sync.level_out$_SDFF_PN0_/CLK; 5 of 3655 pins over
+
+  The five pins are the ring clock leaf ``clknet_1_1_1_ring_clk_regs`` at
+  the spine's centre (x = 168 to 194 um), whose buffer stands at x = 281.9 um.
+  The tree builder placed it among sinks that included chain 19's pipeline
+  registers at the east pins, and the ECO's leaf split gave those a copy of
+  the buffer but left the original where it stood. The row is in
+  ``signoff/pending``; the fix (the remaining buffer moves to its registers,
+  or chain 19's registers get a leaf of their own before the tree) has not
+  run.
+- Own checks, ``make speed-1200-checks``: 14 of 15. Flat timing met (setup
+  +12.1 ps at SS, hold +3.2 ps at FF); clock report insertion 355.8 ps at SS
+  and 239.9 ps at FF, skew 64.4 and 58.5 ps; hold buffers, SLVT, plain SDC and
+  its faults, scan shift through every chain, idle power 5.25% at TT and
+  7.51% at SS at 1.2 GHz (estimate), four-state, clock gating and its faults,
+  and the floorplan and scan check of both levels with its faults all pass.
+  The slice budget check fails::
+
+      spine  hold        -9.5     95  u_slice2/res_valid
+      slice  hold        16.8      0  u_slice0/res_data[9]
+
+  The result hold split is release 1.1's (7 ps at FF). The slice holds its
+  results 16.8 ps longer than that and the spine needs 9.5 ps more, so a
+  split near 20 ps at FF leaves both sides positive; it sits in the slice's
+  SDC, and changing it means a slice rebuild, which did not fit this pass.
+
+Not run or not met
+------------------
+
+- ``make signoff`` from a clean checkout (its three phases ran step by step
+  in the working tree).
+- The top's clock slew at TT and the slice budget check, above.
+- Placement of both levels has no ``optimize_mirroring``; two builds of the
+  1.2 levels have not been compared.
+- The result hold split and the slice's scan output budget (one budget for
+  all four ports) were not derived again.

@@ -7,12 +7,90 @@ locator by a bucket select, a parallel compare of eight 64-bit interval start
 points, a precomputed best-match table, attribute and behavior decode, and a
 CRC-32 flow hash into a weighted ECMP group, whose member slot software takes
 from one of four groups of hash bits (release 1.1). Software writes the tables through
-a register ring on its own clock. The block is built in ASAP7 at 1.0 GHz as two
-levels: four hardened slices (`lpm_slice`, eleven SRAM macros each) as mirrored
+a register ring on its own clock. The block is built in ASAP7 at 1.0 GHz
+(releases 1.0 and 1.1) and at 1.2 GHz (release 1.2) as two levels: four hardened slices (`lpm_slice`, eleven SRAM macros each) as mirrored
 pairs around a spine (`lpm_top`) that holds the request and result stages, the
 ring node, the write crossing and the root clock gates.
 
 ![Routed top with the four slices](runs/lpm_top_routed.png)
+
+## Release 1.2 (1.2 GHz speed grade): built, slice signed off, top open
+
+Release 1.2 is release 1.1's block, hash select included, closed at a core
+clock of 1.2 GHz (0.833 ns) at SS in release 1.1's footprint, so that it drops
+into the chip unchanged. It is a fresh build from RTL at both levels: release
+1.1's RTL with the patch `eco/speed_1200/rtl.patch` (a scan pipeline register
+at each end of every top-level chain, and each slice's own reset register),
+the grade's SDCs (`constraints/*_1200_*.sdc`), and release 1.1's die, core,
+macro band, slice places and pins replayed from `flow/lpm_*_1200/footprint.tcl`.
+The plan is in *Embayment-LPM plan*, *Speed grade 1.2 GHz*; the record is
+`runs/speed_1200.rst`.
+
+Figures come from run `build1`, built in the working tree at commits cbd7409
+to ca4c9e8 (flow of ca4c9e8), not yet from a clean-checkout `make signoff`.
+Release 1.1's figures are those of its clean-checkout run (d150d36).
+
+| Target | Limit | Release 1.1 | Release 1.2 (`build1`) |
+|---|---|---|---|
+| Sign-off, slice | SIGNOFF PASS | PASS, 30 checks | PASS, 29 checks (with `--record`) |
+| Sign-off, top | SIGNOFF PASS | PASS, 32 checks | FAIL, 29 checks passed; `clocks` fails on clock slew at TT (98.0 ps on 5 ring clock pins) |
+| Release runs | SIGNOFF PASS with `--release` | PASS, both levels | slice: PASS, 30 checks, faults 2 of 2 caught; top: fails on `clocks` as its sign-off does |
+| Setup at SS | met at the grade's clock | slice +7.5 ps, top +62.5 ps, flat +40.2 ps (1.0 GHz) | slice +58.0 ps, top +10.2 ps, flat +12.1 ps (1.2 GHz) |
+| Hold at SS, TT and FF | met | slice +6.2 ps, top +3.2 ps, flat +3.2 ps at FF | slice +6.1 ps, top +3.2 ps, flat +3.2 ps at FF |
+| Insertion, `clk` pin to any flop or SRAM | 590 ps | 352.9 ps at SS | 355.8 ps at SS, 239.9 ps at FF (flat) |
+| Skew across slices and spine | 100 ps | 56.1 ps | 64.4 ps at SS, 58.5 ps at FF (flat) |
+| Clock slew at TT | 60 ps | slice 45.5 ps, top 55.5 ps | slice 50.8 ps, top 98.0 ps (5 pins over, see Open) |
+| Hold buffers | under 10% of cell area | pass | pass (top 6.0%) |
+| Port-register spread | 41.7 ps at 1.2 GHz | | 37.8 ps (top) |
+| Own checks | all pass | 14 of 14 | 14 of 15 (`make speed-1200-checks`; slice budgets fail) |
+| SLVT | 35% of cells | pass | pass |
+| Idle standard-cell power | 15% of full load, at the grade's clock | 4.49% TT, 6.98% SS (1.0 GHz, estimate) | 5.25% at TT, 7.51% at SS at 1.2 GHz (routed, with parasitics; estimate) |
+| Static IR drop | 0.5% slice, 2.5% top | 0.16%, 1.30% | 0.14% (35.64 mW), 1.48% (146.5 mW) |
+| Slice port budgets | both sides meet | +7.7 ps | fail: spine's hold on result ports at FF, -9.5 ps (see Open); every other port and side meets |
+| Scan shift, every chain | chains pass, slice chains balanced | pass (slice chains 391 to 404) | pass: slice chains 381 each, top chains 383 and 1,144, 1,144, 1,142, 189 |
+| Floorplan and scan check | pass | slice fails on balance | pass at both levels (slice 53.43% against 53.0 to 54.0%; 40 pipeline registers at their chain ends), and fails on its planted faults |
+| Plain SDC check | pass | pass | pass, and fails on its planted faults |
+| Die area | 22,614 um2 slice, 107,066 um2 top | 22,613, 107,066 | 22,613, 107,066 |
+| Latency, throughput | 15 cycles at the pins, 11 in a slice, 4 lookups a cycle | as specified | as specified (bench), 12.5 ns |
+| Function checks | lock, design, bench, coverage, mutants | pass | pass on both 1.2 levels (lines and branches 100%, mutants 30/30 and 20/20), in CI |
+
+- The trial (`trial1`, release 1.1's RTL at 0.833 ns) showed the two failing
+  classes that the review named, the scan ports in `func` (-57.3 ps at the
+  top) and the slice reset against its budget (-24.5 ps); every internal
+  class kept over +100 ps at placement. The RTL fixes turned both positive
+  (+159.9 ps and +249.3 ps at placement). The trial's global route of the slice
+  showed no overflow, so the footprint holds at a starting utilization of
+  53.45%.
+- The top's ECO left a second delay cell on request inputs of pipeline 1,
+  which missed setup by 20.6 ps; a stage after the ECO trims such cells
+  (25 taken out). Its last hold misses (-0.8 ps at FF) were mended by a
+  pass of clock buffer swaps judged by endpoint (18 swaps).
+- The slice's last router marker (a short of `hold_data[8]` at the bucket
+  table) is mended by an extended rule of the scripted mending stage.
+
+Open for release 1.2 (listed in `signoff/pending` where sign-off is concerned):
+
+- The top's clock slew at TT: 98.0 ps against 60 ps on the five ring clock
+  pins of one leaf (`clknet_1_1_1_ring_clk_regs`). Its buffer stands at
+  x = 281.9 um, about 100 um east of its registers at the spine's centre,
+  where the tree builder put it among sinks that included chain 19's
+  pipeline registers at the east pins; the ECO split the leaf and left the
+  buffer where it was. Cause found, fix not yet run: the split's remaining
+  buffer moves to its registers, or chain 19's registers take a leaf of their
+  own before the tree. Every other check of the top passes.
+- The slice budget check: the spine's hold share on the result ports at FF
+  misses by 9.5 ps, while flat hold is +3.2 ps and the slice side keeps
+  +16.8 ps. The result hold split (7 ps at FF) is release 1.1's, not derived
+  again for the grade; about 20 ps at FF would leave both sides positive.
+  It is set in the slice's SDC, so the change needs a slice rebuild.
+- Not yet from a clean checkout: `make signoff` builds release 1.2 in three
+  phases, but it has run only step by step in the working tree; the slice
+  took 85 minutes at 12 threads and the top about 75 with its trim stage.
+- Thin margins: flat setup +12.1 ps at SS, hold +3.2 ps at FF at both
+  levels of the flat run.
+- Pictures: `runs/lpm_slice_1200_routed.png`, `runs/lpm_top_1200_routed.png`.
+
+![Routed 1.2 top, pipeline registers at the east pins](runs/lpm_top_1200_routed.png)
 
 ## Release 1.1 (hash select): signed off from a clean checkout
 
@@ -180,7 +258,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the lock comparison, the reference model's tests, the patched sources
 of release 1.1 with their four-state and clock gating runs and the function
-checks of both ECO configurations, the function checks of
+checks of both ECO configurations, the 1.2 sources and the function checks of
+both 1.2 configurations, the function checks of
 both levels (`signoff run --only lock,design,bench,coverage,mutants`), the flow
 of both levels through placement, the floorplan and scan check of each placed
 level (also seen failing on a broken copy of the top), the four-state run, the
@@ -191,7 +270,15 @@ Other targets: `make views` builds both levels to GDS and writes the hand-off
 views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) under
 `build/LEVEL/views` (the SDCs written as plain SDC by the timer).
 
-`make signoff` builds release 1.0's databases, runs both hash select ECOs on
+`make signoff` builds release 1.2 at both levels, signs off and release-runs
+both 1.2 configurations and runs every own check on the 1.2 build
+(`make speed-1200-checks`, 15 checks), in three phases: the slice to its
+views (12 threads) beside the 1.2 sources; the top to its views (10 threads)
+beside the slice's sign-off and release runs (4 threads); the top's sign-off
+(10 threads) and release run (12 threads) beside the own checks (2 threads a
+check). It has not yet run whole from a clean checkout.
+
+`make signoff-1.1` builds release 1.0's databases, runs both hash select ECOs on
 them, signs off and release-runs both ECO configurations and runs every own
 check on the ECO build, in four phases (see the Makefile), each step at a
 pinned thread count and logged to `build/signoff_steps/STEP.log`:
@@ -226,14 +313,27 @@ changes. Build results go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Figures in this section come from the commits named with them. Release 1.0
+Figures in this section come from the commits named with them. Release 1.2
+is built (run `build1`, flow of ca4c9e8): its slice is signed off (SIGNOFF
+PASS and release PASS), its top fails sign-off only on the clock slew of one
+ring clock leaf (a `signoff/pending` row), and 14 of its 15 own checks pass;
+see *Release 1.2* for what is open. Release 1.0
 (commit 516d89f, run record *Release 1.0*) is built and signed off from a
 clean checkout: SIGNOFF PASS and `signoff run --release` PASS on both
 levels, and every own check passes. Release 1.1 is built and signed off
 from a clean checkout of d150d36 (run record *Hash select ECO*, *Sixth
 pass: clean checkout*).
 
-Closed in this landing:
+Closed in this landing (release 1.2 and release 1.1's follow-ups):
+
+- Release 1.2's trial, RTL fixes, constraints, footprint, flow and own checks
+  (run record *Speed grade 1.2 GHz*); review rows S1 to S6 and a second
+  reading G1 to G14 in *Design review*.
+- Release 1.1 repeated on a second machine (see *Release 1.1*).
+- The flow hash BDD check retired; the configuration write bench and its
+  fault added to both release 1.1 configurations and both 1.2 ones.
+
+Closed in the previous landing:
 
 - `make signoff` from a clean checkout: 3 h 20 min 40 s, no step failed; both ECO
   configurations SIGNOFF PASS and release PASS, every own check passing.
