@@ -223,7 +223,9 @@ Sign-off and own checks (``build1``)
 - Top (7 threads, with ``--record``): SIGNOFF FAIL, 29 checks passed, on
   ``clocks`` alone. Setup +10.2 ps at SS, hold +3.2 ps at FF, port-register
   spread 37.8 ps (limit 41.7), IR drop 1.48%, 146.5 mW at TT. The release run
-  fails the same way. ::
+  (6 threads, started before the pending rows) fails on ``clocks`` and on
+  ``faults``, 13 of 14: ``slice_budgets_bad`` cannot be judged while the
+  slice budget check fails without it. ::
 
       fail slew/func/TT: 98.012 ps (at most 60), u_node.u_acknowledge_sync.level_out$_SDFF_PN0_/CLK; 5 of 3655 pins over
 

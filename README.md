@@ -34,7 +34,7 @@ Release 1.1's figures are those of its clean-checkout run (d150d36).
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | PASS, 30 checks | PASS, 29 checks (with `--record`) |
 | Sign-off, top | SIGNOFF PASS | PASS, 32 checks | FAIL, 29 checks passed; `clocks` fails on clock slew at TT (98.0 ps on 5 ring clock pins) |
-| Release runs | SIGNOFF PASS with `--release` | PASS, both levels | slice: PASS, 30 checks, faults 2 of 2 caught; top: fails on `clocks` as its sign-off does |
+| Release runs | SIGNOFF PASS with `--release` | PASS, both levels | slice: PASS, 30 checks, faults 2 of 2 caught; top (run before the pending rows): FAIL on `clocks`, and `faults` 13 of 14, since `slice_budgets_bad` needs a passing slice budget check without it |
 | Setup at SS | met at the grade's clock | slice +7.5 ps, top +62.5 ps, flat +40.2 ps (1.0 GHz) | slice +58.0 ps, top +10.2 ps, flat +12.1 ps (1.2 GHz) |
 | Hold at SS, TT and FF | met | slice +6.2 ps, top +3.2 ps, flat +3.2 ps at FF | slice +6.1 ps, top +3.2 ps, flat +3.2 ps at FF |
 | Insertion, `clk` pin to any flop or SRAM | 590 ps | 352.9 ps at SS | 355.8 ps at SS, 239.9 ps at FF (flat) |
