@@ -90,7 +90,7 @@ Open for release 1.2 (listed in `signoff/pending` where sign-off is concerned):
   levels of the flat run.
 - Pictures: `runs/lpm_slice_1200_routed.png`, `runs/lpm_top_1200_routed.png`.
 - CI (`.ci/run` with an empty HOME) on a fresh clone of db2ce1e: 22 passed,
-  0 failed, in about 18 minutes beside a running sign-off.
+  0 failed, in about 14 minutes beside a running sign-off.
 
 ![Routed 1.2 top, pipeline registers at the east pins](runs/lpm_top_1200_routed.png)
 
