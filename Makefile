@@ -5,7 +5,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 export BUILD NUM_CORES
 
-.PHONY: all ci model-test vectors lock function function-top function-slice early slice-early top-early flow-ci views signoff signoff-1.0 signoff-1.1 clean
+.PHONY: all ci model-test vectors lock function function-top function-slice early slice-early top-early flow-ci views signoff signoff-1.0 signoff-1.1 \
+    signoff-1.2 clean
 
 all: views
 
@@ -19,6 +20,9 @@ all: views
 -include flow/hash_select_checks.mk
 -include flow/speed_1200.mk
 -include flow/speed_1200_checks.mk
+-include flow/write_keep_sources.mk
+-include flow/write_keep.mk
+-include flow/write_keep_checks.mk
 
 # REFERENCE MODEL
 model-test:
@@ -148,7 +152,7 @@ signoff-1.1:
 	echo "=== $$(date -u +%H:%M:%S) $$failed steps failed"; \
 	test $$failed -eq 0
 
-# FULL SIGN-OFF OF RELEASE 1.2
+# FULL SIGN-OFF OF RELEASE 1.2 (make signoff-1.2)
 # Both levels are built afresh at 0.833 ns, both configurations are signed off and release-run, and every
 # own check runs on the 1.2 build. Lanes and logs as for release 1.0.
 #   phase 1: the slice to its views              | the 1.2 sources
@@ -164,7 +168,7 @@ S1200_PHASE3_B = speed-1200-checks
 S1200_SLICE_SIDE_CORES ?= 4
 S1200_TOP_FLOW_CORES ?= 10
 
-signoff:
+signoff-1.2:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed; \
 	echo "=== $$(date -u +%H:%M:%S) phase 1"; \
 	$(call signoff_lane,$(S1200_PHASE1_A),SLICE_CORES=$(SIGNOFF_FLOW_CORES)) & \
@@ -176,6 +180,41 @@ signoff:
 	{ $(call signoff_lane,top-1200-signoff,NUM_CORES=$(SIGNOFF_TOP_CORES)); \
 	  $(call signoff_lane,top-1200-release,NUM_CORES=$(HS_TOP_RELEASE_CORES)); } & \
 	$(call signoff_lane,$(S1200_PHASE3_B),CHECK_THREADS=2 SIM_THREADS=2); wait; \
+	failed=$$(wc -l < $(SIGNOFF_LOGS)/failed); \
+	echo "=== $$(date -u +%H:%M:%S) $$failed steps failed"; \
+	test $$failed -eq 0
+
+# FULL SIGN-OFF OF RELEASE 1.3 (make signoff)
+# Release 1.0's slice is built as the start of the hash select ECO, whose slice release 1.3 takes; the top
+# is built afresh from the patched spine on that slice's abstract. Both configurations are signed off and
+# release-run, with every own check on the 1.3 build. Lanes and logs as for release 1.0.
+#   phase 1: the released slice to its views      | the 1.3 sources and their RTL simulations
+#   phase 2: the slice ECO to its views            | the 1.3 top's function checks
+#   phase 3: the 1.3 top to its views              | the slice ECO's sign-off and release runs
+#   phase 4: the top's sign-off run, then          | the own checks on the 1.3 build
+#            its release run
+# The slice ECO runs at 7 threads and the top at 8, the counts of release 1.1's clean build, so that the
+# slice is release 1.1's and the top is placed as in the working build.
+WK_PHASE1_B = write-keep-sources write-keep-four-state write-keep-clock-gating write-keep-clock-gating-faults
+WK_PHASE3_B = slice-hash-select-signoff slice-hash-select-release
+WK_TOP_FLOW_CORES ?= 8
+WK_SLICE_SIDE_CORES ?= 4
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); touch $(SIGNOFF_LOGS)/failed; \
+	echo "=== $$(date -u +%H:%M:%S) phase 1"; \
+	$(call signoff_lane,slice-views,SLICE_CORES=$(SIGNOFF_FLOW_CORES)) & \
+	$(call signoff_lane,$(WK_PHASE1_B),NUM_CORES=$(SIGNOFF_SIDE_CORES)); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 2"; \
+	$(call signoff_lane,slice-hash-select-views,SLICE_CORES=$(HS_ECO_CORES)) & \
+	$(call signoff_lane,function-top-write-keep,SIGNOFF_CORES=$(WK_SLICE_SIDE_CORES)); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 3"; \
+	$(call signoff_lane,top-write-keep-views,NUM_CORES=$(WK_TOP_FLOW_CORES)) & \
+	$(call signoff_lane,$(WK_PHASE3_B),SLICE_CORES=$(WK_SLICE_SIDE_CORES)); wait; \
+	echo "=== $$(date -u +%H:%M:%S) phase 4"; \
+	{ $(call signoff_lane,top-write-keep-signoff,NUM_CORES=$(SIGNOFF_TOP_CORES)); \
+	  $(call signoff_lane,top-write-keep-release,NUM_CORES=$(HS_TOP_RELEASE_CORES)); } & \
+	$(call signoff_lane,write-keep-checks,CHECK_THREADS=2 SIM_THREADS=2); wait; \
 	failed=$$(wc -l < $(SIGNOFF_LOGS)/failed); \
 	echo "=== $$(date -u +%H:%M:%S) $$failed steps failed"; \
 	test $$failed -eq 0
@@ -199,6 +238,7 @@ flow-ci: slice-place slice-check slice-early top-place top-check top-early
 CI_STEPS = lock model-test four-state clock-gating clock-gating-faults function-slice function-top \
     hash-select-sources model-test-hash-select hash-select-four-state hash-select-clock-gating hash-select-clock-gating-faults \
     function-hash-select speed-1200-sources function-slice-1200 function-top-1200 \
+    write-keep-sources write-keep-four-state write-keep-clock-gating function-top-write-keep \
     slice-place slice-check slice-early top-place top-check top-early
 
 # Every step runs, and the last line counts the steps that passed and failed. The top is placed on an

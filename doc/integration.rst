@@ -57,7 +57,10 @@ registers by clock gate and both corners, is ``scripts/clock_report.txt``)::
 
 The block stops each slice clock by itself when its
 pipeline is idle (interface, section Clocking and power), so the chip need not
-gate ``clk``.
+gate ``clk``. If the chip stops ``clk`` all the same, the core pauses and goes
+on when ``clk`` runs again (same section). ``ring_clk`` may stop between
+frames. Lookups, and a write that the block has already accepted, go on while
+it is stopped.
 
 Slice port budgets
 ------------------
@@ -100,16 +103,18 @@ Resets and start-up
 
 Each reset is asserted asynchronously at its pin and released through a
 synchronizer in its domain. Their edge counts are given in the interface,
-section Resets. Neither reset depends on the other, and either can be applied
-alone at any time, in mid-traffic too.
+section Resets. Either reset can be applied alone at any time, in mid-traffic
+too.
 
 At power-up:
 
 - Run both clocks and hold ``scan_en`` and ``test_mode`` low.
-- Assert ``rst_n`` and ``ring_rst_n``. Any width will do, because even a pulse
-  shorter than two cycles holds the domain in reset at edges 3 and 4 after the
-  fall. The clock must run, because the logic sees the reset only through
-  clocked flops.
+- Assert ``rst_n`` and ``ring_rst_n`` and hold both low together for at least
+  eight ``ring_clk`` cycles. The clocks must run, because the logic sees the
+  resets only through clocked flops, and the overlap of the two resets clears
+  the ring node's write request, whose value is undefined at power-up. Later,
+  either reset alone may be a pulse of any width, since even one shorter than
+  two cycles holds its domain in reset at edges 3 and 4 after the fall.
 - Release the resets. Requests sampled at the first four ``clk`` edges after
   ``rst_n`` rises are ignored, and the same holds for ring words on
   ``ring_clk``.
@@ -118,7 +123,13 @@ At power-up:
   power-up, and neither reset changes them later.
 
 Frames that reach the block while its core is in reset, or before the core has
-reported idle across the crossing, come back busy and must be sent again.
+reported idle across the crossing, come back busy and must be sent again. A
+trailer sampled within three ``ring_clk`` edges after the core enters reset may
+still come back accepted, and its write is issued after the reset. A
+write that came back accepted survives either reset alone, and core and ring
+resets that do not overlap in the sense of the interface, section Resets.
+Resets that overlap may lose it, and software then sends its frames again as
+the interface's Software ordering rules state.
 
 Table writes
 ------------
@@ -156,7 +167,7 @@ Chains     Clock         Flops
 =========  ============  ==========================================
 0 to 15    ``clk``       363 to 364 each, slice N in 4N to 4N + 3
 16 to 18   ``clk``       1,142, 1,142 and 1,140, in the spine
-19         ``ring_clk``  187, in the spine
+19         ``ring_clk``  189, in the spine (187 before release 1.3)
 =========  ============  ==========================================
 
 - Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. Chain 19
@@ -169,8 +180,10 @@ Chains     Clock         Flops
   reset flops. Change them only with the clocks stopped.
 - ``test_mode`` blocks SRAM writes and requests, so scan test keeps the
   tables. The SRAMs are not in the chains and the block has no memory test
-  logic. The configuration register is in the chains, so after a scan test both
-  resets must be applied and the configuration register written again.
+  logic. The configuration register and the ring node's write request are in
+  the chains, so after a scan test the power-up reset sequence (both resets low
+  together for eight ``ring_clk`` cycles, ``test_mode`` low) must be applied and
+  the configuration register written again.
 
 The chain lengths come from the placement runs of both levels and change with
 each stitching.
@@ -207,9 +220,12 @@ its start and writes its views, with the same names, into
 ``build/lpm_slice_hash_select/views`` and ``build/lpm_top_hash_select/views``
 (``make slice-hash-select-views top-hash-select-views``). The ports, pins,
 outline and placement of both levels are release 1.0's, so a chip floorplan
-made for release 1.0 takes release 1.1 unchanged. ``make signoff`` builds both
-releases' databases and signs off release 1.1 with every check of the
-project's own; ``make signoff-1.0`` signs off release 1.0 alone. Release 1.0 is
+made for release 1.0 takes release 1.1 unchanged. Release 1.3 takes release
+1.1's slice and writes its top's views into ``build/lpm_top_write_keep/views``
+(``make top-write-keep-views``); its top is built afresh on release 1.0's
+floorplan, with the same ports, pins and outline. ``make signoff`` builds and
+signs off release 1.3 with every check of the project's own, ``make
+signoff-1.1`` release 1.1, and ``make signoff-1.0`` release 1.0 alone. Release 1.0 is
 commit 516d89f, built and signed off from a clean checkout (run record
 *Release 1.0*). No view is kept in the repository. Each
 corner's Liberty view is written in a session of its own, from the functional

@@ -41,11 +41,13 @@ Port                   Dir    Width   Description
 =====================  =====  ======  ==============================================
 
 Every input is sampled on the rising edge of its own clock. ``reqN_*`` and
-``resN_*`` belong to ``clk`` and the ``ring_*`` words to ``ring_clk``. The scan
-ports are used only in test mode. In functional operation ``scan_en`` and
-``test_mode`` are held low, and behaviour is specified only for that case,
-with two exceptions: no request is taken while ``test_mode`` is high, and no
-table row is written while it is high. A write that reaches its memory in
+``resN_*`` belong to ``clk`` and the ``ring_*`` words to ``ring_clk``.
+``ring_clk`` may stop between frames: lookups, and a write that the node has
+already accepted, go on while it is stopped. The scan ports are used only in
+test mode. In functional operation ``scan_en`` and ``test_mode`` are held low,
+and behaviour is specified only for that case, with two exceptions: no request
+is taken while ``test_mode`` is high, and no table row is written while it is
+high. A write that reaches its memory in
 test mode completes and is acknowledged without changing the table (the
 configuration register is still written), so scan test never changes the
 tables.
@@ -263,8 +265,9 @@ from a marked header.
   write request is idle and the core reads idle (no write pending or
   acknowledged, core out of reset). If the node is free at the header, it
   stores words 1 to 4. At the trailer, the status becomes accepted if the node
-  was free at the header and the core still reads idle, and busy otherwise. An
-  accepted frame starts its write.
+  was free at the header and the core reads idle at the trailer, even if a core
+  reset has come and gone since the header, and busy otherwise. An accepted
+  frame starts its write.
 - A frame for this block that ends early (a new header arrives before its
   trailer) writes nothing, and the node parses the new header.
 - Words after a trailer and before the next header are forwarded unchanged.
@@ -281,6 +284,9 @@ Software ordering rules
   block.
 - A repeated write stores the same value, so a frame sent again after a lost
   status is harmless.
+- After core and ring resets that overlap (`Resets`_), software sends the
+  last frame that returned accepted before the resets again, followed in order
+  by every frame that it has sent to the block since, before any new frame.
 
 With these rules writes are taken in the order sent, and a pointer swap never
 overtakes the rows that it makes live.
@@ -295,11 +301,13 @@ domain's reset. The domain is in reset from the third rising edge of its clock
 after the pin falls until the fourth edge after the pin rises. With the pin
 changed between two edges:
 
-- Edges 1 and 2 after the pin falls still sample inputs, but what they take is
-  dropped. From edge 3, requests (or ring words) are ignored, every valid
-  output is low, and all lookups (or frame parsing) in flight are dropped. A
-  pulse shorter than two cycles still holds the domain in reset at edges 3 and
-  4 after the fall.
+- Edges 1 and 2 after the pin falls still sample inputs. In the core, what
+  they take is dropped. In the ring domain, words sampled at edges 1 and 2 are
+  still forwarded and parsed, and a trailer among them returns its status.
+  From edge 3, requests (or ring words) are ignored, every valid output is low,
+  and all lookups (or frame parsing) in flight are dropped. A pulse shorter
+  than two cycles still holds the domain in reset at edges 3 and 4 after the
+  fall.
 - After the pin rises, inputs sampled at edges 1 to 4 are ignored, and the
   first request (or ring word) taken is the one sampled at edge 5.
 
@@ -310,7 +318,9 @@ A core reset alone:
   in reset;
 - keeps every table and the configuration registers;
 - makes the node return frames for this block as busy while the core is in
-  reset;
+  reset. The node sees the reset through a two-flop synchronizer, so a trailer
+  sampled within three ``ring_clk`` edges after the core enters reset may still
+  return accepted; its write is issued after the reset;
 - does not lose a write that the node has accepted. The write is issued to its
   slice again after the reset and completes. If the first issue had already
   written the memory, the second stores the same value.
@@ -320,13 +330,33 @@ A ring reset alone:
 - stops the node. ``ring_out_valid`` is low and ``ring_in_*`` is ignored while
   the ring is in reset. Words in flight through the node are lost, and a frame
   cut by the reset returns short or not at all;
-- keeps the accepted write, which completes in the core. After the reset the
-  node stays busy until the core reads idle;
+- keeps the accepted write, which completes in the core, also when ``clk`` is
+  stopped or the core is reset after the ring reset has ended. After the reset
+  the node stays busy until the write is acknowledged and the core reads idle.
+  The node reads the core again through its synchronizer, so a frame whose
+  header is sampled at edge 5 or 6 after the pin rises returns busy;
 - after the reset, the node waits for a marked header, so a frame whose header
   was lost is never parsed.
 
 Lookups are unaffected by a ring reset, and frames by a core reset except as
-stated. ``test_mode`` bypasses both synchronizers, so that scan controls the
+stated.
+
+Two resets overlap when the time from the fall of ``rst_n`` to two
+``ring_clk`` cycles after its rise meets the time from the fall of
+``ring_rst_n`` to three ``ring_clk`` cycles after its rise. The margins cover
+the two-flop synchronizer through which the node reads the core's reset.
+
+- Core and ring resets that do not overlap, in either order, keep an accepted
+  write as each reset does alone.
+- Resets that overlap may clear the node's write request, and with it a write
+  that was accepted and has not completed. Software then sends its frames again
+  as `Software ordering rules`_ state.
+- At power-up, and again after scan test, hold ``rst_n`` and ``ring_rst_n``
+  low together for at least eight ``ring_clk`` cycles, with both clocks running
+  and ``test_mode`` low. This overlap clears the node's write request, which
+  holds an undefined value after power-up and scan data after scan test.
+
+``test_mode`` bypasses both reset synchronizers, so that scan controls the
 resets.
 
 Slice ports
@@ -415,14 +445,24 @@ Chip integration may rely on the following:
   this.
 - ``scan_en`` high runs all four slice clocks on every edge, so the shift power
   of the block is that of all its registers and trees at the shift clock.
-- ``clk`` keeps running through every window above: stopping it at chip level
-  with a window open leaves a lookup, a write or a slice reset unfinished.
+- ``clk`` may stop, held low, between any two of its edges. The core then
+  pauses: a lookup, write or slice reset under way goes on from the same state
+  when ``clk`` runs again, since every count above is in edges of ``clk``.
+  The result of a request taken at edge k comes out at edge k + 15, and an
+  accepted write takes effect at its point (`Software view of the tables`_),
+  however long ``clk`` stops in between.
+- While ``clk`` is stopped, the node reads the core as it was at the stop. If
+  the core was idle then (`Ring node`_), the node accepts one frame for this
+  block, which is written once ``clk`` runs again, also after a ring reset in
+  between. Every other frame for this block returns busy until ``clk`` runs.
 
 Releases
 --------
 
-This note describes release 1.1. Release 1.0 differs only in the hash select, and
-release 1.2 only in its clock, scan chains and slice reset register.
+This note describes release 1.3. Release 1.3 is release 1.1 with a ring node
+that keeps an accepted write through a ring reset (`Release 1.3`_). Release 1.0
+differs from release 1.1 only in the hash select, and release 1.2 only in its
+clock, scan chains and slice reset register.
 
 ============================  ==============================  ==============================
 Item                          Release 1.0                     Release 1.1
@@ -469,3 +509,15 @@ Each slice registers its ``rst_n`` port itself in release 1.2, so the slice
 acts on a level of ``rst_n`` one edge after it samples it, and the spine
 drives the port from the core reset one edge earlier than in release 1.1.
 Seen at the block's pins the resets behave as in release 1.1.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 differs from release 1.1 only in the ring node. Releases 1.0 to
+1.2 clear the node's write request in a ring reset, so that a write which the
+core has not completed is lost when a core reset follows, or when ``clk`` is
+stopped until after the ring reset. Release 1.3 keeps the request as `Resets`_
+states, and needs the power-up sequence given there after power-up and after
+scan test. The node's synchronizer of the core reset adds two flops on
+``ring_clk`` to scan chain 19 (189 flops), so scan patterns of release 1.1 do
+not apply to release 1.3.

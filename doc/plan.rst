@@ -936,3 +936,63 @@ Closure
   not fall and setup at SS keeps 5 ps.
 - The slice's mending also handles a net that turns back to its macro's edge
   one track below its pin's line.
+
+Write keep (release 1.3)
+------------------------
+
+Release 1.3 is release 1.1 with a ring node that keeps an accepted write
+through a ring reset. It differs from release 1.1 only in the ring node and in
+scan chain 19.
+
+Cause
+~~~~~
+
+In release 1.1 the ring reset clears the node's write request. The core keeps
+a write that it has started, so a ring reset alone loses nothing. But the
+request is the only copy of a write that the core has not finished, and the
+core issues a write again after a core reset only while it still sees the
+request. A core reset that follows a ring reset before the write reaches its
+free cycle therefore loses the write, and so does a ring reset while ``clk``
+is stopped, since the core has not yet seen the request.
+
+RTL
+~~~
+
+``eco/write_keep/rtl.patch``, applied by ``make write-keep-sources`` to a copy
+of release 1.1's sources:
+
+- In ring reset the request holds its value instead of clearing, and the
+  acknowledge synchronizer (reset to low) keeps it high until the core
+  acknowledges after the reset.
+- A two-flop synchronizer without reset brings the core's reset into the ring
+  domain. The request clears only while the ring is in reset and this
+  synchronizer reads the core in reset. Without that clear the request, and
+  the staging register behind it, would hold an unknown value after power-up
+  and scan data after scan test.
+- The staging register is already loaded only while the node is free, so it
+  stays with the kept request.
+
+The interface defines overlap in pin terms, with margins for the new
+synchronizer: the core side from the fall of ``rst_n`` to two ``ring_clk``
+cycles after its rise (the core leaves reset four ``clk`` edges after the rise,
+and the synchronizer adds up to two ``ring_clk`` edges), the ring side from the
+fall of ``ring_rst_n`` to three cycles after its rise (the ring leaves reset
+four ``ring_clk`` edges after the rise). A clear that comes after the core has
+left reset does not lose the write by itself, since the core started it again
+at its first edge out of reset while the request still read high, but a
+further core reset before it completes does. The power-up overlap of eight
+``ring_clk`` cycles is twice what the two synchronizers need, so that a
+metastable first stage cannot leave the request set.
+
+Constraints and layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new crossing gets the bound of the other handshake levels (1 ns into its
+first stage, no hold check) in copies of the release's SDCs,
+``constraints/lpm_top_write_keep_*.sdc``. The slice does not change: the
+release takes release 1.1's slice as the hash select ECO builds it. The top is
+built afresh from the patched spine by release 1.0's top flow in its own
+folder (``make top-write-keep-views``), on the abstract of that slice, and is
+signed off as ``lpm_top_write_keep`` with release 1.1's top limits. The two
+new flops run on ``ring_clk`` and join scan chain 19 (189 flops), the first
+stage followed by its second.
