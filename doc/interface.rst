@@ -331,7 +331,8 @@ A ring reset alone:
   the ring is in reset. Words in flight through the node are lost, and a frame
   cut by the reset returns short or not at all;
 - keeps the accepted write, which completes in the core, also when ``clk`` is
-  stopped or the core is reset after the ring reset has ended. After the reset
+  stopped and through a later core reset that does not overlap it (below).
+  After the reset
   the node stays busy until the write is acknowledged and the core reads idle.
   The node reads the core again through its synchronizer, so a frame whose
   header is sampled at edge 5 or 6 after the pin rises returns busy;

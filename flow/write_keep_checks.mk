@@ -35,13 +35,20 @@ WK_CHECKS := $(addprefix write-keep-,flat-timing clock-report slice-budgets hold
 $(WK_CHECKS):
 	$(MAKE) --no-print-directory $(patsubst write-keep-%,hash-select-%,$@) $(WK_CHECK_VARIABLES)
 
+# The write keep bench by itself, on the patched sources. The sign-off command runs it only inside its coverage
+# and mutant checks, which count a failing run as an error and not as a caught fault, so its planted fault is
+# judged by this target.
+.PHONY: write-keep-bench
+write-keep-bench:
+	scripts/write_keep_bench.sh $(abspath $(BUILD))/sims_write_keep/write_keep_bench
+
 # The release's floorplan and scan check of the top, on the 1.3 top's floorplan and placement.
 write-keep-top-floorplan:
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	    $(BUILD)/lpm_top_write_keep/2_floorplan.odb $(BUILD)/lpm_top_write_keep/3_place.odb
 
 # Every check runs, and the last line counts the checks that failed.
-WK_ALL_CHECKS := $(WK_CHECKS) write-keep-top-floorplan
+WK_ALL_CHECKS := $(WK_CHECKS) write-keep-bench write-keep-top-floorplan
 
 write-keep-checks:
 	@failed=""; for check in $(WK_ALL_CHECKS); do \
