@@ -13,7 +13,8 @@ WK_TOP_RTL = $(filter-out $(WK_SLICE_FILES),$(shell jq -r '.files[]' $(WK_TOP_DE
 WK_TOP_VARIABLES = TOP_BUILD=$(abspath $(WK_TOP_BUILD)) TOP_ABSTRACT=$(abspath $(WK_SLICE_BUILD))/abstract \
     TOP_SLICE_GDS=$(abspath $(WK_SLICE_BUILD))/6_final.gds TOP_DESIGN=$(WK_TOP_DESIGN) \
     TOP_SLICE_DESIGN=designs/lpm_slice_hash_select.json 'TOP_RTL=$(WK_TOP_RTL)' \
-    TOP_SDC=$(CURDIR)/constraints/lpm_top_write_keep_func.sdc TOP_SHIFT_SDC=$(CURDIR)/constraints/lpm_top_write_keep_shift.sdc
+    TOP_SDC=$(CURDIR)/constraints/lpm_top_write_keep_func.sdc TOP_SHIFT_SDC=$(CURDIR)/constraints/lpm_top_write_keep_shift.sdc \
+    TOP_SLICE_RESET_DRIVER=INVx3_ASAP7_75t_L
 
 WK_TOP_STAGES = synth floorplan place cts grt route eco final gds views
 .PHONY: $(addprefix top-write-keep-,$(WK_TOP_STAGES))

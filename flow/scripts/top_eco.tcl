@@ -214,6 +214,28 @@ puts "Output paths: $output_swaps buffers and inverters to LVT"
 set scan_swaps [paths_to_lvt [find_timing_paths -through [get_pins {u_slice*/scan_out[*]}] -path_delay max \
   -scenes slow -group_path_count 100 -endpoint_path_count 1]]
 puts "Slice scan outputs: $scan_swaps buffers and inverters to LVT"
+
+# SLICE RESET DRIVERS
+# The slice's share of the rst_n budget counts from its port, so the port's slew is the slice's time. In the
+# first build of release 1.3 an INVx1 drove each port and its wire at 226 ps of slew at SS, the slice's hold
+# buffer behind the port took 84 ps, and the slice side missed by 10.9 ps. Where the build names a master in
+# TOP_SLICE_RESET_DRIVER, the inverter that drives each slice's rst_n takes it.
+if {[info exists ::env(TOP_SLICE_RESET_DRIVER)] && $::env(TOP_SLICE_RESET_DRIVER) ne ""} {
+  set reset_master [[ord::get_db] findMaster $::env(TOP_SLICE_RESET_DRIVER)]
+  if {$reset_master eq "NULL"} { error "no master $::env(TOP_SLICE_RESET_DRIVER)" }
+  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set net [[[ord::get_db_block] findInst $slice] findITerm rst_n]
+    set driver ""
+    foreach iterm [[$net getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match INV* [[$driver getMaster] getName]]} {
+      error "$slice/rst_n is not driven by an inverter"
+    }
+    puts "Slice reset driver [$driver getName]: [[$driver getMaster] getName] to [$reset_master getName]"
+    $driver swapMaster $reset_master
+  }
+}
 puts "Worst setup slack at slow after the swaps: [worst_slack max slow] ps"
 
 # REPAIR
