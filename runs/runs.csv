@@ -127,3 +127,8 @@ trial1,lpm_top_1200,place,-0.0573,,,,,,,362e9d0,release 1.1 RTL at 0.833 ns on t
 build1,lpm_slice_1200,signoff,0.0580,,0.0061,,0,1336.6,9118,ca4c9e8,fresh 1.2 slice (85 min at 12 threads); mending extended for the hold_data[8] short (dfca490); SIGNOFF PASS 29 with --record; release PASS 30 with faults 2 of 2
 build1,lpm_top_1200,signoff,0.0102,,0.0032,,0,2287.2,14348,ca4c9e8,ECO then trim of 25 delay cells and 18 clock buffer swaps by endpoint; SIGNOFF FAIL only on clocks (ring leaf slew 98.0 ps at TT on 5 pins; pending); IR 1.48%; 146.5 mW
 build1,both,checks,0.0121,,0.0032,,,,,ca4c9e8,make speed-1200-checks: 14 of 15; slice budgets fail on the spine's result hold at FF (-9.5 ps, release split of 7 ps); insertion 355.8 ps, skew 64.4 ps; idle 5.25% TT 7.51% SS (estimate)
+wk_trial,lpm_top_write_keep,signoff,0.0577,,0.0038,,,,,03faa70,release 1.3 top on release 1.0's slice abstract (5 threads); sign-off timing groups only (slack clocks constrained exceptions sdc crossings equiv electrical) pass
+wk1,lpm_slice_hash_select,signoff,0.0075,,0.0062,,0,1411.7,6650,03faa70,release 1.1's slice rebuilt on this machine (12 then 7 threads); SIGNOFF PASS 31 with record 20 of 20; release PASS
+wk1,lpm_top_write_keep,signoff,0.0353,,0.0038,,0,2309.0,14612,03faa70,fresh 1.3 top (8 threads); every check passes but faults (write_keep_bad unjudged by coverage and mutants); own checks 12 of 13 with the slice side of rst_n at -10.9 ps (INVx1 driver at 226 ps slew)
+wk2,lpm_top_write_keep,signoff,0.0415,,0.0031,,0,2309.1,14612,0462ea3,INVx3 LVT driver on each slice rst_n in the ECO; SIGNOFF PASS 30 with --record; IR 1.30%; 128.6 mW; clock slew 57.7 ps at TT
+wk2,both,checks,0.0442,,0.0031,,,,,0462ea3,make write-keep-checks: 14 of 14; slice side of rst_n +11.6 ps; insertion 360.1 ps skew 52.6 ps; idle 4.49% TT 6.98% SS (estimate)

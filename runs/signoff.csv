@@ -116,16 +116,16 @@ lpm_top_write_keep,bench_full_start_ns,17572.2
 lpm_top_write_keep,bench_idle_end_ns,20612
 lpm_top_write_keep,bench_idle_start_ns,19612
 lpm_top_write_keep,bench_lookups_per_cycle,4
-lpm_top_write_keep,cell_area_um2,2309.01
+lpm_top_write_keep,cell_area_um2,2309.12
 lpm_top_write_keep,core_area_um2,105628
 lpm_top_write_keep,die_area_um2,107065
 lpm_top_write_keep,excepted_endpoints,2392
 lpm_top_write_keep,exceptions,28
-lpm_top_write_keep,hold_slack_ns,0.003772
+lpm_top_write_keep,hold_slack_ns,0.003086
 lpm_top_write_keep,max_delays_ns,1
 lpm_top_write_keep,period_ns,1
-lpm_top_write_keep,power_mw,128.559
-lpm_top_write_keep,setup_slack_ns,0.035345
+lpm_top_write_keep,power_mw,128.557
+lpm_top_write_keep,setup_slack_ns,0.041537
 lpm_top_write_keep,synth_cells,7429
 lpm_top_write_keep,timed_endpoints,18632
-lpm_top_write_keep,wire_length_um,268624
+lpm_top_write_keep,wire_length_um,268577

@@ -7,14 +7,82 @@ locator by a bucket select, a parallel compare of eight 64-bit interval start
 points, a precomputed best-match table, attribute and behavior decode, and a
 CRC-32 flow hash into a weighted ECMP group, whose member slot software takes
 from one of four groups of hash bits (release 1.1). Software writes the tables through
-a register ring on its own clock. The block is built in ASAP7 at 1.0 GHz
-(releases 1.0 and 1.1) and at 1.2 GHz (release 1.2) as two levels: four hardened slices (`lpm_slice`, eleven SRAM macros each) as mirrored
+a register ring on its own clock, and the ring node keeps a write that it has
+accepted through a ring reset (release 1.3). The block is built in ASAP7 at 1.0 GHz
+(releases 1.0, 1.1 and 1.3) and at 1.2 GHz (release 1.2) as two levels: four hardened slices (`lpm_slice`, eleven SRAM macros each) as mirrored
 pairs around a spine (`lpm_top`) that holds the request and result stages, the
 ring node, the write crossing and the root clock gates.
 
 ![Routed top with the four slices](runs/lpm_top_routed.png)
 
+## Release 1.3 (write keep): signed off in the working tree (run `wk2`)
+
+Release 1.3 is release 1.1 with a ring node that keeps a table write which
+has returned accepted through a ring reset. In releases 1.0 to 1.2 a ring
+reset cleared the node's write request, so a write that the core had not yet
+completed was lost when a core reset followed, or when `clk` was stopped
+until after the ring reset, although its frame had returned accepted. The
+change is the patch `eco/write_keep/rtl.patch` (the request holds in ring
+reset, and clears only while a new synchronizer of the core reset reads the
+core in reset too, as at power-up), with the interface's rules on
+overlapping resets, power-up, scan test and stopped clocks (*Embayment-LPM
+interface*, sections Resets, Software ordering rules, Clocking and power and
+*Release 1.3*). The plan is in *Embayment-LPM plan*, *Write keep (release
+1.3)*; the record is `runs/write_keep.rst`.
+
+The slice is release 1.1's, built by the hash select ECO as `make signoff-1.1`
+builds it. The top is built afresh from the patched spine by release 1.0's
+top flow, on release 1.0's floorplan and that slice's abstract, in
+`build/lpm_top_write_keep`, with release 1.1's top limits
+(`signoff/lpm_top_write_keep.toml`) and the release's SDCs plus the new
+crossing's bound (`constraints/lpm_top_write_keep_*.sdc`).
+
+Figures come from run `wk2`, built step by step in the working tree on
+2026-12-24 (flow of 0462ea3), not yet from a clean-checkout `make signoff`.
+
+| Target | Limit | Release 1.1 (clean checkout) | Release 1.3 (`wk2`) |
+|---|---|---|---|
+| Sign-off, slice | SIGNOFF PASS | PASS, 30 checks | the same slice, rebuilt here: PASS, 31 checks, `record` 20 of 20 against release 1.1's rows; release run PASS |
+| Sign-off, top | SIGNOFF PASS | PASS, 32 checks | PASS, 30 checks (`frozen` not applicable), first run with `--record`; `faults` 4 of 4 |
+| Release run, top | SIGNOFF PASS with `--release` | PASS, `faults` 10 of 10 | PASS, 31 checks; `faults` 12 of 12 caught, `record` 21 of 21 |
+| Setup at SS | met at 1.0 GHz | top +62.5 ps, flat +40.2 ps | top +41.5 ps, flat +44.2 ps |
+| Hold | met | top +3.2 ps, flat +3.2 ps at FF | top +3.1 ps, flat +3.1 ps at FF |
+| Insertion, skew | 590 ps, 100 ps | 352.9 ps, 56.1 ps | 360.1 ps, 52.6 ps at SS (flat) |
+| Clock slew at TT | 60 ps | 55.5 ps | 57.7 ps |
+| Static IR drop | 2.5% top | 1.30% (128.5 mW) | 1.30% (128.6 mW) |
+| Slice port budgets | both sides meet | +7.7 ps | +1.1 ps (slice side of `u_slice0/scan_out[3]` at SS); `rst_n` slice side +11.6 ps |
+| Idle standard-cell power | 15% of full load | 4.49% TT, 6.98% SS (estimate) | 4.49% TT, 6.98% SS (estimate) |
+| Own checks | all pass | 14 of 14 | 14 of 14 (`make write-keep-checks`) |
+| Function | lock, design, bench, coverage, mutants | pass | pass: lines and branches 100%, mutants 29 of 30 and 20 of 20, with the write keep bench |
+| Scan chains | chains pass | spine 1,142, 1,142, 1,140, 187 | spine 1,142, 1,142, 1,140, 189; scan shift passes |
+
+- The write keep bench (`tests/write_keep/lpm_write_keep_tb.sv`) runs 32
+  cases a seed: eight reset orders (ring then core, ring with `clk`
+  stopped, core then ring, each alone, two of each, overlapping) at four
+  places of the write, with every lookup checked. It passes on the patched
+  RTL and fails on every seed with the planted fault `write_keep_bad`
+  (release 1.1's node). The sign-off command runs an extra bench only inside
+  `coverage` and `mutants`, which count a failing run of it as an error and
+  not as a caught fault, so the fault is judged by the bench run by itself
+  (`make write-keep-bench`).
+- A reading of the change found three serious faults in the documents
+  (overlap stated without the synchronizer's lag, an ambiguous resend rule,
+  and the kept request after scan test), all corrected before the build
+  (run record, *RTL and benches*).
+- The first build (`wk1`) missed the slice budgets on the slice's side of
+  `rst_n` (-10.9 ps at SS): an INVx1 drove each slice's port at 226 ps of
+  slew. The top's ECO now gives those four inverters an INVx3 LVT.
+- The one surviving mutant of the top's draw (number 7) holds the tap count
+  of slice 1 loaded, so that its clock gate never closes. No port of the
+  block changes with it; the clock gating check judges it, and its planted
+  fault `load_always` is the same change, which that check catches.
+
+![Routed 1.3 top](runs/lpm_top_write_keep_routed.png)
+
 ## Release 1.2 (1.2 GHz speed grade): built, slice signed off, top open
+
+Release 1.2 keeps release 1.1's ring node, so the write loss that release 1.3
+mends is still in it, and it has not been built again since.
 
 Release 1.2 is release 1.1's block, hash select included, closed at a core
 clock of 1.2 GHz (0.833 ns) at SS in release 1.1's footprint, so that it drops
@@ -261,7 +329,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the lock comparison, the reference model's tests, the patched sources
 of release 1.1 with their four-state and clock gating runs and the function
 checks of both ECO configurations, the 1.2 sources and the function checks of
-both 1.2 configurations, the function checks of
+both 1.2 configurations, the 1.3 sources with their four-state and clock
+gating runs, the write keep bench and the function check of the 1.3 top, the
+function checks of
 both levels (`signoff run --only lock,design,bench,coverage,mutants`), the flow
 of both levels through placement, the floorplan and scan check of each placed
 level (also seen failing on a broken copy of the top), the four-state run, the
@@ -272,9 +342,19 @@ Other targets: `make views` builds both levels to GDS and writes the hand-off
 views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) under
 `build/LEVEL/views` (the SDCs written as plain SDC by the timer).
 
-`make signoff` builds release 1.2 at both levels, signs off and release-runs
-both 1.2 configurations and runs every own check on the 1.2 build
-(`make speed-1200-checks`, 15 checks), in three phases: the slice to its
+`make signoff` builds release 1.3, signs off and release-runs its top and
+release 1.1's slice, and runs every own check on the 1.3 build (`make
+write-keep-checks`, 14 checks), in four phases at pinned thread counts: the
+released slice to its views (12 threads) beside the 1.3 sources and their
+RTL simulations; the slice ECO to its views (7 threads) beside the 1.3 top's
+function checks; the 1.3 top to its views (8 threads) beside the slice ECO's
+sign-off and release runs (4 threads); the top's sign-off (10 threads) and
+release run (12 threads) beside the own checks. It has not yet run whole from
+a clean checkout; run `wk2` ran its steps one by one.
+
+`make signoff-1.2` builds release 1.2 at both levels, signs off and
+release-runs both 1.2 configurations and runs every own check on the 1.2
+build (`make speed-1200-checks`, 15 checks), in three phases: the slice to its
 views (12 threads) beside the 1.2 sources; the top to its views (10 threads)
 beside the slice's sign-off and release runs (4 threads); the top's sign-off
 (10 threads) and release run (12 threads) beside the own checks (2 threads a
@@ -315,7 +395,11 @@ changes. Build results go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Figures in this section come from the commits named with them. Release 1.2
+Figures in this section come from the commits named with them. Release 1.3
+is built in the working tree (run `wk2`, flow of 0462ea3): its top is signed
+off (SIGNOFF PASS, 30 checks) and release-run (PASS, `faults` 12 of 12), release 1.1's slice rebuilt
+on this machine signs off and release-runs as before, and 14 of 14 own checks
+pass; see *Release 1.3*. Release 1.2
 is built (run `build1`, flow of ca4c9e8): its slice is signed off (SIGNOFF
 PASS and release PASS), its top fails sign-off only on the clock slew of one
 ring clock leaf (a `signoff/pending` row), and 14 of its 15 own checks pass;
@@ -326,7 +410,37 @@ levels, and every own check passes. Release 1.1 is built and signed off
 from a clean checkout of d150d36 (run record *Hash select ECO*, *Sixth
 pass: clean checkout*).
 
-Closed in this landing (release 1.2 and release 1.1's follow-ups):
+Closed in this landing (release 1.3):
+
+- A table write that returned accepted is no longer lost when a core reset
+  follows a ring reset or a ring reset comes while `clk` is stopped
+  (`eco/write_keep/rtl.patch`, write keep bench and its fault).
+- The interface and integration notes now state: ring words at edges 1 and
+  2 of a ring reset are forwarded and parsed; a trailer within three
+  `ring_clk` edges of a core reset may still be accepted and is written
+  after it; acceptance after a core reset that came and went since the
+  header; when `clk` and `ring_clk` may stop and what happens to frames
+  meanwhile; overlapping resets in pin terms, with the resend rule; the
+  power-up sequence, also after scan test.
+- The 1.3 top: built, signed off, own checks 14 of 14; the slice's side of
+  `rst_n` mended by a stronger driver in the top's ECO.
+
+Open for release 1.3:
+
+- No clean-checkout `make signoff` yet, and no second build compared.
+- Thin margins: hold +3.1 ps at FF (top and flat), the slice's side of
+  `u_slice0/scan_out[3]` +1.1 ps at SS.
+- The write keep bench's planted fault is judged by `make write-keep-bench`,
+  because the sign-off command's `coverage` and `mutants` count a failing
+  run of an extra bench as an error, not as a caught fault.
+- The bench allows either outcome for overlapping resets, and reaches the
+  window between a row's write and its acknowledge only by aim, since the
+  interface gives no latency for the crossing.
+- Duplicated lines that `duplicates` reports between the new bench and the
+  other benches (clocks, finish, frame driving) and between the 1.3 make
+  files and their release 1.1 and 1.2 models.
+
+Closed in the previous landing (release 1.2 and release 1.1's follow-ups):
 
 - Release 1.2's trial, RTL fixes, constraints, footprint, flow and own checks
   (run record *Speed grade 1.2 GHz*); review rows S1 to S6 and a second
@@ -335,7 +449,7 @@ Closed in this landing (release 1.2 and release 1.1's follow-ups):
 - The flow hash BDD check retired; the configuration write bench and its
   fault added to both release 1.1 configurations and both 1.2 ones.
 
-Closed in the previous landing:
+Closed in an earlier landing:
 
 - `make signoff` from a clean checkout: 3 h 20 min 40 s, no step failed; both ECO
   configurations SIGNOFF PASS and release PASS, every own check passing.
