@@ -451,3 +451,70 @@ before the first full run. What it found and what was done:
      - ``scan_in_q`` and ``scan_out_q`` need a lint waiver, since bit 19 is
        on ``ring_clk``.
      - Kept; listed.
+
+Write keep (release 1.3)
+------------------------
+
+The RTL change, the changed interface, integration notes and plan, the new
+SDCs and the configuration were read by one reviewer before the build, with
+simulations of random resets, clock stops and frames (150 seeds) and of
+directed cases on the patched RTL. No accepted write was lost outside the
+overlap rule, nothing hung, and no unknown value remained after power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 20
+
+   * - Id
+     - Finding
+     - Fix
+     - Covered by
+   * - W1
+     - Serious. Overlap was stated as both domains in reset at once, but the
+       node reads the core's reset through a synchronizer, so a ring reset
+       that starts a few ns after the core has left reset still clears the
+       request, and a third reset then loses the write.
+     - Overlap defined in pin terms with margins (interface, Resets); the
+       plan's claim that such a clear costs nothing withdrawn.
+     - Interface text; the write keep bench keeps resets that must not
+       overlap at least six ``ring_clk`` cycles apart.
+   * - W2
+     - Serious. "Send the last frame again" after overlapping resets lost
+       rows when read literally (11 of 150 runs).
+     - Software ordering rules: the last frame accepted before the resets,
+       then every frame sent since, in order, before any new frame.
+     - Interface text.
+   * - W3
+     - Serious. After scan test the request and staging register hold scan
+       data, which a pair of resets that do not overlap now keeps and
+       writes.
+     - The power-up sequence is required after scan test too (interface,
+       Resets; integration notes, Scan).
+     - Interface and integration text.
+   * - W4
+     - A sentence on frames while ``clk`` is stopped was false: the node
+       takes one frame at most.
+     - Restated.
+     - Write keep bench, stopped clock cases.
+   * - W5
+     - The power-up overlap of four ``ring_clk`` cycles left one cycle of
+       margin in simulation, and the rule stood in three places.
+     - Eight cycles, stated in the interface's Resets section.
+     - Four-state run; the write keep bench holds both resets 13 cycles at
+       power-up.
+   * - W6
+     - Stale scan chain 19 count and release statements.
+     - Chain 19 given as 189 flops for release 1.3.
+     - Floorplan and scan check of the 1.3 top.
+   * - W7
+     - "``test_mode`` bypasses both synchronizers" became ambiguous.
+     - "both reset synchronizers".
+     - Interface text.
+   * - W8
+     - Edge counts on acceptance after a core reset hold only with "may".
+     - Kept with "may".
+     - Interface text.
+   * - W9
+     - Style: port grouping of the new input, figurative comments, colons.
+     - Corrected in the patch and the documents.
+     - Reading.

@@ -75,22 +75,22 @@ at SS, 20 ps at TT, 7 ps at FF). The derivation is in the plan, section Port
 budgets. The worst slack of each side is from the flat timing of the sixth pass
 over SS and FF (run record *Sixth pass*).
 
-==========================  =====  ===========  ===========  ===========  ===============  ===============
-Ports                       Mode   Spine share  Slice share  Hold         Spine setup/hold  Slice setup/hold
-==========================  =====  ===========  ===========  ===========  ===============  ===============
-``req_*``                   func   400 ps in    570 ps       at mean      +168.2 / +13.9   +259.8 / +19.8
-``wr_valid`` to ``wr_data`` func   400 ps in    570 ps       at mean      +113.9 / +16.0   +321.8 / +17.6
-``rst_n``                   func   400 ps in    570 ps       at mean      +102.9 / +57.9   +28.5 / +26.5
-``res_*``                   func   400 ps out   570 ps       split        +228.2 / +5.1    +295.9 / +9.8
-``wr_done``                 func   400 ps out   570 ps       at mean      +172.9 / +61.5   +344.4 / +63.1
-``scan_in``                 func   750 ps in    220 ps       at mean      +18.8 / +98.0    +18.8 / +15.7
-``scan_out[0]``             func   750 ps out   220 ps       at mean      +36.0 / +147.6   +49.4 / +41.1
-``scan_out[1]``             func   750 ps out   220 ps       at mean      +43.5 / +141.6   +29.4 / +43.5
-``scan_out[2]``             func   740 ps out   230 ps       at mean      +52.3 / +134.2   +50.0 / +46.9
-``scan_out[3]``             func   780 ps out   190 ps       at mean      +80.1 / +146.0   +10.1 / +47.7
-Scan ports                  shift  4.0 ns       5.97 ns      at mean      +668.8 / +98.0   +5768.8 / +15.7
-Other ports                 shift  3.0 ns       6.97 ns      as in func   +2702.9 / +5.1   +6640.2 / +9.8
-==========================  =====  ===========  ===========  ===========  ===============  ===============
+===========================  =====  ===========  ===========  ===========  ================  ================
+Ports                        Mode   Spine share  Slice share  Hold         Spine setup/hold  Slice setup/hold
+===========================  =====  ===========  ===========  ===========  ================  ================
+``req_*``                    func   400 ps in    570 ps       at mean      +168.2 / +13.9    +259.8 / +19.8
+``wr_valid`` to ``wr_data``  func   400 ps in    570 ps       at mean      +113.9 / +16.0    +321.8 / +17.6
+``rst_n``                    func   400 ps in    570 ps       at mean      +102.9 / +57.9    +28.5 / +26.5
+``res_*``                    func   400 ps out   570 ps       split        +228.2 / +5.1     +295.9 / +9.8
+``wr_done``                  func   400 ps out   570 ps       at mean      +172.9 / +61.5    +344.4 / +63.1
+``scan_in``                  func   750 ps in    220 ps       at mean      +18.8 / +98.0     +18.8 / +15.7
+``scan_out[0]``              func   750 ps out   220 ps       at mean      +36.0 / +147.6    +49.4 / +41.1
+``scan_out[1]``              func   750 ps out   220 ps       at mean      +43.5 / +141.6    +29.4 / +43.5
+``scan_out[2]``              func   740 ps out   230 ps       at mean      +52.3 / +134.2    +50.0 / +46.9
+``scan_out[3]``              func   780 ps out   190 ps       at mean      +80.1 / +146.0    +10.1 / +47.7
+Scan ports                   shift  4.0 ns       5.97 ns      at mean      +668.8 / +98.0    +5768.8 / +15.7
+Other ports                  shift  3.0 ns       6.97 ns      as in func   +2702.9 / +5.1    +6640.2 / +9.8
+===========================  =====  ===========  ===========  ===========  ================  ================
 
 Both sides meet on every port. The thinnest shares are the spine's hold on the
 result ports at FF (5.1 ps) and both sides of ``scan_in`` setup at SS (18.8 ps).

@@ -584,15 +584,15 @@ for each port group the window between the latest time the slice gives and the
 latest time the spine accepts at the slice pin, and put the boundary near its
 middle:
 
-==============  ======================  =============  ==========
-Ports           Window at SS (ps)       Boundary (ps)  Budget
-==============  ======================  =============  ==========
-``scan_in``     734.1 to 773.8          750            input 750 ps
-``scan_out[0]`` 188.8 to 243.3          220            output 750 ps
-``scan_out[1]`` 200.2 to 230.6          220            output 750 ps
-``scan_out[2]`` 219.7 to 243.7          230            output 740 ps
-``scan_out[3]`` 167.2 to 207.5          190            output 780 ps
-==============  ======================  =============  ==========
+===============  ======================  =============  =============
+Ports            Window at SS (ps)       Boundary (ps)  Budget
+===============  ======================  =============  =============
+``scan_in``      734.1 to 773.8          750            input 750 ps
+``scan_out[0]``  188.8 to 243.3          220            output 750 ps
+``scan_out[1]``  200.2 to 230.6          220            output 750 ps
+``scan_out[2]``  219.7 to 243.7          230            output 740 ps
+``scan_out[3]``  167.2 to 207.5          190            output 780 ps
+===============  ======================  =============  =============
 
 An output boundary lies at 970 ps less the budget. At FF every window is
 more than 240 ps wide. The last flop of chain 2 lies farther from its pin than
