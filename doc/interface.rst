@@ -451,10 +451,11 @@ Chip integration may rely on the following:
   when ``clk`` runs again, since every count above is in edges of ``clk``.
   The result of a request taken at edge k comes out at edge k + 15, and an
   accepted write takes effect at its point (`Software view of the tables`_),
-  however long ``clk`` stops in between.
+  however long ``clk`` stops in between. No number of edges needs to pass
+  after the last request or trailer before ``clk`` stops.
 - While ``clk`` is stopped, the node reads the core as it was at the stop. If
-  the core was idle then (`Ring node`_), the node accepts one frame for this
-  block, which is written once ``clk`` runs again, also after a ring reset in
+  the core was idle then (`Ring node`_) and the node holds no accepted write,
+  the node accepts one frame for this block, which is written once ``clk`` runs again, also after a ring reset in
   between. Every other frame for this block returns busy until ``clk`` runs.
 
 Releases
