@@ -72,6 +72,8 @@ Figures come from run `wk2`, built step by step in the working tree on
 - The first build (`wk1`) missed the slice budgets on the slice's side of
   `rst_n` (-10.9 ps at SS): an INVx1 drove each slice's port at 226 ps of
   slew. The top's ECO now gives those four inverters an INVx3 LVT.
+- CI (`.ci/run` with an empty HOME) on a fresh clone of 0462ea3: 27
+  passed, 0 failed, in 10 min 50 s.
 - The one surviving mutant of the top's draw (number 7) holds the tap count
   of slice 1 loaded, so that its clock gate never closes. No port of the
   block changes with it; the clock gating check judges it, and its planted
