@@ -429,7 +429,9 @@ Closed in this landing (release 1.3):
 
 Open for release 1.3:
 
-- No clean-checkout `make signoff` yet, and no second build compared.
+- No clean-checkout `make signoff` yet. A second build of the top matched
+  byte for byte through the ECO's placement; its final databases were not
+  compared (run record, *Not run*).
 - Thin margins: hold +3.1 ps at FF (top and flat), the slice's side of
   `u_slice0/scan_out[3]` +1.1 ps at SS.
 - The write keep bench's planted fault is judged by `make write-keep-bench`,
