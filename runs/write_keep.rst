@@ -142,8 +142,9 @@ Not run
 - No clean-checkout ``make signoff`` of release 1.3; the figures come from
   the working tree.
 - A second build of the 1.3 top (same commit, 8 threads, folder
-  ``lpm_top_write_keep_repeat``) gave the same synthesis netlist and the same
-  routed and ECO-placed databases byte for byte (``5_2_route.odb``,
-  ``5_3_eco_unrouted.odb``); its ECO route had not ended at landing, so the
-  final databases were not compared.
+  ``lpm_top_write_keep_repeat``) gave the same synthesis netlist, databases
+  (``5_2_route``, ``5_3_eco``, ``6_final``), DEF, netlist view and Liberty
+  view byte for byte, and the same SPEF apart from its header. The GDS files
+  differ in 1,098 bytes, which were not examined (GDS stores dates in each
+  structure's header).
 - Release 1.2 keeps release 1.1's ring node and was not rebuilt.

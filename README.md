@@ -429,9 +429,9 @@ Closed in this landing (release 1.3):
 
 Open for release 1.3:
 
-- No clean-checkout `make signoff` yet. A second build of the top matched
-  byte for byte through the ECO's placement; its final databases were not
-  compared (run record, *Not run*).
+- No clean-checkout `make signoff` yet. A second build of the top gave the
+  same databases, DEF and views byte for byte (SPEF apart from its header;
+  the GDS differs in 1,098 bytes, not examined; run record, *Not run*).
 - Thin margins: hold +3.1 ps at FF (top and flat), the slice's side of
   `u_slice0/scan_out[3]` +1.1 ps at SS.
 - The write keep bench's planted fault is judged by `make write-keep-bench`,
