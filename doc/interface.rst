@@ -342,10 +342,12 @@ A ring reset alone:
 Lookups are unaffected by a ring reset, and frames by a core reset except as
 stated.
 
-Two resets overlap when the time from the fall of ``rst_n`` to two
-``ring_clk`` cycles after its rise meets the time from the fall of
-``ring_rst_n`` to three ``ring_clk`` cycles after its rise. The margins cover
-the two-flop synchronizer through which the node reads the core's reset.
+Two resets overlap when the time from the second ``clk`` edge after the fall
+of ``rst_n`` to two ``ring_clk`` cycles after the fourth ``clk`` edge after its
+rise meets the time from the fall of ``ring_rst_n`` to three ``ring_clk``
+cycles after its rise. The core side counts ``clk`` edges, so it lasts while
+``clk`` is stopped. The node reads the core's reset through a two-flop
+synchronizer, which the margins cover.
 
 - Core and ring resets that do not overlap, in either order, keep an accepted
   write as each reset does alone.

@@ -972,12 +972,16 @@ of release 1.1's sources:
 - The staging register is already loaded only while the node is free, so it
   stays with the kept request.
 
-The interface defines overlap in pin terms, with margins for the new
-synchronizer: the core side from the fall of ``rst_n`` to two ``ring_clk``
-cycles after its rise (the core leaves reset four ``clk`` edges after the rise,
-and the synchronizer adds up to two ``ring_clk`` edges), the ring side from the
-fall of ``ring_rst_n`` to three cycles after its rise (the ring leaves reset
-four ``ring_clk`` edges after the rise). A clear that comes after the core has
+The interface defines overlap at the pins and in edges, with margins for the
+new synchronizer. The core side runs from the second ``clk`` edge after the
+fall of ``rst_n`` to two ``ring_clk`` cycles after the fourth ``clk`` edge after
+its rise, which is where the core's reset level, the synchronizer's input,
+falls and rises, plus up to two ``ring_clk`` edges through the synchronizer.
+It is counted in ``clk`` edges and not in time from the rated clock, because
+``clk`` may stop or run slow while the core is in reset, and the level then
+stays low until the core's fourth edge after the rise. The ring side runs from
+the fall of ``ring_rst_n`` to three cycles after its rise (the ring leaves
+reset four ``ring_clk`` edges after the rise). A clear that comes after the core has
 left reset does not lose the write by itself, since the core started it again
 at its first edge out of reset while the request still read high, but a
 further core reset before it completes does. The power-up overlap of eight
