@@ -237,7 +237,7 @@ flow-ci: slice-place slice-check slice-early top-place top-check top-early
 
 CI_STEPS = lock model-test four-state clock-gating clock-gating-faults function-slice function-top \
     hash-select-sources model-test-hash-select hash-select-four-state hash-select-clock-gating hash-select-clock-gating-faults \
-    function-hash-select speed-1200-sources function-slice-1200 function-top-1200 \
+    function-hash-select speed-1200-sources function-slice-1200 function-top-1200 speed-1200-write-keep-bench \
     write-keep-sources write-keep-four-state write-keep-clock-gating write-keep-bench function-top-write-keep \
     slice-place slice-check slice-early top-place top-check top-early
 

@@ -91,6 +91,12 @@ set_max_delay 833 -ignore_clock_latency -from [get_cells {u_crossing.core_busy*}
 # A level that changes at any time has no hold relation to the capturing clock.
 set_false_path -hold -from [get_cells {u_crossing.core_busy*}] -to $busy_sync
 
+# The core's reset is bounded to one core cycle into the first stage of its synchronizer in the ring domain.
+set core_reset_sync [get_pins {u_node.u_core_reset_sync.first_stage*/D}]
+set_max_delay 833 -ignore_clock_latency -from [get_cells {u_core_reset.reset_n*}] -to $core_reset_sync
+# A level that changes at any time has no hold relation to the capturing clock.
+set_false_path -hold -from [get_cells {u_core_reset.reset_n*}] -to $core_reset_sync
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -465,8 +465,8 @@ Releases
 
 This note describes release 1.3. Release 1.3 is release 1.1 with a ring node
 that keeps an accepted write through a ring reset (`Release 1.3`_). Release 1.0
-differs from release 1.1 only in the hash select, and release 1.2 only in its
-clock, scan chains and slice reset register.
+differs from release 1.1 only in the hash select, and release 1.2 from release
+1.3 only in its clock, scan chains and slice reset register.
 
 ============================  ==============================  ==============================
 Item                          Release 1.0                     Release 1.1
@@ -488,9 +488,9 @@ release 1.0 do not apply to it.
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 is release 1.1 at a core clock of 1.2 GHz. Its function,
-registers, ports and pins are release 1.1's, and latency stays 15 cycles at
-the pins (12.5 ns) and 11 in a slice.
+Release 1.2 is release 1.1 at a core clock of 1.2 GHz, with the ring node of
+release 1.3. Its function, registers, ports, pins and resets are release
+1.3's, and latency stays 15 cycles at the pins (12.5 ns) and 11 in a slice.
 
 ============================  ==============================  ==============================
 Item                          Release 1.1                     Release 1.2
@@ -499,8 +499,9 @@ Item                          Release 1.1                     Release 1.2
 Request to result             15 ns                           12.5 ns
 Scan chains 0 to 15           363 to 404 flops, slice chains  383 flops, the slice chain and
                               wired to the pins               a register at each end
-Scan chains 16 to 19          1,142, 1,142, 1,140 and 187     1,144, 1,144, 1,142 and 189
+Scan chains 16 to 19          1,142, 1,142, 1,140 and 187     1,144, 1,144, 1,142 and 191
 Slice ``rst_n``               Registered in the spine         Registered in the slice
+Accepted write in ring reset  Cleared                         Kept, as in release 1.3
 ============================  ==============================  ==============================
 
 Every top-level chain of release 1.2 starts in a register beside its
@@ -512,16 +513,16 @@ included). Scan patterns of release 1.1 do not apply to release 1.2.
 Each slice registers its ``rst_n`` port itself in release 1.2, so the slice
 acts on a level of ``rst_n`` one edge after it samples it, and the spine
 drives the port from the core reset one edge earlier than in release 1.1.
-Seen at the block's pins the resets behave as in release 1.1.
+Seen at the block's pins the resets behave as in release 1.3.
 
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 differs from release 1.1 only in the ring node. Releases 1.0 to
-1.2 clear the node's write request in a ring reset, so that a write which the
+Release 1.3 differs from release 1.1 only in the ring node. Releases 1.0 and
+1.1 clear the node's write request in a ring reset, so that a write which the
 core has not completed is lost when a core reset follows, or when ``clk`` is
-stopped until after the ring reset. Release 1.3 keeps the request as `Resets`_
-states, and needs the power-up sequence given there after power-up and after
-scan test. The node's synchronizer of the core reset adds two flops on
-``ring_clk`` to scan chain 19 (189 flops), so scan patterns of release 1.1 do
-not apply to release 1.3.
+stopped until after the ring reset. Releases 1.2 and 1.3 keep the request as
+`Resets`_ states, and need the power-up sequence given there after power-up
+and after scan test. The node's synchronizer of the core reset adds two flops
+on ``ring_clk`` to scan chain 19 (189 flops in release 1.3, 191 in release
+1.2), so scan patterns of release 1.1 do not apply to release 1.3.

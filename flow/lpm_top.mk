@@ -15,8 +15,10 @@ TOP_SLICE_DESIGN ?= designs/lpm_slice.json
 TOP_FOOTPRINT ?=
 TOP_TRIM_DELAY_CELLS ?= 0
 TOP_HOLD_BY_ENDPOINT ?= 0
-# Release 1.3 gives each slice's rst_n port a stronger driver in the ECO.
+# Release 1.3 gives each slice's rst_n port a stronger driver in the ECO, and the grade moves a split clock
+# leaf's buffer to the registers that it keeps.
 TOP_SLICE_RESET_DRIVER ?=
+TOP_LEAF_BUFFER_MOVE ?= 0
 TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -33,6 +35,7 @@ TOP_ORFS_RESULTS = $(TOP_BUILD)/orfs/results/asap7/lpm_top/base
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) SLICE_ABSTRACT=$(TOP_ABSTRACT) TOP_SDC=$(TOP_SDC) \
 	$(if $(TOP_FOOTPRINT),FOOTPRINT=$(abspath $(TOP_FOOTPRINT))) TOP_TRIM_DELAY_CELLS=$(TOP_TRIM_DELAY_CELLS) \
 	TOP_HOLD_BY_ENDPOINT=$(TOP_HOLD_BY_ENDPOINT) TOP_SLICE_RESET_DRIVER=$(TOP_SLICE_RESET_DRIVER) \
+	TOP_LEAF_BUFFER_MOVE=$(TOP_LEAF_BUFFER_MOVE) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -91,7 +94,7 @@ $(TOP_BUILD)/extract.stamp: $(TOP_BUILD)/5_route.odb lpm-top-always
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb lpm-top-always
 	$(call top_stamp,$< $(TOP_BUILD)/5_2_route_slow.spef $(TOP_BUILD)/5_2_route_fast.spef $(TOP_SDC) $(TOP_SLICE_LIBS) \
 		$(TOP_SLICE_TYPICAL) $(TOP_SLICE_CLOCK) $(TOP_SETUP) $(TOP_SCRIPTS)/top_scene.tcl $(TOP_SCRIPTS)/top_eco.tcl \
-		$(TOP_SCRIPTS)/route_retry.tcl $(TOP_SCRIPTS)/route_retry_session.tcl,$(if $(TOP_SLICE_RESET_DRIVER),reset_driver=$(TOP_SLICE_RESET_DRIVER)))
+		$(TOP_SCRIPTS)/route_retry.tcl $(TOP_SCRIPTS)/route_retry_session.tcl,$(if $(TOP_SLICE_RESET_DRIVER),reset_driver=$(TOP_SLICE_RESET_DRIVER))$(if $(filter 1,$(TOP_LEAF_BUFFER_MOVE)), leaf_buffer_move=1))
 
 $(TOP_BUILD)/trim.stamp: $(TOP_BUILD)/5_3_eco.odb lpm-top-always
 	$(call top_stamp,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SLICE_TYPICAL) $(TOP_SLICE_CLOCK) $(TOP_SETUP) \

@@ -19,7 +19,7 @@ $(addprefix slice-1200-,$(S1200_SLICE_STAGES)):
 S1200_TOP_VARIABLES = TOP_BUILD=$(abspath $(S1200_TOP_BUILD)) TOP_ABSTRACT=$(abspath $(S1200_SLICE_BUILD))/abstract \
     TOP_SLICE_GDS=$(abspath $(S1200_SLICE_BUILD))/6_final.gds TOP_DESIGN=$(S1200_TOP_DESIGN) TOP_SLICE_DESIGN=$(S1200_SLICE_DESIGN) \
     TOP_SDC=$(CURDIR)/constraints/lpm_top_1200_func.sdc TOP_SHIFT_SDC=$(CURDIR)/constraints/lpm_top_1200_shift.sdc \
-    TOP_FOOTPRINT=flow/lpm_top_1200/footprint.tcl TOP_TRIM_DELAY_CELLS=1 TOP_HOLD_BY_ENDPOINT=1
+    TOP_FOOTPRINT=flow/lpm_top_1200/footprint.tcl TOP_TRIM_DELAY_CELLS=1 TOP_HOLD_BY_ENDPOINT=1 TOP_LEAF_BUFFER_MOVE=1
 
 S1200_TOP_STAGES = synth floorplan place cts grt route eco final gds views
 .PHONY: $(addprefix top-1200-,$(S1200_TOP_STAGES))

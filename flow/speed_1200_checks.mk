@@ -67,7 +67,7 @@ $(S1200_LAYOUT_CHECKS):
 
 # SIMULATIONS ON THE 1.2 NETLISTS
 # Every top chain holds its slice chain or spine flops and two pipeline registers.
-S1200_SIMS := $(addprefix speed-1200-,scan-shift idle-power four-state clock-gating clock-gating-faults)
+S1200_SIMS := $(addprefix speed-1200-,scan-shift idle-power four-state clock-gating clock-gating-faults write-keep-bench)
 .PHONY: $(S1200_SIMS)
 
 speed-1200-scan-shift:
@@ -93,6 +93,10 @@ speed-1200-clock-gating:
 speed-1200-clock-gating-faults:
 	$(s1200_rtl) && CLOCK_GATING_RTL_DIR=$(S1200_CHECK_SOURCES)/rtl CLOCK_GATING_DESIGN=$(S1200_CHECK_DESIGN) \
 	    scripts/clock_gating.sh --faults tests/clock_gating/faults $(S1200_SIMS_BUILD)/clock_gating_faults
+
+# Kept writes against ring and core resets, at the grade's clock.
+speed-1200-write-keep-bench:
+	scripts/write_keep_bench.sh $(S1200_SIMS_BUILD)/write_keep_bench $(S1200_CHECK_SOURCES) $(S1200_CHECK_DESIGN) 0.833
 
 # FLOORPLAN AND SCAN CHECKS
 # The 1.2 slice keeps release 1.1's core, so its utilization at the floorplan is what the new synthesis

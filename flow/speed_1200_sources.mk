@@ -1,10 +1,11 @@
 # SPEED GRADE 1.2 GHZ SOURCES
-# The grade takes the hash select copy whole, patches its RTL and adds its own tests. The function is
+# The grade takes the hash select copy whole, patches its RTL, adds its own tests and takes release 1.3's
+# ring node patch, so that a ring reset keeps an accepted write for the core. The function of the tables is
 # unchanged, so the vectors stay the ones that the hash select model wrote.
 BUILD ?= build
 SPEED_1200_BUILD := $(BUILD)/speed_1200
 SPEED_1200_SRC := $(SPEED_1200_BUILD)/src
-SPEED_1200_PATCHES = $(sort $(wildcard eco/speed_1200/*.patch))
+SPEED_1200_PATCHES = $(sort $(wildcard eco/speed_1200/*.patch)) eco/write_keep/rtl.patch
 SPEED_1200_INPUTS = $(HASH_SELECT_BUILD)/sources.stamp $(SPEED_1200_PATCHES) flow/speed_1200_sources.mk
 
 .PHONY: speed-1200-sources speed-1200-always reset-equivalence-1200 reset-equivalence-1200-faults

@@ -3,11 +3,13 @@ set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 work="${1:-$root/build/sims_write_keep/write_keep_bench}"
 sources="${2:-build/write_keep/src}"
+design="${3:-designs/lpm_top_write_keep.json}"
+period="${4:-1.0}"
 mkdir -p "$work"
 cd "$root"
 
 # The design file's RTL, taken from the given copy so that a fault planted there is what runs.
-rtl=$(jq -r '.files[]' designs/lpm_top_write_keep.json | sed "s#^build/write_keep/src/#$sources/#")
+rtl=$(jq -r '.files[]' "$design" | sed "s#^build/[a-z_0-9]*/src/#$sources/#")
 test -n "$rtl"
 scripts/kit_cell_models.sh "$work" $rtl
 
@@ -23,7 +25,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lpm_wri
 # RUNS
 failed=0
 for seed in 1 2 3; do
-  timeout 300 "$work/obj/Vlpm_write_keep_tb" +verilator+quiet +seed=$seed +period_ns=1.0 > "$work/seed_$seed.log" 2>&1 || true
+  timeout 300 "$work/obj/Vlpm_write_keep_tb" +verilator+quiet +seed=$seed +period_ns=$period > "$work/seed_$seed.log" 2>&1 || true
   if [ "$(grep '^BENCH' "$work/seed_$seed.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$work/seed_$seed.log"; then
     echo "seed $seed: BENCH PASS"
   else

@@ -151,3 +151,29 @@ plusargs = ["+seed=1", "+seed=2"]
 name = "select_lag_bad"
 build = "patch -p1 -d build/speed_1200/src < tests/cases/select_lag_bad.patch"
 fails = "bench"
+
+# WRITE KEEP BENCH
+# Accepted writes against ring and core resets in every order, apart and overlapping, and against a ring
+# reset while clk is stopped. Every write that the block keeps must reach its table.
+[[extra_bench]]
+top = "lpm_write_keep_tb"
+files = ["build/speed_1200/src/rtl/lpm_bit_sync.sv",
+         "build/speed_1200/src/rtl/lpm_clock_gate.sv",
+         "build/speed_1200/src/rtl/lpm_reset_sync.sv",
+         "build/speed_1200/src/rtl/lpm_ring_node.sv",
+         "build/speed_1200/src/rtl/lpm_write_crossing.sv",
+         "build/speed_1200/src/rtl/lpm_tap_control.sv",
+         "build/speed_1200/src/rtl/lpm_pipe_port.sv",
+         "build/speed_1200/src/rtl/lpm_top.sv",
+         "build/speed_1200/src/tb/lpm_ref_pkg.sv",
+         "tests/write_keep/lpm_write_keep_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+# The ring reset clears the request as in release 1.1. Coverage and mutants take a failing run of an extra
+# bench as an error, so the write keep bench is run by itself on the planted copy.
+[[fault]]
+name = "write_keep_bad"
+build = "patch -p1 -d build/speed_1200/src < tests/cases/write_keep_bad.patch"
+command = "make speed-1200-write-keep-bench"
+says = "WRITE KEEP BENCH FAIL"

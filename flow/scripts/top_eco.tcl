@@ -128,7 +128,19 @@ foreach net [$block getNets] {
     set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
     lappend parts [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $group]
   }
-  lassign [lindex [lsort -real -index 0 $parts] end] distance x y group
+  set parts [lsort -real -index 0 $parts]
+  lassign [lindex $parts end] distance x y group
+
+  # In the first 1.2 build the part that stayed with the buffer was the ring registers at the spine's centre,
+  # 100 um from it, and their clock pins reached 98 ps at TT. Where the build sets TOP_LEAF_BUFFER_MOVE, the
+  # buffer moves to the middle of the part that it keeps.
+  if {[info exists ::env(TOP_LEAF_BUFFER_MOVE)] && $::env(TOP_LEAF_BUFFER_MOVE) eq "1"} {
+    lassign [lindex $parts 0] kept_distance kept_x kept_y
+    $driver setLocation [expr {int($kept_x)}] [expr {int($kept_y)}]
+    $driver setPlacementStatus PLACED
+    puts [format "Clock leaf %s buffer moved %.1f um to its registers" [$net getName] \
+      [expr {$kept_distance / [$block getDbUnitsPerMicron]}]]
+  }
   set input ""
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
