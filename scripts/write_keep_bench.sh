@@ -14,12 +14,15 @@ test -n "$rtl"
 scripts/kit_cell_models.sh "$work" $rtl
 
 # BUILD
+# Verilator looks for a named file in the include folders first, and the source copy holds a copy of tests/,
+# so the project's own files are named by absolute path.
 rm -rf "$work/obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lpm_write_keep_tb -Mdir "$work/obj" \
-  -j 2 --timescale 1ns/1ps -Itests/four_state -I"$sources" \
-  "$work/cells.v" "$work/icg_cells.v" tests/scan/icg_model.v \
-  tests/four_state/sram_model.v tests/four_state/fakeram_256x128.v tests/four_state/fakeram7_256x32.v \
-  $rtl "$sources/tb/lpm_ref_pkg.sv" tests/write_keep/lpm_write_keep_tb.sv > "$work/build.log" 2>&1 \
+  -j 2 --timescale 1ns/1ps -I"$root/tests/four_state" -I"$sources" \
+  "$work/cells.v" "$work/icg_cells.v" "$root/tests/scan/icg_model.v" \
+  "$root/tests/four_state/sram_model.v" "$root/tests/four_state/fakeram_256x128.v" \
+  "$root/tests/four_state/fakeram7_256x32.v" \
+  $rtl "$sources/tb/lpm_ref_pkg.sv" "$root/tests/write_keep/lpm_write_keep_tb.sv" > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; echo "WRITE KEEP BENCH FAIL: build"; exit 1; }
 
 # RUNS

@@ -14,6 +14,8 @@ module lpm_write_keep_tb;
   localparam int MAX_ERRORS = 12;
   localparam int NEVER = 1 << 30;
   localparam real RING_NS = 4.0;
+  localparam real EDGE_MARGIN = 0.05;           // least distance of a planned ring edge from a clk edge
+  localparam real HELD = 1.0e12;                // release time of a trailer not yet placed
 
   // table contents
   localparam logic [3:0] SELECT_BUCKET = 4'd0;
@@ -22,6 +24,8 @@ module lpm_write_keep_tb;
   localparam logic [7:0] KEY_ROW = 8'd7;
   localparam logic [3:0] BUCKET_MISS = 4'b0010;
   localparam logic [3:0] BELOW_FIRST = 4'b0100;
+  localparam logic [127:0] ZERO_ENTRY = {119'd0, 1'b1, KEY_ROW};
+  localparam logic [2:0] ZERO_SLOT = 3'd6;      // H[2:0] of the all-zero message
 
   // reset orders, each with its own bucket
   localparam int RING_THEN_CORE = 0;
@@ -32,6 +36,13 @@ module lpm_write_keep_tb;
   localparam int TWO_RINGS = 5;
   localparam int TWO_CORES = 6;
   localparam int OVERLAP = 7;
+  localparam int ZERO_KIND = RING_THEN_CORE;    // the bucket that the all-zero request reads
+
+  // directed cases
+  localparam int RUNNING_RING_CORE = 0;
+  localparam int STOPPED_RING_ONLY = 1;
+  localparam int STOPPED_CORE_RING = 2;
+  localparam int DIRECTED_CASES = 3;
 
   // where the write stands at the first reset
   localparam int CROSSING = 0;
@@ -117,8 +128,12 @@ module lpm_write_keep_tb;
     return {order, ", ", point};
   endfunction
 
-  always @(posedge clk)
+  real last_clk_rise = 0.0;
+
+  always @(posedge clk) begin
     edges <= edges + 1;
+    last_clk_rise = $realtime;
+  end
 
   // WATCHED BUCKETS
   // A bucket without an open write must show its settled status. With a write open, requests up to the
@@ -311,6 +326,7 @@ module lpm_write_keep_tb;
 
   request_record in_flight [$];
   bit traffic_on = 1'b0;
+  bit directed = 1'b0;                          // all-zero requests for the directed cases
   int active_kind = 0;
   int next_free = 0;
   int gap_after_free = FREE_GAP;
@@ -325,6 +341,11 @@ module lpm_write_keep_tb;
     logic [127:0] destination;
     logic [287:0] request;
     request_record record;
+    if (directed) begin
+      drive_directed();
+      return;
+    end
+
     edge_number = edges + 1;
     if (!traffic_on || edge_number >= next_free) begin
       if (traffic_on) begin
@@ -439,6 +460,9 @@ module lpm_write_keep_tb;
   int frames_returned = 0;
   int frames_short = 0;
   int last_attempts = 0;
+  real trailer_not_before = 0.0;                // a held trailer waits for its planned ring edge
+  real last_ring_rise = 0.0;
+  event trailer_taken;
 
   function automatic void watch_ring_output();
     if (!judging || ring_out_valid === 1'b0)
@@ -467,7 +491,8 @@ module lpm_write_keep_tb;
   always @(negedge ring_clk) begin
     logic [33:0] word;
     watch_ring_output();
-    if (ring_queue.size() > 0 && !(ring_gaps && $urandom % 4 == 0)) begin
+    if (ring_queue.size() > 0 && !(ring_queue[0][33] && $realtime < trailer_not_before - EDGE_MARGIN) &&
+        !(ring_gaps && $urandom % 4 == 0)) begin
       word = ring_queue.pop_front();
       ring_in_valid = 1'b1;
       ring_in_first = word[32];
@@ -490,9 +515,13 @@ module lpm_write_keep_tb;
     end
   end
 
-  always @(posedge ring_clk)
-    if (trailer_on_input)
+  always @(posedge ring_clk) begin
+    last_ring_rise = $realtime;
+    if (trailer_on_input) begin
       trailer_edge = edges;
+      -> trailer_taken;
+    end
+  end
 
   // Sends one frame to slice 0 and sends it again while it returns busy.
   task automatic ring_write(input logic [3:0] select, input logic [7:0] row, input logic [127:0] data,
@@ -770,6 +799,203 @@ module lpm_write_keep_tb;
     settle_watch(kind);
   endtask
 
+  // DIRECTED CASES
+  // The all-zero request reads bucket 0 and is sent at every edge but one in FREE_GAP. The frame under test
+  // makes the entry point at the key row, and each case resets the block around that write.
+  bit directed_idle = 1'b0;
+  int free_phase = 0;                           // free edges are those equal to it modulo FREE_GAP
+  bit planning = 1'b0;
+  int plan_lead = 0;                            // edges from the edge being driven to the planned free edge
+  int plan_offset = 0;                          // edges from the planned free edge to the trailer
+  int planned_free_edge = -1;
+
+  function automatic string directed_name(int number);
+    case (number)
+      RUNNING_RING_CORE: return "directed, clk running, ring reset then core reset";
+      STOPPED_RING_ONLY: return "directed, ring reset while clk is stopped";
+      default: return "directed, core pulse while clk is stopped, then ring reset";
+    endcase
+  endfunction
+
+  // Takes the planned free edge if a ring edge falls in the clk cycle at the offset from it, clear of the clk
+  // edges on either side, and no free edge of the present spacing comes first.
+  function automatic void plan_trailer(int edge_number);
+    real half;
+    real cycle_start;
+    real ring_edge;
+    if ((free_phase - edge_number % FREE_GAP + FREE_GAP) % FREE_GAP < plan_lead)
+      return;
+    half = $realtime - last_clk_rise;
+    cycle_start = $realtime + half + 2.0 * half * real'(plan_lead + plan_offset);
+    ring_edge = last_ring_rise + RING_NS * $ceil((cycle_start + EDGE_MARGIN - last_ring_rise) / RING_NS);
+    if (ring_edge > cycle_start + 2.0 * half - EDGE_MARGIN)
+      return;
+    planning = 1'b0;
+    planned_free_edge = edge_number + plan_lead;
+    free_phase = planned_free_edge % FREE_GAP;
+    trailer_not_before = ring_edge - RING_NS / 2.0;
+  endfunction
+
+  function automatic void drive_directed();
+    int edge_number;
+    request_record record;
+    edge_number = edges + 1;
+    if (planning)
+      plan_trailer(edge_number);
+    if (directed_idle || edge_number % FREE_GAP == free_phase) begin
+      req_valid[0] = 1'b0;
+      req_data[0] = {random128(), random128(), 32'($urandom)};
+      return;
+    end
+
+    record.sample_edge = edge_number;
+    record.kind = ZERO_KIND;
+    record.tag = 9'd0;
+    record.slot = ZERO_SLOT;
+    in_flight.push_back(record);
+    req_valid[0] = 1'b1;
+    req_data[0] = 288'd0;
+    requests_sent++;
+  endfunction
+
+  // The trailer of the queued frame is held until the planner has placed it.
+  task automatic place_trailer(input int lead, input int offset);
+    while (ring_queue.size() != 1)
+      @(negedge ring_clk);
+    plan_lead = lead;
+    plan_offset = offset;
+    planning = 1'b1;
+    @(trailer_taken);
+    trailer_not_before = 0.0;
+    if (trailer_edge != planned_free_edge + offset)
+      fail($sformatf("bench: trailer after edge %0d, planned %0d edges from the free edge %0d", trailer_edge,
+                     offset, planned_free_edge));
+  endtask
+
+  task automatic send_entry(output int trailer_at);
+    bit accepted;
+    ring_write(SELECT_BUCKET, bucket_row(ZERO_KIND), ZERO_ENTRY, 1, accepted, trailer_at);
+    if (accepted)
+      note_accepted(ZERO_KIND, trailer_at);
+  endtask
+
+  // With clk stopped, the edges that count the pulse come when clk runs again.
+  task automatic pulse_core_pin(input real width);
+    rst_n = 1'b0;
+    note_core_fall();
+    #(width);
+    rst_n = 1'b1;
+    note_core_rise();
+    reset_log = {reset_log, $sformatf(" core pulse of %0.2f ns at %0d", width, edges)};
+  endtask
+
+  // Trailer five cycles after a free edge, half a ring cycle of ring reset in the next ring cycle, and four
+  // cycles of core reset about 15 ns after the ring has left reset, all before the next free edge.
+  task automatic running_ring_core(output int trailer_at);
+    trailer_not_before = HELD;
+    fork
+      send_entry(trailer_at);
+      begin
+        place_trailer(0, 5);
+        set_ring_pin(1'b0);
+        #(RING_NS / 2.0);
+        ring_rst_n = 1'b1;
+        reset_log = {reset_log, $sformatf(" ring up %0d", edges)};
+
+        repeat (4)
+          @(posedge ring_clk);
+        #(13.75 + real'($urandom % 1000) / 1000.0);
+        core_reset(4);
+        if (edges >= planned_free_edge + FREE_GAP)
+          fail($sformatf("bench: rst_n rose after edge %0d, not before the free edge %0d", edges,
+                         planned_free_edge + FREE_GAP));
+      end
+    join
+  endtask
+
+  // 140 idle cycles, clk stopped, the frame, two ring cycles of ring reset three ring cycles after it
+  // returns, and clk back 12 ring cycles after that.
+  task automatic stopped_ring_only(output int trailer_at);
+    directed_idle = 1'b1;
+    wait_cycles(140);
+    clock_running = 1'b0;
+    reset_log = {reset_log, $sformatf(" clk stopped %0d", edges)};
+
+    send_entry(trailer_at);
+    wait_ring(2);
+    ring_reset(2);
+    #(12.0 * RING_NS);
+    clock_running = 1'b1;
+    directed_idle = 1'b0;
+    reset_log = {reset_log, " clk back"};
+  endtask
+
+  // Trailer one cycle before a free edge, clk stopped about five cycles later, a whole rst_n pulse, and a
+  // ring reset of one to three ring cycles four ring cycles after it. The core reset counts from the second
+  // clk edge after the fall, so clk runs again only three ring cycles after ring_rst_n rises, or the two
+  // resets would overlap.
+  task automatic stopped_core_ring(output int trailer_at);
+    real ring_rise;
+    trailer_not_before = HELD;
+    fork
+      send_entry(trailer_at);
+      begin
+        place_trailer(4, -1);
+        wait_cycles(5);
+        clock_running = 1'b0;
+        reset_log = {reset_log, $sformatf(" clk stopped %0d", edges)};
+
+        wait_ring(1);
+        pulse_core_pin(0.1 + 5.9 * real'($urandom % 1000) / 999.0);
+        wait_ring(3);
+        ring_reset(1 + int'($urandom % 3));
+        ring_rise = $realtime;
+        #(3.0 * RING_NS + real'($urandom % 1000) / 1000.0);
+        clock_running = 1'b1;
+        reset_log = {reset_log, " clk back"};
+
+        repeat (2)
+          @(posedge clk);
+        if ($realtime <= ring_rise + 3.0 * RING_NS)
+          fail($sformatf("bench: second clk edge of the core pulse %0.3f ns after ring_rst_n rose",
+                         $realtime - ring_rise));
+      end
+    join
+  endtask
+
+  task automatic run_directed(input int number);
+    string name;
+    bit accepted;
+    int trailer_at;
+    logic [127:0] data;
+    name = directed_name(number);
+    reset_log = "";
+    instances++;
+
+    // write under test, with the node idle
+    wait_cycles(60);
+    open_watch(ZERO_KIND, BELOW_FIRST, name, suspect[ZERO_KIND]);
+    case (number)
+      RUNNING_RING_CORE: running_ring_core(trailer_at);
+      STOPPED_RING_ONLY: stopped_ring_only(trailer_at);
+      STOPPED_CORE_RING: stopped_core_ring(trailer_at);
+    endcase
+    wait_settled(ZERO_KIND);
+    $display("%s: trailer after edge %0d,%s; new entry from edge %0d, required after edge %0d", name, trailer_at,
+             reset_log, first_new[ZERO_KIND], deadline[ZERO_KIND]);
+
+    // entry back to a miss, accepted at the first attempt
+    settle_watch(ZERO_KIND);
+    data = random128();
+    data[8] = 1'b0;
+    open_watch(ZERO_KIND, BUCKET_MISS, {name, ", next frame"}, suspect[ZERO_KIND]);
+    ring_write(SELECT_BUCKET, bucket_row(ZERO_KIND), data, 1, accepted, trailer_at);
+    if (accepted)
+      note_accepted(ZERO_KIND, trailer_at);
+    wait_settled(ZERO_KIND);
+    settle_watch(ZERO_KIND);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -860,6 +1086,14 @@ module lpm_write_keep_tb;
       ring_write(SELECT_BUCKET, bucket_row(index), data, ATTEMPTS, accepted, trailer_at);
     end
     wait_cycles(120);
+
+    // directed cases
+    free_phase = int'($urandom % FREE_GAP);
+    directed = 1'b1;
+    wait_cycles(2 * LATENCY);
+    for (int number = 0; number < DIRECTED_CASES; number++)
+      run_directed(number);
+    directed = 1'b0;
 
     // traffic with one free edge in 64
     next_free = edges + 2 + int'($urandom % FREE_GAP);
