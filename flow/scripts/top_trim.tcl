@@ -93,36 +93,18 @@ if {[llength $chosen]} {
 # HOLD ON THE EXTRACTED ECO
 # The ECO times the nets of a split clock leaf with no wires. In the second 1.2 build the copy of one ring
 # leaf, fed over 160 um of its parent net, clocked the ring output registers up to 59 ps after the others,
-# and ring_in_first missed hold at FF by 30.8 ps here and by 19.5 ps at sign-off. The misses left on the
-# extracted ECO are repaired with the ECO's margin.
+# and ring_in_first missed hold at FF by 30.8 ps here and by 19.5 ps at sign-off. The ring domain's misses
+# left on the extracted ECO are repaired with the ECO's margin. The clk domain's are the hold stage's: a
+# repair of both domains put 290 hold buffers among the request pins, the route lengthened the feed of
+# pipeline 1's clock gate from 20.5 to 29.6 fF, and its registers missed hold by 23.7 ps at FF.
 free_test_controls
+set_false_path -hold -to [get_clocks clk]
 repair_hold 5
 foreach corner {slow typical fast} {
-  puts "Worst hold slack at $corner after the repair: [worst_slack min $corner] ps"
+  puts "Worst ring_clk hold slack at $corner after the repair: [worst_slack min $corner] ps"
 }
 puts "Worst setup slack at slow after the repair: [worst_slack max slow] ps"
-
-# Clock buffers and gates keep their places while the new cells are legalized. Without that, the hold
-# buffers of the second 1.2 build moved the clock gate of pipeline 1's request registers, whose feed wire
-# grew by 9 fF and clocked them 13 ps later at FF.
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
-      lappend clock_cells $inst
-    }
-  }
-}
-foreach inst $clock_cells {
-  $inst setPlacementStatus LOCKED
-}
 detailed_placement
-foreach inst $clock_cells {
-  $inst setPlacementStatus PLACED
-}
-puts "Clock cells held in place: [llength $clock_cells]"
 check_placement -verbose
 set rerouted 0
 foreach net [$block getNets] {
