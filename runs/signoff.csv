@@ -78,19 +78,19 @@ lpm_top_1200,bench_full_start_ns,18550.8
 lpm_top_1200,bench_idle_end_ns,21086
 lpm_top_1200,bench_idle_start_ns,20252
 lpm_top_1200,bench_lookups_per_cycle,4
-lpm_top_1200,cell_area_um2,2287.21
+lpm_top_1200,cell_area_um2,2292.47
 lpm_top_1200,core_area_um2,105628
 lpm_top_1200,die_area_um2,107065
-lpm_top_1200,excepted_endpoints,2388
-lpm_top_1200,exceptions,24
-lpm_top_1200,hold_slack_ns,0.003153
+lpm_top_1200,excepted_endpoints,2392
+lpm_top_1200,exceptions,28
+lpm_top_1200,hold_slack_ns,0.003269
 lpm_top_1200,max_delays_ns,0.833
 lpm_top_1200,period_ns,0.833
-lpm_top_1200,power_mw,146.545
-lpm_top_1200,setup_slack_ns,0.010219
-lpm_top_1200,synth_cells,7499
-lpm_top_1200,timed_endpoints,18784
-lpm_top_1200,wire_length_um,247544
+lpm_top_1200,power_mw,146.493
+lpm_top_1200,setup_slack_ns,0.013696
+lpm_top_1200,synth_cells,7500
+lpm_top_1200,timed_endpoints,18792
+lpm_top_1200,wire_length_um,241190
 lpm_top_hash_select,bench_cycles,20631
 lpm_top_hash_select,bench_full_end_ns,19552.2
 lpm_top_hash_select,bench_full_start_ns,17572.2
