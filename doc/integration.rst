@@ -223,9 +223,12 @@ outline and placement of both levels are release 1.0's, so a chip floorplan
 made for release 1.0 takes release 1.1 unchanged. Release 1.3 takes release
 1.1's slice and writes its top's views into ``build/lpm_top_write_keep/views``
 (``make top-write-keep-views``); its top is built afresh on release 1.0's
-floorplan, with the same ports, pins and outline. ``make signoff`` builds and
+floorplan, with the same ports, pins and outline. Release 1.2 writes its
+views into ``build/lpm_slice_1200/views`` and ``build/lpm_top_1200/views``
+(``make slice-1200-views top-1200-views``). ``make signoff`` builds and
 signs off release 1.3 with every check of the project's own, ``make
-signoff-1.1`` release 1.1, and ``make signoff-1.0`` release 1.0 alone. Release 1.0 is
+signoff-1.2`` release 1.2, ``make signoff-1.1`` release 1.1, and ``make
+signoff-1.0`` release 1.0 alone. Release 1.0 is
 commit 516d89f, built and signed off from a clean checkout (run record
 *Release 1.0*). No view is kept in the repository. Each
 corner's Liberty view is written in a session of its own, from the functional
@@ -269,12 +272,12 @@ tree against them, and the slice port budgets count from that mean.
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1's block at a core clock of 1.2 GHz, in release
-1.1's outline, with its pins, slice places and bumps where release 1.1 has
-them, so it drops into the same place in the chip. These notes hold for it
-except as follows. Figures are from the build of run ``build1`` (run record
-*Speed grade 1.2 GHz*), whose top is not yet signed off: a ring clock leaf
-misses the clock slew limit.
+Release 1.2 is release 1.1's block at a core clock of 1.2 GHz, with release
+1.3's ring node, in release 1.1's outline, with its pins, slice places and
+bumps where release 1.1 has them, so it drops into the same place in the chip.
+Resets, start-up and kept writes are as for release 1.3. These notes hold for
+it except as follows. Figures are from the build of run ``build2`` (run record
+*Speed grade 1.2 GHz*, *Write keep*).
 
 ==============================  ==============================  ==============================
 Item                            Release 1.1                     Release 1.2
@@ -286,9 +289,9 @@ Crossing and raw reset bounds   1.0 ns                          833 ps, both mod
 Slice ports (spine's share)     400 ps a side                   333 ps a side, 500 ps on
                                                                 ``rst_n`` and the scan ports
 Scan chains 0 to 15             363 to 404 flops                383 flops each
-Scan chains 16 to 19            1,142, 1,142, 1,140, 187        1,144, 1,144, 1,142, 189
-Insertion, pin to latest sink   352.9 ps at SS                    355.8 ps at SS, 239.9 ps at FF
-Skew across slices and spine    56.1 ps                         64.4 ps at SS, 58.5 ps at FF
+Scan chains 16 to 19            1,142, 1,142, 1,140, 187        1,144, 1,144, 1,142, 191
+Insertion, pin to latest sink   352.9 ps at SS                  364.6 ps at SS, 246.2 ps at FF
+Skew across slices and spine    56.1 ps                         73.0 ps at SS, 62.3 ps at FF
 Power at TT, workload           128.5 mW                        146.5 mW
 Macro power for IR analysis     3 mW, 1 mW                      3.6 mW, 1.2 mW
 Static IR drop, top             1.30%                           1.48%
@@ -303,10 +306,14 @@ Static IR drop, top             1.30%                           1.48%
 - The chip's clock tree feeds ``clk`` early by the block's insertion delay, as
   for release 1.1, and the port budgets count from the mean clock arrival at
   the block's registers.
-- Idle standard-cell power is measured at 1.2 GHz: 5.25% of full load at TT and 7.51% at SS on the routed build (an estimate, since the SRAM models are typical only).
+- Idle standard-cell power is measured at 1.2 GHz: 5.23% of full load at
+  TT and 7.50% at SS on the routed build (an estimate, since the SRAM models
+  are typical only).
 - The slices' result hold split stays 37, 20 and 7 ps at SS, TT and FF, as
-  in release 1.1. On the 1.2 build the spine's share at FF misses by 9.5 ps
-  while flat hold meets by 3.2 ps, so the split is to be derived again.
+  in release 1.1, and both sides of the result ports meet it on the 1.2
+  build. The spine misses its share on two other slice inputs by up to
+  2.0 ps (setup on ``wr_valid`` at SS, hold on ``wr_addr`` at FF) while flat
+  timing meets.
 
 Estimates
 ---------

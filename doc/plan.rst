@@ -934,6 +934,14 @@ Closure
 - The hold stage's clock buffer swaps are also judged by endpoint: a swap
   stays when its endpoint gains hold at every corner, the worst hold does
   not fall and setup at SS keeps 5 ps.
+- The trim stage also repairs the ring domain's hold misses on the extracted
+  ECO. The ECO times a split clock leaf's nets with no wires, and a leaf's
+  copy can stand far from its parent's buffer. The clk domain's last misses
+  stay with the hold stage.
+- Where the ECO splits a clock leaf, the buffer that keeps part of it moves to
+  the middle of that part, as the copy stands among the other part. Left
+  where the tree builder put it, among sinks at the spine's centre and at the
+  east pins, one ring leaf's buffer stood 100 um from its registers.
 - The slice's mending also handles a net that turns back to its macro's edge
   one track below its pin's line.
 
@@ -942,7 +950,9 @@ Write keep (release 1.3)
 
 Release 1.3 is release 1.1 with a ring node that keeps an accepted write
 through a ring reset. It differs from release 1.1 only in the ring node and in
-scan chain 19.
+scan chain 19. Release 1.2 takes the same ring node, patch and SDC bound (one
+core cycle, 833 ps, there), and its top is built again from RTL on its
+unchanged slice.
 
 Cause
 ~~~~~

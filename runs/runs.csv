@@ -132,3 +132,8 @@ wk1,lpm_slice_hash_select,signoff,0.0075,,0.0062,,0,1411.7,6650,03faa70,release 
 wk1,lpm_top_write_keep,signoff,0.0353,,0.0038,,0,2309.0,14612,03faa70,fresh 1.3 top (8 threads); every check passes but faults (write_keep_bad unjudged by coverage and mutants); own checks 12 of 13 with the slice side of rst_n at -10.9 ps (INVx1 driver at 226 ps slew)
 wk2,lpm_top_write_keep,signoff,0.0415,,0.0031,,0,2309.1,14612,0462ea3,INVx3 LVT driver on each slice rst_n in the ECO; SIGNOFF PASS 30 with --record; IR 1.30%; 128.6 mW; clock slew 57.7 ps at TT
 wk2,both,checks,0.0442,,0.0031,,,,,0462ea3,make write-keep-checks: 14 of 14; slice side of rst_n +11.6 ps; insertion 360.1 ps skew 52.6 ps; idle 4.49% TT 6.98% SS (estimate)
+build2,lpm_slice_1200,signoff,0.0580,,0.0061,,0,1336.6,9118,36206f6,1.2 slice rebuilt unchanged (12 threads); SIGNOFF PASS 30 with record 20 of 20 against build1; release PASS with faults 3 of 3 (write_keep_bad added)
+build2a,lpm_top_1200,signoff,0.0097,,-0.0195,,,,,8615ddc,first final of the 1.2 top with the ring node and leaf buffer move; probe --only slack clocks: clock slew passes; hold FF -19.5 ps at ring_in_first (split leaf copy 160 um from its parent)
+build2b,lpm_top_1200,final,0.0112,,-0.0121,,,,,bcd7236,trim stage repairs hold of both domains (290 buffers): pipeline 1 clock gate feed 29.6 fF after the route; hold FF -23.7 ps before and -12.1 ps after the hold stage; not signed off
+build2,lpm_top_1200,signoff,0.0137,,0.0033,,0,2292.5,14371,36206f6,release 1.3 ring node; leaf buffer moved to its registers (clock slew 34.4 ps at TT); ring hold repaired in the trim stage (21 buffers); SIGNOFF PASS 30 with --record; release FAIL only on faults 14 of 15 (slice_budgets_bad unjudged while the slice budget check fails), record 21 of 21; IR 1.48%; 146.5 mW
+build2,both,checks,0.0134,,0.0033,,,,,36206f6,make speed-1200-checks: 15 of 16; slice budgets fail on the spine side (wr_valid setup -2.0 ps SS; wr_addr hold -1.4 ps FF); insertion 364.6 ps skew 73.0 ps; idle 5.23% TT 7.50% SS (estimate)

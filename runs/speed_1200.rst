@@ -263,3 +263,135 @@ Not run or not met
   1.2 levels have not been compared.
 - The result hold split and the slice's scan output budget (one budget for
   all four ports) were not derived again.
+
+Write keep (``build2``)
+-----------------------
+
+Release 1.2 took release 1.1's ring node, so a ring reset cleared the node's
+write request whether or not the core had finished the write, and a core
+reset after it, or a ring reset while ``clk`` was stopped, lost a write whose
+frame had returned accepted. The grade's sources now apply release 1.3's
+ring node patch after their own (8313d84), and the write keep bench gained
+three directed cases of such losses (8615ddc). On the grade's sources before
+the mend the bench fails on seeds 1 to 3, all three directed cases; on the
+patched sources it passes at 0.833 ns, and it fails again with the planted
+fault ``write_keep_bad``. The slice does not change. The top was built again
+from synthesis on the slice rebuilt at 12 threads, in run ``build2``.
+
+The slice came out as ``build1``'s: SIGNOFF PASS, 30 checks, ``record`` 20
+of 20 (setup +57.97 ps at SS, as recorded), release run PASS with ``faults``
+3 of 3.
+
+Clock leaves
+~~~~~~~~~~~~
+
+The tree builder again gave ``clknet_1_1_1_ring_clk_regs`` a buffer at
+x = 282.5 um with the ring registers at the spine's centre and chain 19's
+pipeline registers at the east pins among its sinks. The ECO now moves the
+buffer that keeps part of a split leaf to the middle of that part (8313d84)::
+
+    Clock leaf clknet_1_0_1_ring_clk_regs buffer moved 45.0 um to its registers
+    Clock leaf clknet_1_0_1_ring_clk_regs split, 97.6 ps at TT over 10 registers
+    Clock leaf clknet_1_1_1_ring_clk_regs buffer moved 90.0 um to its registers
+    Clock leaf clknet_1_1_1_ring_clk_regs split, 103.8 ps at TT over 8 registers
+
+A sign-off probe of that first final database (``--only slack,clocks``)
+passed the clock slew at TT, so both pending rows of the slew were taken out,
+and failed hold at FF::
+
+    fail hold/func/FF: -0.019509 ns (at least 0), ring_in_first to u_node.out_first$_SDFF_PN0_/D; 2 of 8517 endpoints miss
+
+The copy of ``clknet_1_0_1_ring_clk_regs`` stands among the ring registers
+at the west pins, fed over 160 um of its parent net (82.8 ps of wire, 250 ps
+of slew at its input at FF), and clocks ``u_node.out_first`` and
+``out_valid`` 59 ps after the ring's reference register. The ECO times a
+split leaf's nets with no wires, so its hold repair did not see the miss; the
+extracted ECO read -30.8 ps.
+
+Hold on the extracted ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trim stage, which loads the extracted ECO and routes every net again,
+now repairs hold misses left there with the ECO's margin. The first try
+(bcd7236) repaired both domains with 290 hold buffers and read +5.1 ps at FF
+in its session, but the final database missed by 23.7 ps at FF on pipeline
+1's request registers. That try also locked every cell that drives a clock
+net through the legalization, on the guess that the clock gate of those
+registers had moved. It had not: the trim database came out byte for byte as
+without the lock. The gate stands 115 um south of its feed buffer, and the
+feed net grew with each full route, once the hold buffers stood among the
+request pins near the gate:
+
+================================  =========  ==========  ========  ============
+Stage                             Feed net   Gate delay  Worst     Worst hold
+                                  at FF      at FF       hold, FF  after swaps
+================================  =========  ==========  ========  ============
+Route                             14.7 fF
+ECO (extracted)                   20.5 fF    59.2 ps     -30.8 ps
+Trim, both domains repaired       29.6 fF    72.3 ps     -23.7 ps  -12.1 ps
+Trim, ring domain repaired        \-                     -7.3 ps   +3.3 ps
+================================  =========  ==========  ========  ============
+
+The stage now repairs only the ring domain (36206f6): 21 hold buffers, ring
+hold +6.9 ps at FF in its session. The clk domain's last misses stay with the
+hold stage, which swapped two clock gates to LVT and three clock buffers to
+RVT::
+
+    Clock buffer clkbuf_leaf_19__3841_ to RVT: worst hold -0.6 to 2.2 ps, setup at SS 11.1 ps
+    Worst hold slack at fast: 3.3 ps
+    Worst setup slack at slow: 11.2 ps
+
+The lock was taken out again.
+
+Sign-off and own checks (``build2``)
+------------------------------------
+
+- Top (10 threads, with ``--record``, which rewrote its rows): SIGNOFF PASS,
+  30 checks. Setup +13.7 ps at SS, hold +3.3 ps at FF, clock slew 34.4 ps
+  at TT, port-register spread 20.2 ps (limit 41.7), IR drop 1.48%,
+  146.5 mW at TT. The two pending rows of the clock slew are gone.
+- Release run of the top (12 threads): SIGNOFF FAIL on ``faults`` alone,
+  14 of 15 caught (``write_keep_bad`` among them), ``record`` 21 of 21 against
+  the new rows. ``slice_budgets_bad`` cannot be judged while the slice budget
+  check fails without it::
+
+      error slice_budgets_bad: the command fails without the fault: make[2]: *** [flow/checks.mk:75: slice-budgets] Error 1
+- Own checks, ``make speed-1200-checks``: 15 of 16. Flat timing met (setup
+  +13.4 ps at SS, hold +3.3 ps at FF), insertion 364.6 ps at SS and
+  246.2 ps at FF, skew 73.0 and 62.3 ps, hold buffers 6.50% of the top's
+  cell area, scan shift through every chain (spine chains 1,144, 1,144, 1,142
+  and 191), idle power 5.23% at TT and 7.50% at SS at 1.2 GHz (estimate), the
+  write keep bench, and the floorplan and scan checks pass. The slice budget
+  check fails by small margins on the spine's side::
+
+      spine  setup  -2.0  1  u_slice0/wr_valid       (func, SS)
+      spine  hold   -1.4  2  u_slice2/wr_addr[5]     (func and shift, FF)
+
+  The result ports, which missed by 9.5 ps at FF in ``build1``, now keep
+  +9.6 ps on the spine's side and +16.1 ps on the slice's.
+
+======================================  ====================  ====================
+Top                                     ``build1``            ``build2``
+======================================  ====================  ====================
+Sign-off                                FAIL on ``clocks``    PASS, 30 checks
+Release run                             clocks, faults 13/14  faults 14 of 15
+Setup at SS, top and flat               +10.2, +12.1 ps       +13.7, +13.4 ps
+Hold at FF, top and flat                +3.2, +3.2 ps         +3.3, +3.3 ps
+Clock slew at TT                        98.0 ps               34.4 ps
+Insertion, skew at SS (flat)            355.8 ps, 64.4 ps     364.6 ps, 73.0 ps
+Hold buffers, top                       6.0%                  6.50%
+Chain 19                                189                   191
+Power at TT, IR drop                    146.5 mW, 1.48%       146.5 mW, 1.48%
+Idle power, TT and SS (estimate)        5.25%, 7.51%          5.23%, 7.50%
+Slice budgets, worst                    -9.5 ps, result hold  -2.0 ps, wr_valid setup
+======================================  ====================  ====================
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+- ``make signoff-1.2`` from a clean checkout; ``build2`` ran its steps one by
+  one in the working tree.
+- The slice budget check, above. The spine's share on ``wr_valid`` and
+  ``wr_addr`` is a post-route ECO of the top, not tried.
+- Thin margins: hold +3.3 ps at FF, flat setup +13.4 ps at SS.
+- A repeat build of the 1.2 top was not made.

@@ -8,7 +8,7 @@ points, a precomputed best-match table, attribute and behavior decode, and a
 CRC-32 flow hash into a weighted ECMP group, whose member slot software takes
 from one of four groups of hash bits (release 1.1). Software writes the tables through
 a register ring on its own clock, and the ring node keeps a write that it has
-accepted through a ring reset (release 1.3). The block is built in ASAP7 at 1.0 GHz
+accepted through a ring reset (releases 1.2 and 1.3). The block is built in ASAP7 at 1.0 GHz
 (releases 1.0, 1.1 and 1.3) and at 1.2 GHz (release 1.2) as two levels: four hardened slices (`lpm_slice`, eleven SRAM macros each) as mirrored
 pairs around a spine (`lpm_top`) that holds the request and result stages, the
 ring node, the write crossing and the root clock gates.
@@ -18,7 +18,7 @@ ring node, the write crossing and the root clock gates.
 ## Release 1.3 (write keep): signed off in the working tree (run `wk2`)
 
 Release 1.3 is release 1.1 with a ring node that keeps a table write which
-has returned accepted through a ring reset. In releases 1.0 to 1.2 a ring
+has returned accepted through a ring reset. In releases 1.0 and 1.1 a ring
 reset cleared the node's write request, so a write that the core had not yet
 completed was lost when a core reset followed, or when `clk` was stopped
 until after the ring reset, although its frame had returned accepted. The
@@ -56,12 +56,17 @@ Figures come from run `wk2`, built step by step in the working tree on
 | Function | lock, design, bench, coverage, mutants | pass | pass: lines and branches 100%, mutants 29 of 30 and 20 of 20, with the write keep bench |
 | Scan chains | chains pass | spine 1,142, 1,142, 1,140, 187 | spine 1,142, 1,142, 1,140, 189; scan shift passes |
 
-- The write keep bench (`tests/write_keep/lpm_write_keep_tb.sv`) runs 32
-  cases a seed: eight reset orders (ring then core, ring with `clk`
-  stopped, core then ring, each alone, two of each, overlapping) at four
-  places of the write, with every lookup checked. It passes on the patched
-  RTL and fails on every seed with the planted fault `write_keep_bad`
-  (release 1.1's node). The sign-off command runs an extra bench only inside
+- The write keep bench (`tests/write_keep/lpm_write_keep_tb.sv`) runs 35
+  cases a seed: three directed cases of lost writes (ring then core reset
+  with `clk` running, ring reset while `clk` is stopped, a whole core reset
+  pulse while `clk` is stopped and then a ring reset), and eight reset
+  orders (ring then core, ring with `clk` stopped, core then ring, each
+  alone, two of each, overlapping) at four places of the write, with every
+  lookup checked. It passes on the patched RTL and fails on every seed with
+  the planted fault `write_keep_bad` (release 1.1's node). The three
+  directed cases were added after run `wk2`; the 1.3 top's function checks
+  passed again with them (`make function-top-write-keep`, mutants 29 of 30
+  and 20 of 20). The sign-off command runs an extra bench only inside
   `coverage` and `mutants`, which count a failing run of it as an error and
   not as a caught fault, so the fault is judged by the bench run by itself
   (`make write-keep-bench`).
@@ -81,88 +86,90 @@ Figures come from run `wk2`, built step by step in the working tree on
 
 ![Routed 1.3 top](runs/lpm_top_write_keep_routed.png)
 
-## Release 1.2 (1.2 GHz speed grade): built, slice signed off, top open
-
-Release 1.2 keeps release 1.1's ring node, so the write loss that release 1.3
-mends is still in it, and it has not been built again since.
+## Release 1.2 (1.2 GHz speed grade): signed off in the working tree (run `build2`)
 
 Release 1.2 is release 1.1's block, hash select included, closed at a core
 clock of 1.2 GHz (0.833 ns) at SS in release 1.1's footprint, so that it drops
-into the chip unchanged. It is a fresh build from RTL at both levels: release
-1.1's RTL with the patch `eco/speed_1200/rtl.patch` (a scan pipeline register
-at each end of every top-level chain, and each slice's own reset register),
+into the chip unchanged, with release 1.3's ring node, which keeps an
+accepted table write through a ring reset. It is a fresh build from RTL at
+both levels: release 1.1's RTL with the patch `eco/speed_1200/rtl.patch` (a
+scan pipeline register at each end of every top-level chain, and each
+slice's own reset register) and release 1.3's `eco/write_keep/rtl.patch`,
 the grade's SDCs (`constraints/*_1200_*.sdc`), and release 1.1's die, core,
 macro band, slice places and pins replayed from `flow/lpm_*_1200/footprint.tcl`.
-The plan is in *Embayment-LPM plan*, *Speed grade 1.2 GHz*; the record is
-`runs/speed_1200.rst`.
+The plan is in *Embayment-LPM plan*, *Speed grade 1.2 GHz* and *Write keep*;
+the record is `runs/speed_1200.rst`.
 
-Figures come from run `build1`, built in the working tree at commits cbd7409
-to ca4c9e8 (flow of ca4c9e8), not yet from a clean-checkout `make signoff`.
-Release 1.1's figures are those of its clean-checkout run (d150d36).
+Figures come from run `build2`, built step by step in the working tree on
+2026-12-25 (flow of 36206f6), not yet from a clean-checkout `make
+signoff-1.2`. The slice was rebuilt unchanged (its `record` check matches
+run `build1`'s rows, 20 of 20); the top was built again from RTL.
 
-| Target | Limit | Release 1.1 | Release 1.2 (`build1`) |
+| Target | Limit | Release 1.1 | Release 1.2 (`build2`) |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | PASS, 30 checks | PASS, 29 checks (with `--record`) |
-| Sign-off, top | SIGNOFF PASS | PASS, 32 checks | FAIL, 29 checks passed; `clocks` fails on clock slew at TT (98.0 ps on 5 ring clock pins) |
-| Release runs | SIGNOFF PASS with `--release` | PASS, both levels | slice: PASS, 30 checks, faults 2 of 2 caught; top (run before the pending rows): FAIL on `clocks`, and `faults` 13 of 14, since `slice_budgets_bad` needs a passing slice budget check without it |
-| Setup at SS | met at the grade's clock | slice +7.5 ps, top +62.5 ps, flat +40.2 ps (1.0 GHz) | slice +58.0 ps, top +10.2 ps, flat +12.1 ps (1.2 GHz) |
-| Hold at SS, TT and FF | met | slice +6.2 ps, top +3.2 ps, flat +3.2 ps at FF | slice +6.1 ps, top +3.2 ps, flat +3.2 ps at FF |
-| Insertion, `clk` pin to any flop or SRAM | 590 ps | 352.9 ps at SS | 355.8 ps at SS, 239.9 ps at FF (flat) |
-| Skew across slices and spine | 100 ps | 56.1 ps | 64.4 ps at SS, 58.5 ps at FF (flat) |
-| Clock slew at TT | 60 ps | slice 45.5 ps, top 55.5 ps | slice 50.8 ps, top 98.0 ps (5 pins over, see Open) |
-| Hold buffers | under 10% of cell area | pass | pass (top 6.0%) |
-| Port-register spread | 41.7 ps at 1.2 GHz | | 37.8 ps (top) |
-| Own checks | all pass | 14 of 14 | 14 of 15 (`make speed-1200-checks`; slice budgets fail) |
+| Sign-off, slice | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks, `record` 20 of 20 |
+| Sign-off, top | SIGNOFF PASS | PASS, 32 checks | PASS, 30 checks (with `--record`) |
+| Release runs | SIGNOFF PASS with `--release` | PASS, both levels | slice: PASS, `faults` 3 of 3; top: FAIL on `faults` alone, 14 of 15, since `slice_budgets_bad` needs a passing slice budget check without it; `record` 21 of 21, every other check passes |
+| Setup at SS | met at the grade's clock | slice +7.5 ps, top +62.5 ps, flat +40.2 ps (1.0 GHz) | slice +58.0 ps, top +13.7 ps, flat +13.4 ps (1.2 GHz) |
+| Hold at SS, TT and FF | met | slice +6.2 ps, top +3.2 ps, flat +3.2 ps at FF | slice +6.1 ps, top +3.3 ps, flat +3.3 ps at FF |
+| Insertion, `clk` pin to any flop or SRAM | 590 ps | 352.9 ps at SS | 364.6 ps at SS, 246.2 ps at FF (flat) |
+| Skew across slices and spine | 100 ps | 56.1 ps | 73.0 ps at SS, 62.3 ps at FF (flat) |
+| Clock slew at TT | 60 ps | slice 45.5 ps, top 55.5 ps | slice 50.8 ps, top 34.4 ps |
+| Hold buffers | under 10% of cell area | pass | pass (slice 5.25%, top 6.50%) |
+| Port-register spread | 41.7 ps at 1.2 GHz | | 20.2 ps (top) |
+| Own checks | all pass | 14 of 14 | 15 of 16 (`make speed-1200-checks`; slice budgets fail, see Open) |
 | SLVT | 35% of cells | pass | pass |
-| Idle standard-cell power | 15% of full load, at the grade's clock | 4.49% TT, 6.98% SS (1.0 GHz, estimate) | 5.25% at TT, 7.51% at SS at 1.2 GHz (routed, with parasitics; estimate) |
+| Idle standard-cell power | 15% of full load, at the grade's clock | 4.49% TT, 6.98% SS (1.0 GHz, estimate) | 5.23% at TT, 7.50% at SS at 1.2 GHz (routed, with parasitics; estimate) |
 | Static IR drop | 0.5% slice, 2.5% top | 0.16%, 1.30% | 0.14% (35.64 mW), 1.48% (146.5 mW) |
-| Slice port budgets | both sides meet | +7.7 ps | fail: spine's hold on result ports at FF, -9.5 ps (see Open); every other port and side meets |
-| Scan shift, every chain | chains pass, slice chains balanced | pass (slice chains 391 to 404) | pass: slice chains 381 each, top chains 383 and 1,144, 1,144, 1,142, 189 |
-| Floorplan and scan check | pass | slice fails on balance | pass at both levels (slice 53.43% against 53.0 to 54.0%; 40 pipeline registers at their chain ends), and fails on its planted faults |
+| Slice port budgets | both sides meet | +7.7 ps | fail on the spine's side: setup -2.0 ps at `u_slice0/wr_valid` (SS), hold -1.4 ps at `u_slice2/wr_addr[5]` (FF); the slice's side meets |
+| Scan shift, every chain | chains pass, slice chains balanced | pass (slice chains 391 to 404) | pass: slice chains 381 each, top chains 383 and 1,144, 1,144, 1,142, 191 |
+| Floorplan and scan check | pass | slice fails on balance | pass at both levels, and fails on its planted faults |
 | Plain SDC check | pass | pass | pass, and fails on its planted faults |
 | Die area | 22,614 um2 slice, 107,066 um2 top | 22,613, 107,066 | 22,613, 107,066 |
 | Latency, throughput | 15 cycles at the pins, 11 in a slice, 4 lookups a cycle | as specified | as specified (bench), 12.5 ns |
-| Function checks | lock, design, bench, coverage, mutants | pass | pass on both 1.2 levels (lines and branches 100%, mutants 30/30 and 20/20), in CI |
+| Function checks | lock, design, bench, coverage, mutants | pass | pass on both 1.2 levels with the write keep bench (lines and branches 100%; top mutants 29 of 30 and 20 of 20) |
 
-- The trial (`trial1`, release 1.1's RTL at 0.833 ns) showed the two failing
-  classes that the review named, the scan ports in `func` (-57.3 ps at the
-  top) and the slice reset against its budget (-24.5 ps); every internal
-  class kept over +100 ps at placement. The RTL fixes turned both positive
-  (+159.9 ps and +249.3 ps at placement). The trial's global route of the slice
-  showed no overflow, so the footprint holds at a starting utilization of
-  53.45%.
-- The top's ECO left a second delay cell on request inputs of pipeline 1,
-  which missed setup by 20.6 ps; a stage after the ECO trims such cells
-  (25 taken out). Its last hold misses (-0.8 ps at FF) were mended by a
-  pass of clock buffer swaps judged by endpoint (18 swaps).
-- The slice's last router marker (a short of `hold_data[8]` at the bucket
-  table) is mended by an extended rule of the scripted mending stage.
+- The write keep bench (`tests/write_keep/lpm_write_keep_tb.sv`), run at
+  0.833 ns by `make speed-1200-write-keep-bench` and as an extra bench of both
+  1.2 configurations, fails on every seed on release 1.2's sources before the
+  ring node patch (all three directed cases: ring then core reset with `clk`
+  running, ring reset while `clk` is stopped, a whole core reset pulse while
+  `clk` is stopped and then a ring reset), and passes on the patched ones.
+  Its planted fault `write_keep_bad` is in both 1.2 configurations.
+- The ring clock leaf that missed the slew limit in `build1` (98.0 ps at TT)
+  is closed: where the ECO splits a leaf, the buffer that keeps part of it now
+  moves to the middle of that part (`TOP_LEAF_BUFFER_MOVE`, set by the grade).
+  The pending rows are gone.
+- A split leaf's copy stands among its registers and can be far from its
+  parent's buffer, which the ECO times without wires. In `build2` one ring
+  leaf's copy clocked the ring output registers 59 ps late and
+  `ring_in_first` missed hold at FF; the trim stage now repairs the ring
+  domain's hold on the extracted ECO.
+- The surviving mutant of the top's draw (number 8) holds the tap count of
+  slice 1 loaded, so that its clock gate never closes. It is the survivor of
+  release 1.3's draw, which the clock gating check's fault `load_always`
+  catches.
+- CI (`.ci/run` with an empty HOME) on a fresh clone of bcd7236: 28 passed,
+  0 failed, in about 18 minutes beside the top's flow.
 
-Open for release 1.2 (listed in `signoff/pending` where sign-off is concerned):
+Open for release 1.2:
 
-- The top's clock slew at TT: 98.0 ps against 60 ps on the five ring clock
-  pins of one leaf (`clknet_1_1_1_ring_clk_regs`). Its buffer stands at
-  x = 281.9 um, about 100 um east of its registers at the spine's centre,
-  where the tree builder put it among sinks that included chain 19's
-  pipeline registers at the east pins; the ECO split the leaf and left the
-  buffer where it was. Cause found, fix not yet run: the split's remaining
-  buffer moves to its registers, or chain 19's registers take a leaf of their
-  own before the tree. Every other check of the top passes.
-- The slice budget check: the spine's hold share on the result ports at FF
-  misses by 9.5 ps, while flat hold is +3.2 ps and the slice side keeps
-  +16.8 ps. The result hold split (7 ps at FF) is release 1.1's, not derived
-  again for the grade; about 20 ps at FF would leave both sides positive.
-  It is set in the slice's SDC, so the change needs a slice rebuild.
-- Not yet from a clean checkout: `make signoff` builds release 1.2 in three
-  phases, but it has run only step by step in the working tree; the slice
-  took 85 minutes at 12 threads and the top about 75 with its trim stage.
-- Thin margins: flat setup +12.1 ps at SS, hold +3.2 ps at FF at both
-  levels of the flat run.
+- The slice budget check fails on the spine's side by 2.0 ps of setup on
+  `u_slice0/wr_valid` at SS and 1.4 ps of hold on two write address ports of
+  slice 2 at FF, while flat timing meets (+13.4 ps, +3.3 ps). The result
+  ports' hold miss of `build1` (-9.5 ps at FF) is cleared (+9.6 ps). While it
+  fails, the top's release run cannot judge the planted fault
+  `slice_budgets_bad` and fails on `faults` (14 of 15 caught). A post-route
+  ECO of the top for these ports was not tried.
+- Not yet from a clean checkout: `make signoff-1.2` has run only step by step
+  in the working tree. No repeat build of the 1.2 top was made.
+- Thin margins: hold +3.3 ps at FF at the top and flat.
+- `duplicates` reports one pair inside the write keep bench: the directed
+  cases' check of the settled entry and next frame repeats the shape of
+  the random cases' (nine lines), not merged.
 - Pictures: `runs/lpm_slice_1200_routed.png`, `runs/lpm_top_1200_routed.png`.
-- CI (`.ci/run` with an empty HOME) on a fresh clone of db2ce1e: 22 passed,
-  0 failed, in about 14 minutes beside a running sign-off.
 
-![Routed 1.2 top, pipeline registers at the east pins](runs/lpm_top_1200_routed.png)
+![Routed 1.2 top](runs/lpm_top_1200_routed.png)
 
 ## Release 1.1 (hash select): signed off from a clean checkout
 
@@ -331,7 +338,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the lock comparison, the reference model's tests, the patched sources
 of release 1.1 with their four-state and clock gating runs and the function
 checks of both ECO configurations, the 1.2 sources and the function checks of
-both 1.2 configurations, the 1.3 sources with their four-state and clock
+both 1.2 configurations and the write keep bench at 0.833 ns, the 1.3 sources with their four-state and clock
 gating runs, the write keep bench and the function check of the 1.3 top, the
 function checks of
 both levels (`signoff run --only lock,design,bench,coverage,mutants`), the flow
@@ -356,7 +363,7 @@ a clean checkout; run `wk2` ran its steps one by one.
 
 `make signoff-1.2` builds release 1.2 at both levels, signs off and
 release-runs both 1.2 configurations and runs every own check on the 1.2
-build (`make speed-1200-checks`, 15 checks), in three phases: the slice to its
+build (`make speed-1200-checks`, 16 checks), in three phases: the slice to its
 views (12 threads) beside the 1.2 sources; the top to its views (10 threads)
 beside the slice's sign-off and release runs (4 threads); the top's sign-off
 (10 threads) and release run (12 threads) beside the own checks (2 threads a
@@ -401,18 +408,38 @@ Figures in this section come from the commits named with them. Release 1.3
 is built in the working tree (run `wk2`, flow of 0462ea3): its top is signed
 off (SIGNOFF PASS, 30 checks) and release-run (PASS, `faults` 12 of 12), release 1.1's slice rebuilt
 on this machine signs off and release-runs as before, and 14 of 14 own checks
-pass; see *Release 1.3*. Release 1.2
-is built (run `build1`, flow of ca4c9e8): its slice is signed off (SIGNOFF
-PASS and release PASS), its top fails sign-off only on the clock slew of one
-ring clock leaf (a `signoff/pending` row), and 14 of its 15 own checks pass;
-see *Release 1.2* for what is open. Release 1.0
+pass; see *Release 1.3*. Release 1.2, now with release 1.3's ring node, is
+built in the working tree (run `build2`, flow of 36206f6): its slice is
+signed off (SIGNOFF PASS and release PASS), its top is signed off (SIGNOFF
+PASS, 30 checks), its release run fails only on `faults` (14 of 15, the slice budget check's fault cannot be judged while that check fails), and 15 of its 16 own checks pass (the
+slice budgets miss by up to 2.0 ps); see *Release 1.2*. Release 1.0
 (commit 516d89f, run record *Release 1.0*) is built and signed off from a
 clean checkout: SIGNOFF PASS and `signoff run --release` PASS on both
 levels, and every own check passes. Release 1.1 is built and signed off
 from a clean checkout of d150d36 (run record *Hash select ECO*, *Sixth
-pass: clean checkout*).
+pass: clean checkout*). `signoff/pending` is empty.
 
-Closed in this landing (release 1.3):
+Closed in this landing (release 1.2's write keep, overlap of resets):
+
+- Release 1.2 keeps an accepted table write through a ring reset, as
+  release 1.3 does: its sources take release 1.3's ring node patch, its
+  SDCs bound the new crossing at 833 ps, and both 1.2 configurations carry
+  the write keep bench and its fault. The bench gained three directed cases,
+  which fail on release 1.2's sources before the mend and pass after it.
+- The 1.2 top, built again from RTL, is signed off: the ring clock leaf's
+  slew (98.0 ps in `build1`) is 34.4 ps, and the two pending rows are gone.
+  The slice budgets' result hold miss of `build1` is cleared.
+- The interface counts the core side of overlapping resets in `clk` edges,
+  from the second edge after the fall of `rst_n` to two `ring_clk` cycles
+  after the fourth edge after its rise, so that it lasts while `clk` is
+  stopped (*Resets*; the plan's *Write keep* derives it). The interface
+  (*Releases*, *Release 1.2*, *Release 1.3*) and the integration notes
+  (*Release 1.2*) state release 1.2's ring node and chain 19 of 191 flops.
+- CI on a fresh clone of bcd7236: 28 passed, 0 failed.
+
+Open for release 1.2: see *Release 1.2*.
+
+Closed in the previous landing (release 1.3):
 
 - A table write that returned accepted is no longer lost when a core reset
   follows a ring reset or a ring reset comes while `clk` is stopped
@@ -444,7 +471,7 @@ Open for release 1.3:
   other benches (clocks, finish, frame driving) and between the 1.3 make
   files and their release 1.1 and 1.2 models.
 
-Closed in the previous landing (release 1.2 and release 1.1's follow-ups):
+Closed in an earlier landing (release 1.2's first build and release 1.1's follow-ups):
 
 - Release 1.2's trial, RTL fixes, constraints, footprint, flow and own checks
   (run record *Speed grade 1.2 GHz*); review rows S1 to S6 and a second
